@@ -1,0 +1,24 @@
+# Damghan-RSS build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export TMPDIR ?= /tmp
+
+help:
+	@echo "make ci          tests that CI runs (bench, mutants, flow through placement, early sign-off, floorplan checks)"
+	@echo "make bench       signoff lock, design and bench checks"
+	@echo "make model       protocol models (rumur), outside CI"
+	@echo "make synth | floorplan | place    flow stages"
+	@echo "make signoff     clean build to GDS, then the sign-off command and own checks"
+
+bench:
+	signoff run signoff/rss.toml --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run signoff/rss.toml --only lock,design,bench,mutants --out build/signoff_function
+
+-include model/model.mk
+-include flow/flow.mk
+
+.PHONY: help bench mutants

@@ -1,0 +1,784 @@
+Specification
+=============
+
+Damghan-RSS is the treelet ray-stream scheduler of one traversal cluster.
+Rays come from the cluster crossbar, each tagged with the treelet it visits
+next. The block keeps one queue for each resident treelet in a 512-ray pool
+and sends the rays out one treelet at a time, so that the traversal units
+work on one treelet's nodes for a long run. While a stream drains, the next
+treelet's nodes are fetched into the idle half of a double-buffered node
+cache. When the pool runs low, whole queues are written to memory over an
+AXI4 master and read back when their treelet streams. The block runs at
+850 MHz in ASAP7, with about 50,000 standard cells and seven SRAM macros,
+placed flat.
+
+The ports and registers are specified in :doc:`interface`, and the
+throughput budgets are derived in :doc:`throughput`. The top module is
+``rss``, the modes are ``func`` and ``shift``, and the parameter ``QUEUES``
+is the number of queue entries. It is 64 as planned and may lie between 32
+and 96; it is set once after the first synthesis to the value whose cell
+count comes nearest 50,000, and no cell is added to reach a size.
+
+Data flow
+---------
+
+A ray accepted on ``ray_in`` passes an input skid register at the pins and a
+transport register east of the node cache, then a lookup stage that compares
+its treelet with every queue entry. A ray whose treelet has no entry claims
+a free one. The ray then waits in a window of four rays until the pool bank
+of its queue's tail is free, and is written into the tail block.
+
+Egress reads the current stream's rays from the pool into a four-entry output
+FIFO that drives ``ray_out``. Traversal units read the current treelet's
+nodes on the node port, from the node cache.
+
+The scheduler ranks the entries. Its best entry becomes the next stream, and
+the prefetch unit writes a node fetch for it into the node fetch FIFO, which
+crosses to ``noc_clk`` and becomes a 128-beat AR burst. The R beats cross
+back and fill the idle node buffer. When the current stream's queue is empty
+and the next stream's buffer is loaded, the next stream becomes current.
+
+The scheduler's worst spillable entry is the spill victim. The spill engine
+reads its head block from the pool, sends the rays as one W burst for each
+block and commits them when the B response arrives. Read-back of the current
+and next streams reads rays from memory with AR bursts of up to four beats
+and writes them into the pool through a lane of the ingress append path.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - unit
+     - module
+     - clock
+     - state and work
+   * - allocator
+     - ``rss_alloc``
+     - core
+     - Free map, link table and slot-valid masks of the 128 blocks, four
+       ready registers, the one-cycle allocation loop
+   * - queue table
+     - ``rss_queue_table``
+     - core
+     - QUEUES entries, treelet lookup, all queue updates merged per entry
+   * - ingress
+     - ``rss_ingress``
+     - core
+     - Skid and transport registers, lookup, four-ray window, read-back lane
+   * - pool
+     - ``rss_pool``
+     - core
+     - Two 256x256 banks and the bank arbiter
+   * - egress
+     - ``rss_egress``
+     - core
+     - Head and next block reads, block release, output FIFO
+   * - scheduler and prefetch
+     - ``rss_sched``
+     - core
+     - Scores, three-stage ranking tree, next and current stream, node
+       buffer states and release, node fetch requests
+   * - node cache
+     - ``rss_node_cache``
+     - core
+     - Four 64x256 SRAMs as buffers A and B, node port pipeline
+   * - spill engine
+     - ``rss_spill``
+     - core
+     - Spill table SRAM, spilled map, held blocks, spill-out, read-back,
+       readmission
+   * - AXI4 master
+     - ``rss_axi_master``
+     - both
+     - The six dual-clock FIFOs, the AXI4 channels on noc_clk, the reset
+       handshake
+   * - registers
+     - ``rss_regs``
+     - cfg
+     - AXI4-Lite slave and the RW registers
+   * - wrappers
+     - ``rss_sram_*``, ``rss_clock_gate``, ``rss_clock_mux``,
+       ``rss_sync``, ``rss_reset_sync``, ``rss_async_fifo``
+     - any
+     - The only places where kit cells and macros appear
+
+Pool and blocks
+---------------
+
+The pool holds 512 rays as 128 blocks of four slots, one 256-bit ray per
+SRAM word. Block b lies in bank b[0] at rows {b[6:1], slot}, so each bank
+holds 64 blocks. A queue is a linked list of blocks from head to tail, and
+consecutive blocks lie in alternate banks. The one exception comes after a
+spill error returns blocks to the head of a queue, where two neighbours may
+share a bank; egress stays correct then and is only slower.
+
+The allocator keeps its state in flops: the free map (128 bits), the link
+table (128 x 7 bits) and a slot-valid mask for each block (written and not
+yet read). Each bank has two ready registers that hold a found free block,
+one for ingress and one for read-back. The allocation loop closes in one
+core cycle. It runs a find-first over the bank's 64 free bits (ingress from
+the low end, read-back from the high end) and updates the map, clearing the
+bits taken and setting the bits that egress and spill release in that cycle.
+Read-back's registers refill first.
+
+Read-back's two ready registers are a reserve that keeps read-back
+going.
+Ingress never takes a block from them, and it may not take the last free
+block of a bank while read-back's register for that bank is empty. A
+read-back burst is issued only while read-back holds a block in the bank
+that the burst's first new block needs. When no block is free apart from
+the reserve, at most one read-back burst is outstanding; otherwise two. So
+the current stream can always bring back its rays, even when the next
+stream's rays arrive fast enough to take every other block.
+
+A block is released when all its slots are read and it is not the tail, or
+when it is the tail and all four slots have been written and read. Egress
+and the spill engine may each release one block in the same cycle.
+
+Queue entries
+-------------
+
+Each entry holds a treelet, its head and tail block, its resident count, its
+spilled count, its spill read index, an age and a state. The current and
+next streams are two entry pointers held by the scheduler.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - meaning and exits
+   * - FREE
+     - No treelet. Left when a ray claims the entry (to ACTIVE, or to
+       LOADING if the treelet is in the spilled map) or when readmission
+       takes it (to LOADING).
+   * - LOADING
+     - The treelet's spill word is being read from the spill table. The
+       entry takes over the spilled count and read index, the treelet's
+       spilled map bit is cleared, and the entry becomes ACTIVE.
+   * - ACTIVE
+     - Normal state. Left to SPILLING when the spill engine claims it, or to
+       FREE when it holds no ray, no spilled ray, is neither current nor
+       next stream and no ingress stage holds its treelet.
+   * - SPILLING
+     - Blocks are moving to memory. Left once spilling of the entry stops
+       and its last outstanding burst is answered, to FREE (treelet into the
+       spilled map) when no block is left and no ingress stage holds the
+       treelet, else to ACTIVE.
+
+A treelet is in at most one entry, or in the spilled map, never both. An
+entry is freed only in a cycle where no ingress stage (lookup and the four
+window slots) holds its treelet; every stage's treelet is compared in the
+cycle of the free. Rays that arrive for a SPILLING entry are appended at its
+tail as usual.
+
+When an entry is free and no ray claims it in that cycle, the spill engine
+readmits the next treelet of the spilled map in round-robin order, so that
+no ray stays in memory for good. A ray claim wins over readmission in the
+same cycle.
+
+When a ray waits in the lookup stage for an entry and none is free, an
+entry must be given up. An ACTIVE entry that holds spilled rays but no
+block, is neither current nor next and is not held by an ingress stage goes
+back to the spilled map at once, since that costs only a spill table write.
+Failing that, the spill engine spills the worst spillable entry whole. The
+waiting ray takes the entry once it is freed. If neither is possible,
+``ray_in_ready`` falls until an entry frees.
+
+Where updates meet on one entry in one cycle, the queue table merges them.
+An append and a spill take of the head block can meet only when head and
+tail are the same block; the take then waits one cycle, and the tail moves
+with the taken block, so the next append opens a new block.
+
+Ingress and egress
+------------------
+
+Each cycle ingress picks the oldest ray of the window whose target bank is
+free. The target is the tail block if it has a free slot, else a new block
+in the opposite bank from the ingress ready register. Read-back beats enter
+the same append path through their own lane, with priority over the window,
+and at most one pool write happens in a cycle. A read-back beat fills the
+queue's tail block or a block from read-back's ready registers, which is
+linked at the tail when full or when no read-back beat is outstanding.
+
+Egress serves only the current stream. It reads one valid slot a cycle from
+the head block or the next block of the queue, which lie in opposite banks,
+and chooses the bank that leaves the oldest window ray its own bank. The
+SRAM read data is valid in the cycle after the read, and the output FIFO
+counts reads in flight as taken entries, so it never overflows. The order
+of rays within a stream is free, and the design relies on that twice: egress
+reads from two blocks and ingress writes out of order from its window.
+
+Pool arbitration
+----------------
+
+Each bank does one access a cycle. In each bank the access goes, in order of
+priority, to:
+
+1. the read-back write (through the ingress lane),
+2. the egress read,
+3. the ingress write from the window,
+4. the spill read.
+
+While the free blocks are below SPILL_LOW, the spill read goes ahead of the
+ingress write. With the filling and draining blocks in different banks,
+ingress and egress both get a bank every cycle, which gives the peak rate of
+one ray each way per cycle. The bank-level budget for the sustained
+workload, the R channel budget, the spill share and the proof that 0.8 rays
+a cycle each way are reached are derived in :doc:`throughput`.
+
+Scheduler and prefetch
+----------------------
+
+Every entry has a score made of its occupancy (resident plus spilled rays,
+saturating at 1023) and its age. The age is 8 bits, saturates, counts up
+once every 256 cycles while the entry holds rays and is not current, and is
+cleared when the entry becomes the next stream.
+
+An ACTIVE entry that is not current can start a stream when its occupancy is
+at least STREAM_MIN, or its age is at least AGE_LIMIT, or its nodes are
+still loaded in the idle buffer. Among those, the best is the highest
+occupancy, with ties going to the higher age and then the lower index.
+An entry is spillable when it is ACTIVE, holds at least one block, is
+neither current nor next, has no read-back outstanding, and its spilled
+count leaves room in its 2048-ray region for the next burst. The worst
+spillable entry is the one with the lowest occupancy, with ties going to the
+lower index. A three-stage register tree finds both, so its results can be
+four cycles old, and every user checks them again when acting.
+
+When a buffer is free and there is no next stream, the best entry becomes
+next. If its nodes are still loaded in the idle buffer, no fetch is made.
+Otherwise a fetch request (buffer and address) is written into the node fetch
+FIFO. From the edge at which a count change makes an entry the best to the
+edge at which its fetch request is written into the FIFO, at most eight core
+cycles pass: three for ranking, one for the choice and two for the address
+and the FIFO write, with two to spare. The bound holds when a buffer is free,
+the core is enabled and the noc domain is out of reset, and an RTL assertion
+checks it in every run. The fetch FIFO has two entries of its own, and the
+noc side serves it first on AR, so read-back never delays a fetch.
+
+A fetch, once issued, is never retargeted, and its treelet stays the next
+stream until it becomes current. The exception is a failed fetch. If any
+beat returns an error, then after the last beat the buffer is FREE again,
+ERROR.NODE_FETCH and FETCH_ERRORS are set, the treelet is dropped as next
+stream with its age cleared, and it returns to the ranking. It is chosen
+again only when no other entry can start a stream, and that restriction
+ends when another stream starts. One bad fetch therefore never stops the
+other treelets.
+
+The next stream becomes current when the current stream has no resident
+ray, no spilled ray and no read-back outstanding, and the next stream's
+buffer is loaded. With no current stream, a loaded next stream becomes
+current at once. The current stream keeps taking rays that arrive for its
+treelet, and STREAMS counts every start.
+
+Read-back runs for the current stream, and for the next stream once it has
+been chosen and its fetch, if one is needed, has been issued.
+
+Minimum stream length
+~~~~~~~~~~~~~~~~~~~~~
+
+A ray leaves only once its buffer is loaded, so each stream must last as
+long as the fill of the buffer after it. A buffer is refilled only after
+it is released, which happens H core cycles after its stream ends: the time
+for which the traversal units still read its nodes, plus RELEASE, plus at
+most four cycles. The fill then takes the read latency L (fabric and both
+crossings, in core cycles) and 128 beats on an R channel of which read-back
+takes the share r. At 0.8 rays a cycle a stream therefore needs at least
+
+   N = 0.8 x (H + L + 128 / (1 - r))
+
+rays. For example, with 36 cycles of late reads, RELEASE 32 and the four
+cycles of the release itself (H = 72), L = 50 and r = 0, N is 200, which is
+the reset value of STREAM_MIN. The sustained workload (how many treelets
+are hot at once, for how long, the share of rays outside them and the
+fabric latency of the memory model) and its own H, L, r and N are stated in
+:doc:`throughput`, and the testbench programs STREAM_MIN to that N.
+
+Node cache
+----------
+
+The node cache has two buffers, A and B, each of 64 nodes of 512 bits. Each
+buffer is a pair of 64x256 SRAMs, ``lo`` for bytes 0 to 31 of each node and
+``hi`` for bytes 32 to 63. A buffer is FREE, FILLING or LOADED and has a
+tag. The current stream's buffer is always LOADED, and at most one buffer
+holds a given treelet.
+
+Beat k of a fetch is written at address k/2 of the ``lo`` SRAM for even k
+and of the ``hi`` SRAM for odd k. The read data FIFO delivers at most one
+beat a core cycle. When the last beat is written without error, the buffer
+becomes LOADED. A FILLING buffer answers every request with a miss, so node
+reads and fill writes never meet on one SRAM.
+
+A node request is registered at the pins. In the next cycle its treelet is
+compared with both tags and, on a hit, both SRAMs of the hit buffer are
+read. In the cycle after, the read data is selected and registered at the
+pins, with the data forced to 0 on a miss. Three flops without reset delay
+``node_req_valid`` to ``node_rsp_valid``.
+
+A buffer whose treelet is neither current nor next is released when no ray
+of its treelet is in egress, in the output FIFO or on ``ray_out``, and
+RELEASE cycles have passed with no node request naming it and no ``ray_out``
+handshake of it. A request and the release meet in one cycle only as the
+interface describes: the request wins. Release clears the tag before any
+fill write.
+
+Spill and read-back
+-------------------
+
+Each treelet has a 64 KB spill region at SPILL_BASE + treelet x 65536, used
+as a ring of 2048 rays. The spill table (a 256x64 SRAM) holds one word for
+each treelet: the read index in bits [63:52], the count (0 to 2048) in bits
+[51:40], and zero below. The write index is the read index plus the count,
+modulo 2048, and ray index i lies at region + (i mod 2048) x 32. A resident
+entry keeps its treelet's word in its own fields; the word goes back to the
+table when the entry is freed from SPILLING, and it is read into the entry
+in LOADING.
+
+Spill-out
+~~~~~~~~~
+
+Spilling starts when the free blocks (not counting ready registers) fall
+below SPILL_LOW and stops when they rise above SPILL_LOW + 8. It also runs
+when a ray waits for an entry, as above. It needs SPILL_ENABLE and
+ERROR.SPILL_WRITE at 0.
+
+The spill engine claims its victim in one cycle, checking again that the
+entry still holds the treelet that was ranked, is ACTIVE, and is neither
+current nor next. When the scheduler makes the same entry next in the same
+cycle, the choice of next wins and the claim fails. The victim becomes
+SPILLING, and only one entry spills at a time.
+
+The engine takes the victim's head block off the queue onto its held list
+(up to four blocks), reads the block's valid slots from the pool, and issues
+one burst at the write index. A block whose rays would cross a 128-byte line
+goes out as two bursts.
+
+Commit points
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - event
+     - what changes
+   * - OKAY B of a spill burst
+     - The spilled count grows by the burst's beats, the burst's slots are
+       cleared in the held block, RAYS_SPILLED counts them, and a block
+       with no slot left is released.
+   * - error B of a spill burst
+     - Every held block goes back to the head of the queue in order, with
+       the slots not yet committed. Later B responses of that victim are
+       taken without effect. Spilling stops until ERROR.SPILL_WRITE is
+       cleared, and WRITE_ERRORS counts the burst.
+   * - last B of a victim
+     - The entry leaves SPILLING. With no block left and no ingress stage
+       holding its treelet, the entry is freed, its word is written to the
+       spill table and its spilled map bit is set.
+   * - noc reset
+     - Held blocks whose burst had no B are written again to the same
+       address once the handshake completes. Nothing else changes.
+   * - R beat of a read-back
+     - The read index advances and the count falls by one, whether the beat
+       is written into the pool (RAYS_READ_BACK) or dropped on an error
+       (RAYS_LOST, ERROR.READ_BACK, its reserved slot given back).
+   * - last beat of a node fetch
+     - With no error beat, the buffer becomes LOADED and NODE_FETCHES
+       counts it. With one, the fetch has failed, as above.
+
+Because the spilled count and the spilled map change only at an OKAY B, a
+noc reset or an error never leaves a ray owned by nobody or by two places.
+The entry of a victim stays SPILLING until its last burst is answered, and
+an entry with read-back outstanding is not spillable, so a treelet's spill
+writes and its read-backs never overlap.
+
+Read-back
+~~~~~~~~~
+
+Read-back waits for every write response of its treelet, which the rule
+above already ensures. It issues a burst from the read index of up to four
+beats, never crossing a 128-byte line, and only after reserving pool slots
+for every beat in the queue's tail block and read-back's ready registers.
+Every read is issued against reserved space, so ``m_axi_rready`` never waits
+for the pool. After a noc reset, read-back restarts from the current read
+index, which counts every beat taken.
+
+Core and noc boundary
+---------------------
+
+``rss_axi_master`` holds the dual-clock FIFOs (Gray pointers, two-flop
+synchronisers) and the AXI4 logic on ``noc_clk``. The core side of each FIFO
+takes at most one entry a core cycle and the noc side one a noc cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 46 12
+
+   * - FIFO
+     - direction
+     - payload
+     - depth
+   * - fetch request
+     - core to noc
+     - buffer, address[39:0]
+     - 2
+   * - read request
+     - core to noc
+     - address[39:0], beats - 1
+     - 4
+   * - write request
+     - core to noc
+     - address[39:0], beats - 1
+     - 4
+   * - write data
+     - core to noc
+     - data[255:0], last
+     - 16
+   * - read data
+     - noc to core
+     - id, data[255:0], resp, last
+     - 16
+   * - write response
+     - noc to core
+     - resp
+     - 4
+
+No configuration crosses between ``cfg_clk`` and ``noc_clk``; the core
+computes every address and sends it with its request.
+
+Resets
+------
+
+Each domain has an ``rss_reset_sync``, asserted at once and released after
+two edges. All other logic uses the synchronised reset synchronously,
+because ASAP7 scan flops have no asynchronous reset. The node response delay
+flops have no reset.
+
+The two halves of the core and noc boundary are never reset one without the
+other. Each side has a handshake phase, a two-bit Gray code that the other
+side samples through a synchroniser: RUN, STOP, CLEAR and LEAVE. A side
+goes to STOP on its own reset or when it sees the other side stop. In STOP
+it freezes its FIFO halves, and the noc side closes its open write bursts
+and collects its outstanding responses (during a core reset) or abandons
+them (during its own reset, when the fabric port is reset too). Once both
+sides are stopped and drained, both go to CLEAR, which holds every pointer
+and pointer synchroniser at zero on both halves at overlapping times. A
+side leaves CLEAR when its own reset has ended and the other side has
+cleared, and it returns to RUN through LEAVE. Its ports stay not ready until
+RUN, so the release follows the handshake and not a fixed count.
+
+After a noc reset the core side keeps its own state. A node fetch in flight
+restarts from beat 0 into the same buffer, spill bursts without B are
+written again, and read-back restarts from its read index. A beat or error
+of an abandoned fetch is forgotten. A core reset discards every ray, and
+the noc side drops any data of transfers started before it.
+
+A cfg reset returns the RW registers to their reset values and leaves the
+core running on its enable and configuration copy, since the core takes that
+copy only when it is enabled. Core-domain registers are cleared by a core
+reset only.
+
+The minimum length of each reset, the outcome of each reset alone, the
+port states and the release bounds are given in :doc:`interface`, section
+Resets.
+
+DFT
+---
+
+Mux-D scan replaces every functional flop except the reset synchronisers
+and the first stage of every synchroniser. Eight chains are built, six on
+the core_clk tree, one on noc_clk and one on cfg_clk, so that no chain
+crosses from one tree to another and no lockup latch is needed. Chains are
+stitched by placement after global placement. ASAP7's ``SDFHx*`` flops give
+only QN, so each chain inverts at every flop. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind ``rss_clock_gate``, with the test enable
+on ``scan_enable``. In shift mode every clock mux selects ``scan_clk``, and
+the SRAM wrappers hold chip enable low.
+
+The core tree holds about three quarters of the flops, so its six chains
+come to about 2,800 flops each. The noc domain holds the storage of the read
+data FIFO and the AXI4 register slices, about 5,000 flops in one chain,
+which sets the shift length.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros take 12,513 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 10 20
+
+   * - instance
+     - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``u_pool_bank0``, ``u_pool_bank1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 2
+     - 5,586
+   * - ``u_node_a_lo``, ``u_node_a_hi``, ``u_node_b_lo``, ``u_node_b_hi``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - 6,224
+   * - ``u_spill_table``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 702
+
+We estimate the cells from their flops. The units hold about 22,000 flops,
+of which about 8,900 are FIFO storage across the crossing, 4,200 the queue
+table at 64 entries, 2,200 the ingress registers and 1,600 the allocator.
+As ``SDFHx1`` scan flops of 0.365 um2 they take about 8,000 um2. About
+28,000 other cells at an average of 0.10 um2 add 2,800 um2, for about
+10,800 um2 of cells.
+
+At 53% utilisation (cells and macros over the core area) the core is
+(10,800 + 12,513) / 0.53 = 44,000 um2. With a 2:1 outline that gives a
+core of 297.0 x 148.5 um, which is 5,500 sites by 550 rows. The floorplan
+script computes the outline the same way from the synthesised cell area;
+an earlier estimate of 8,600 um2 of cells gave 282 x 141 um. Figures
+here rest on the typical-only macro views and are estimates until the first
+synthesis.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The kit macros have all pins on their west edge on M4 and obstruct M1 to M4
+only. Each pair of macros faces a shared channel, so the west macro of a
+pair is mirrored (MY) and the east one is not (R0). Positions are the lower
+left corner of each macro in the 297.0 x 148.5 um core, to be snapped to
+the placement grid by the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 48
+
+   * - instance
+     - orientation
+     - position (um)
+     - reason
+   * - ``u_node_a_lo``
+     - MY
+     - (42.0, 89.7)
+     - Under the node pins, since its 512-bit read data is the widest bus
+   * - ``u_node_a_hi``
+     - MY
+     - (42.0, 40.9)
+     - Below ``u_node_a_lo``, 2 um apart
+   * - ``u_node_b_lo``
+     - R0
+     - (95.25, 89.7)
+     - East of a 20 um channel
+   * - ``u_node_b_hi``
+     - R0
+     - (95.25, 40.9)
+     -
+   * - ``u_pool_bank0``
+     - MY
+     - (138.5, 52.5)
+     - Under the ray output pins, next to the AXI4 side
+   * - ``u_pool_bank1``
+     - R0
+     - (191.75, 52.5)
+     - East of a 20 um channel
+   * - ``u_spill_table``
+     - R0
+     - (236.0, 94.5)
+     - Among the AXI4 logic, pins facing the pool
+
+Every macro's top edge lies at 136.5 um, leaving a 12 um band under the
+north edge for the port registers (10 um) and a 2 um halo. Each macro has a
+2 um halo on its sides without pins. The regions between the macros are:
+
+- a west column (0 to 40 um) for the input skid registers and ingress;
+- the node channel (75.25 to 95.25 um) for the buffer select, the node
+  response mux, fill data registers and SRAM hold buffers;
+- the pool channel (171.75 to 191.75 um) for the bank muxes, egress read
+  path and SRAM hold buffers;
+- an east region (225 to 297 um) for the dual-clock FIFOs, the AXI4 master
+  and, at the east end under its pins, the registers;
+- the southern band (below 40.9 um under the node cache and 52.5 um under
+  the pool) for the queue table, allocator, scheduler, egress and prefetch
+  control, which are wired to everything else.
+
+The 20 um channel width comes from routing. Each macro has about 520 pins at
+a pitch of 0.16 to 0.18 um on M4 (0.048 um tracks), so its pins use about a
+third of the M4 tracks that enter the channel. Across the node channel, the
+vertical layers M3, M5 and M7 give 555, 416 and 312 tracks, and about 800
+nets run along it (1,024 read data bits narrowing to 512, 256 fill bits and
+the addresses), which is about 60% of the tracks after the power straps.
+The channel is widened if global routing overflows there.
+
+The ray input bus (266 nets) runs east from the west pins over the node
+cache to the lookup stage near the pool, about 150 um, and is registered
+once in the node channel. Over the macros only M5 to M7 are free, and M6 is
+the horizontal one, with 95.6 / 0.064 = 1,494 tracks across the node column,
+so the bus takes under a quarter of them. The floorplan is judged by the
+global placement and global route congestion maps and the worst paths, and
+changed in the script.
+
+Pins
+~~~~
+
+All five interfaces lie on the north edge in the crossbar's order from west
+to east: ray input (266 signals), node port (529), ray output (266), AXI4
+(706) and AXI4-Lite (112), 1,879 signals in all. Clocks, resets and scan
+(25 signals) lie at the centre of the south edge, near the clock roots.
+
+North pins are placed on M5 at a pitch of three tracks (0.144 um), so the
+groups take 270.6 um of the 297 um edge. The remaining 26.4 um is spread as
+gaps of 4.4 um at both ends and between the groups, which puts the ray input
+at 4.4 to 42.7 um, the node port at 47.1 to 123.3 um, the ray output at
+127.7 to 166.0 um, the AXI4 master at 170.4 to 272.1 um and the AXI4-Lite
+slave at 276.5 to 292.6 um. The two free M5 tracks between pins carry the
+signal routing that crosses the port register band.
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rails run on M1 and M2 along the rows. Sparse straps on
+M5 (vertical) and M6 (horizontal) connect them to a mesh on M8 and M9, and
+signals stay on M1 to M7. Over the macros the M5 straps also join the
+macros' M4 supply stripes. The M8 and M9 mesh runs at twice its normal
+density over the node and pool columns. The mesh is fed at points that stand
+for the cluster's bumps on a 50 um pitch, with each bump fed as several
+points across its pad rather than one.
+
+The static IR limit is 3% per rail, 18.9 mV at 0.63 V, and this block owns
+the whole of it, since the feed points stand for the bumps. The analysis
+uses 8 mW for each 256x256 macro, 4 mW for each 64x256 and 2 mW for the
+256x64, 34 mW in all at full rate, plus the cells at the sustained workload's
+activity. The macros alone put about 2.2 W/mm2 over the pool (16 mW over
+86.5 x 84 um) and 2.0 W/mm2 over the node cache, where a single feed point
+per bump gives about 3.5%. We plan the drop as 9 mV in the mesh and feed
+points, 5 mV in the straps and via stacks down to M5 and M6, and 4 mV in
+the rails and macro pins, and check it as soon as the grid is built.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 18 14 22
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - mode
+     - ports timed to it
+   * - ``core_clk``
+     - cluster PLL, 850 MHz
+     - 1.1765 ns
+     - 35 / 10 ps
+     - func
+     - ``ray_in``, ``node``, ``ray_out``
+   * - ``cfg_clk``
+     - cluster PLL, 425 MHz
+     - 2.353 ns
+     - 70 / 10 ps
+     - func
+     - ``s_axil``
+   * - ``noc_clk``
+     - fabric PLL, 1.0 GHz
+     - 1.000 ns
+     - 30 / 10 ps
+     - func
+     - ``m_axi``
+   * - ``scan_clk``
+     - tester, 100 MHz
+     - 10.0 ns
+     - 35 / 10 ps
+     - shift
+     - ``scan_in``, ``scan_out``
+
+The input and output budgets of each port group are listed in the
+integration notes, section Constraints for the integrator. Setup is timed at
+SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
+
+cfg_clk is generated 2:1 from core_clk's PLL with rising edges aligned, and
+paths are timed both ways. A path between the two gets one core period,
+because the edges on either side are at most one core period apart, and it
+takes the larger uncertainty, 70 ps. These paths are the configuration copy
+and CTRL and W1C strobes into the core, and the reads of STATUS, ERROR and
+the counters. The cfg_clk tree is balanced to the core_clk tree's insertion
+delay within 40 ps, so that the skew between them stays within the 80 ps
+target.
+
+noc_clk meets the other clocks only in the dual-clock FIFOs and the
+synchronisers of the reset handshake. Every such path has
+``set_max_delay -ignore_clock_latency`` of 1.0 ns and
+``set_false_path -hold``. The bound is one period of the faster clock, so
+that the bits of a Gray pointer or a phase code arrive within one sampling
+period of each other and a FIFO entry is stable before its pointer can be
+seen. The reset inputs are bounded the same way into their synchronisers.
+No path runs between cfg_clk and noc_clk.
+
+Each clock root has an ``rss_clock_mux`` at the south edge that selects
+``scan_clk`` when ``scan_mode`` is 1. The func constraints set
+``scan_mode`` and ``scan_enable`` to 0; the shift constraints set both to 1
+and define ``scan_clk`` alone.
+
+Insertion delay is at most 350 ps and skew at most 80 ps on core_clk and
+noc_clk, not counting scheduled offsets. The roots are at the south centre,
+and the farthest sinks (north-west and north-east corners) are about 300 um
+of routing away, which fits the insertion budget with a few buffer levels.
+The noc_clk sinks lie mostly in the east region, so its tree runs a trunk
+east from the root.
+
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on the core_clk register tree, never on a tree of
+their own. Each SRAM input needs 50 ps of hold, and at FF a flop's clock to
+output plus a short wire is well under that, so every one of the about 1,600
+pool and node cache inputs would need a chain of hold buffers (about
+5% of the cell area, and delay added at SS). Clocking the pool and node
+cache SRAMs 60 ps early makes the hold requirement 50 + 10 - 60 = 0 ps,
+which a flop meets without buffers. The read path out of each SRAM gains
+the same 60 ps (218 ps read, 240 ps with the 10% derate of the typical-only
+view), and the path into it loses 60 ps, which leaves about 1,030 ps for
+flop, logic and wire at SS. The spill table has 74 inputs and keeps the
+normal clock.
+
+.. list-table:: Planned clock offsets
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - flops
+     - offset
+     - path it pays for
+   * - clock pins of ``u_pool_bank0`` and ``u_pool_bank1``
+     - -60 ps (at most -100)
+     - Hold of the pool inputs at FF; pool read to egress and the W FIFO
+   * - clock pins of the four node cache SRAMs
+     - -60 ps (at most -100)
+     - Hold of the node cache inputs at FF; read to the node response
+       register
+   * - allocator ready registers and free map
+     - none planned, up to +60 ps
+     - The one-cycle find-first and map update, used only if it misses
+       after clock tree synthesis
+
+Every offset is at most 120 ps. The offsets that are built are recorded,
+with their flops, size and path, in the clock offset table, and hold at FF
+is met with hold buffers under 10% of the cell area.
+
+Protocol models
+---------------
+
+Two Murphi models are run by ``make model`` outside CI, at the smallest
+sizes at which requests collide: one of the spill, read-back and node buffer
+protocol, and one of the queue table pipeline cycle by cycle. They check
+ownership of every block and ray, data, order and deadlock. Neither has
+been run yet. What they find, and what their writer decides, is added to
+this specification, and each counterexample becomes a testbench run.
