@@ -3,7 +3,10 @@ Integration notes
 
 ``rss`` is placed once in each traversal cluster, abutting the cluster
 crossbar along its long north edge. It is a flat block with one supply
-(``VDD``, ``VSS``), seven SRAM macros inside, and every port registered. The
+(``VDD``, ``VSS``), seven SRAM macros inside, and every port registered. It
+is built with 32 queue entries, and it is about twice the 50,000 cells that
+were planned for it (specification, section Size), so its outline is larger
+than the first floorplan. The
 ports and registers are specified in :doc:`interface`, and the floorplan and
 clocking in :doc:`spec`.
 
@@ -18,10 +21,9 @@ from the PLL to each pin; they must not be declared asynchronous to each
 other. ``noc_clk`` (1.0 GHz) comes from the fabric PLL and is asynchronous
 to both. ``scan_clk`` (100 MHz) is used in shift mode only.
 
-Every clock must run while any reset is asserted and for a while after
-it ends (the interface, section Resets, gives how long), because resets are
-released synchronously and the core and noc halves finish a handshake after
-release.
+Every clock must run while any reset is asserted and until the block is
+ready again (the interface, section Resets), because resets are released
+synchronously and the core and noc halves finish a handshake after release.
 
 Resets
 ------
@@ -41,8 +43,15 @@ reset one port, the integrator must not reset the block's noc domain alone.
 
 In the same way, the AXI4-Lite master must be reset with ``cfg_rst_n``, or
 at least must not wait for a response to a transaction in progress at a cfg
-reset. A core reset alone needs nothing from outside. The block's noc side
-completes every transfer that the fabric has started and drops its data.
+reset.
+
+A core reset alone needs the fabric to keep working. The block's noc side
+completes every transfer that the fabric has started and drops its data,
+and the core comes back only when the fabric has answered all of them. The
+core reset release therefore has no fixed bound. It lasts as long as the
+fabric's slowest response, a few hundred cycles with a node fetch in
+flight, and longer if the fabric holds back. A noc reset alone is over
+within 32 core cycles of its release.
 
 Address map
 -----------
@@ -81,14 +90,17 @@ Enable sequence
    clock running, then release them.
 2. Read STATUS until CORE_RESET and NOC_RESET are both 0.
 3. Write SPILL_BASE_LO, SPILL_BASE_HI, NODE_BASE_LO and NODE_BASE_HI, and,
-   if the defaults do not suit the traffic, STREAM_MIN, AGE_LIMIT, RELEASE
-   and SPILL_LOW.
+   if the defaults do not suit the traffic, STREAM_MIN, AGE_LIMIT, RELEASE,
+   SPILL_LOW and SPILL_MAX.
 4. Write CTRL with ENABLE and SPILL_ENABLE at 1 (0x3).
 5. Read STATUS until RUNNING is 1. Rays are accepted from then on.
 
 The core takes its copy of the configuration when it is enabled. To change
 the configuration, write CTRL.ENABLE to 0, write the registers and enable
-again. SPILL_BASE must not change while any ray is in memory. After a cfg
+again. SPILL_BASE must not change while any ray is in memory. A new
+NODE_BASE applies to fetches after the enable, while a node buffer loaded
+before it keeps its nodes until it is released. To switch every treelet to
+new nodes at once, reset the core before enabling it again. After a cfg
 reset alone the core keeps running on its copy; software should write the
 registers back with the values in use, so that they read correctly. After a
 core reset alone the core comes back enabled if CTRL.ENABLE is still 1, with
@@ -123,9 +135,8 @@ The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the
 cluster routes no signals over it. The cluster's M8 and M9 supply meets the
 block's mesh at the feed points that stand for the bumps. The block takes
 the whole static IR budget below those points (specification, section Power
-grid); if the cluster grid adds
-drop of its own above them, the budget must be shared out between the two
-levels.
+grid). If the cluster grid adds drop of its own above them, the budget must
+be shared out between the two levels.
 
 Constraints for the integrator
 ------------------------------

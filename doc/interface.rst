@@ -418,6 +418,13 @@ It does not depend on the same cycle's ``ray_out_ready``. With output
 always ready and the filling and draining blocks in different banks, one
 ray is accepted and one ray leaves at every edge.
 
+A write to CTRL reaches the core three core edges after the edge n of its
+later AXI4-Lite handshake (see Core-domain registers), counting core edges
+from n. After a write that clears ENABLE, ``ray_in_ready`` is loaded with 0
+at core edge n+5 at the latest. After a write that sets ENABLE,
+``ray_in_ready`` is not loaded with 1 before core edge n+4. A ray accepted
+in between is kept and leaves as usual.
+
 A ray is offered on ``ray_out`` only while its treelet's node buffer is
 loaded, and that buffer stays loaded while any ray of the treelet is offered
 (see Node port). ``ray_out_ready`` may stay 0 for any length of time, and
@@ -457,9 +464,17 @@ Once none of the conditions holds, the buffer is released within four more
 edges: its tag is cleared and later requests for it miss until the treelet
 is fetched again. RELEASE is the core's copy of the RELEASE register.
 
-The testbench checks the data of every hit against memory, requires a hit
-in every case above, and requires a miss for a treelet that has not been
-fetched since the last core reset.
+A buffer keeps the nodes of the fetch that loaded it until it is released,
+whatever NODE_BASE says later. Disabling and enabling the core does not
+release a buffer, so after an enable with a new NODE_BASE a buffer that
+still holds a treelet fetched from the old base answers hits with those
+nodes until it is released. Only fetches issued after the enable use the
+new base. A core reset releases both buffers, so software that must see
+only nodes of the new base resets the core before it enables it again.
+
+The testbench checks the data of every hit against memory at the base that
+its fetch used, requires a hit in every case above, and requires a miss for
+a treelet that has not been fetched since the last core reset.
 
 AXI4 master
 -----------
@@ -524,10 +539,11 @@ a burst that was open when the core was reset (see Resets), which carry
 A B response with OKAY commits its burst. The rays become part of the
 treelet's spilled count and their pool slots are freed only then. A
 response with ``bresp[1]`` at 1 (SLVERR or DECERR) sets ERROR.SPILL_WRITE,
-adds one to WRITE_ERRORS and returns every ray of that treelet that is not
-yet committed to its queue. B responses that follow it for bursts of the
-same treelet issued before the error are taken without effect. EXOKAY is
-treated as OKAY. ``m_axi_bready`` is 1 whenever the noc domain is out of
+adds one to WRITE_ERRORS and returns every ray that is not yet committed to
+the queue of its own treelet. B responses that follow it for bursts issued
+before the error are taken without effect, and the data they wrote lies
+beyond the committed count, so it is never read back. EXOKAY is treated as
+OKAY. ``m_axi_bready`` is 1 whenever the noc domain is out of
 reset and a reset handshake is not clearing the FIFOs (nothing is
 outstanding then), since the response FIFO holds as many entries as bursts
 can be outstanding.
@@ -542,11 +558,16 @@ burst early or late, or returns an ID that has no read outstanding, breaks
 AXI4; such beats are dropped and the outcome for the transfer is undefined.
 
 Every read is issued only against space already reserved for all its beats,
-either a node buffer or pool slots, so ``m_axi_rready`` never waits for the
-pool or for the traversal side. It is 0 only in noc reset, while a reset
-handshake clears the FIFOs (nothing is outstanding then), or while the
-16-entry read data FIFO towards the core is full, which can happen when
-beats arrive faster than one for each core cycle.
+either a node buffer or a pool block, so ``m_axi_rready`` never waits for
+the pool or for the traversal side. It is 0 only in noc reset, while a
+reset handshake clears the FIFOs (nothing is outstanding then), or while
+the eight-entry read data FIFO towards the core is full. The core takes one
+beat from that FIFO at every core edge at which one is waiting, and beats
+can arrive at one a noc cycle, 1.176 a core cycle, so the FIFO fills during
+a long burst and ``m_axi_rready`` falls for single cycles. For a check at
+the port: a 128-beat node fetch whose beats are offered at every noc edge,
+with no other read outstanding, has its last beat accepted within 136 core
+cycles of its first.
 
 Beat k of a node fetch (k from 0 to 127) holds half of node k/2, the low
 half (bytes 0 to 31) for even k. A fetch with any beat answered with
@@ -554,8 +575,9 @@ half (bytes 0 to 31) for even k. A fetch with any beat answered with
 ERROR.NODE_FETCH and adds one to FETCH_ERRORS. The treelet is then dropped
 as the next stream and fetched again later.
 
-A read-back beat with ``rresp[1]`` at 1 is dropped. That ray is lost and
-counted in RAYS_LOST, and ERROR.READ_BACK is set. The read index and count
+A read-back beat with ``rresp[1]`` at 1 is dropped and its slot in the
+burst's pool block stays empty. That ray is lost and counted in RAYS_LOST,
+and ERROR.READ_BACK is set. The read index and count
 advance by one for every read-back beat taken from the fabric, whether it
 was written into the pool or dropped, so no other ray is lost or repeated.
 
@@ -603,8 +625,10 @@ last one core cycle and could fall between cfg_clk edges. core_clk and
 cfg_clk are synchronous, so the cfg side reads them directly. A read
 accepted at cfg edge r returns the value as it stands after the core edge
 three core edges after r, which lies half a cfg cycle before ``rvalid`` is
-loaded. All 32 bits come from that one core edge, so a counter that changes
-while it is read is never returned torn. A W1C write to ERROR and a write to
+loaded. That value includes every event at that core edge and before it,
+for example a ray handed over at that edge. All 32 bits come from that one
+core edge, so a counter that changes while it is read is never returned
+torn. A W1C write to ERROR and a write to
 CTRL reach the core at the core edge three core edges after n (n as above),
 once.
 
@@ -668,7 +692,7 @@ register: cfg_rst_n for RW registers, core_rst_n for the others.
    * - 0x020
      - STREAM_MIN
      - RW
-     - 200 (0xC8)
+     - 248 (0xF8)
      - [9:0] occupancy at which a treelet may start a stream
    * - 0x024
      - AGE_LIMIT
@@ -678,13 +702,19 @@ register: cfg_rst_n for RW registers, core_rst_n for the others.
    * - 0x028
      - RELEASE
      - RW
-     - 32 (0x20)
+     - 64 (0x40)
      - [7:0] idle core cycles before a node buffer is released
    * - 0x02C
      - SPILL_LOW
      - RW
      - 16 (0x10)
-     - [6:0] free blocks below which spilling starts
+     - [6:0] low-water mark, compared with twice the free blocks of the
+       emptier bank
+   * - 0x030
+     - SPILL_MAX
+     - RW
+     - 16 (0x10)
+     - [9:0] rays in the pool from which a queue is no longer spilled
    * - 0x040
      - RAYS_IN
      - RO
@@ -734,10 +764,10 @@ register: cfg_rst_n for RW registers, core_rst_n for the others.
 ENABLE starts and stops the core. The core follows the value of every write
 to CTRL that includes byte 0, and when its enable goes from 0 to 1 it takes
 a copy of SPILL_ENABLE, SPILL_BASE, NODE_BASE, STREAM_MIN, AGE_LIMIT,
-RELEASE and SPILL_LOW. It runs on that copy until it is disabled, so writes
-to those registers while it runs take effect at the next enable. When a
-core reset ends, the core takes CTRL.ENABLE as it stands (0 if the cfg
-domain is then in reset) and copies the configuration if it is 1. A cfg
+RELEASE, SPILL_LOW and SPILL_MAX. It runs on that copy until it is disabled,
+so writes to those registers while it runs take effect at the next enable.
+When a core reset ends, the core takes CTRL.ENABLE as it stands (0 if the
+cfg domain is then in reset) and copies the configuration if it is 1. A cfg
 reset alone does not change the core's enable or its copy.
 
 While disabled, the core accepts no ray and issues no new AXI4 request.
@@ -747,16 +777,23 @@ not change while any ray is in memory (RAYS_SPILLED minus RAYS_READ_BACK
 minus RAYS_LOST is not 0), since read-back would then read the wrong region.
 
 SPILL_ENABLE at 0 stops new spill bursts, and ERROR.SPILL_WRITE at 1 does
-the same until software clears it. Spilling starts when the free blocks fall
-below SPILL_LOW and stops when they rise above SPILL_LOW + 8, and it also
-runs while a ray waits for a queue entry and none is free.
+the same until software clears it. Spilling starts when twice the free
+blocks of the emptier bank fall below SPILL_LOW (at the reset value, when a
+bank has fewer than eight free blocks) and stops when twice that count
+rises above SPILL_LOW + 8. It also runs while ingress is starved, that is,
+while a ray has waited 16 cycles or more for a queue entry, or the input
+window has been full for 16 cycles or more with no block for any of its
+rays. A queue is spilled only while it holds fewer than SPILL_MAX rays in
+the pool, except when a ray needs its entry.
 
 STATUS.RUNNING is 1 while the core is enabled and out of reset.
 STATUS.NOC_RESET is 1 from the core's view of a noc reset until its
 handshake is complete, and STATUS.CORE_RESET likewise for a core reset.
 CURRENT_TREELET is the current stream's treelet when CURRENT_VALID is 1 and
-0 otherwise. FREE_BLOCKS_HALF is the number of set bits in the free map
-divided by two, rounded down, so it reads 64 with the pool empty. During a
+0 otherwise. FREE_BLOCKS_HALF is the number of blocks that hold no ray and
+belong to no queue and no spill or read-back burst, divided by two and
+rounded down. Blocks waiting in the allocator's ready registers count as
+free, so it reads 64 whenever the pool is empty. During a
 core reset STATUS reads 0x4000_0004, with bit 1 set as well if the noc
 domain is also in reset.
 
@@ -801,8 +838,8 @@ Requests that meet
    * - R beats of two IDs interleaved
      - Each beat goes to its own transfer by RID. Order between IDs is free.
    * - Two read-back bursts outstanding on ID 2
-     - Their beats arrive in request order and fill the reserved slots in
-       that order.
+     - Their beats arrive in request order, and each burst fills its own
+       pool block, beat k into slot k.
    * - Spill write and read-back of the same treelet
      - They never overlap, see Spill and read-back of one treelet.
    * - An error on one burst of a two-burst block
@@ -811,6 +848,9 @@ Requests that meet
    * - A disable write while rays are inside
      - Ingress stops, rays of a loaded stream still leave, and nothing is
        discarded.
+   * - Disable, a new NODE_BASE, and enable while a buffer holds T
+     - T's buffer keeps its old nodes and requests for T hit until it is
+       released. Fetches after the enable use the new base.
 
 Resets
 ------
@@ -819,7 +859,9 @@ Each reset input is active low and may be asserted at any time, without
 regard to its clock. Each domain synchronises its reset (asserted at once,
 released through two flops) and also passes it to the other domain of the
 core and noc crossing. Every clock must run while a reset is asserted and
-for 32 cycles of the slowest clock after it ends.
+until the ports of its domain are ready again (see After release). After a
+core reset that includes ``noc_clk`` and the fabric, which must answer what
+is outstanding.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -848,9 +890,9 @@ One domain alone
        and configuration copy. Every ray inside the block or in memory is
        discarded.
      - The noc side keeps every AW and AR already presented until accepted,
-       sends the rest of every open write burst with ``wstrb`` 0, issues
-       nothing new, takes and drops every outstanding R beat and B response,
-       clears its FIFO pointers and then acknowledges.
+       sends the rest of every open write burst with ``wstrb`` 0 and
+       ``wdata`` 0, takes and drops every outstanding R beat and B
+       response, and then clears its FIFO halves together with the core.
      - ``ray_in_ready``, ``ray_out_valid``, ``node_rsp_hit`` 0;
        ``node_rsp_valid`` still follows requests; ``m_axi_rready`` and
        ``m_axi_bready`` 1 while the noc side drains; ``s_axil`` works, with
@@ -858,7 +900,8 @@ One domain alone
    * - ``noc_rst_n``
      - The AXI4 master and the noc halves of the FIFOs. Outstanding
        transfers are abandoned.
-     - The core clears its halves of the FIFOs and acknowledges. It will
+     - The core side stops and clears its halves of the FIFOs together
+       with the noc side. It will
        fetch again from beat 0 into the same buffer every node fetch that
        was in flight, write again to the same address every spill burst
        without a B response, and restart read-back from its read index.
@@ -884,6 +927,14 @@ There are two exceptions. The node port keeps answering every request, with
 hit 0. During a core reset alone the noc side of ``m_axi`` is not in reset,
 and it completes what the fabric has started and drops the data.
 
+A core reset reaches the noc side through two staging flops and the phase
+flop on core_clk (at most 3.53 ns), then a two-flop synchroniser and the
+phase flop on noc_clk, so the noc side can still move requests out of its
+FIFOs into its register slices for a few noc cycles. A request pushed
+before the reset can therefore still be presented on AW or AR for the first
+time up to noc edge 9 after ``core_rst_n`` falls, never later, and its
+response is dropped.
+
 After release
 ~~~~~~~~~~~~~
 
@@ -892,13 +943,15 @@ its synchroniser and the handshake with the other domain is complete.
 
 - After ``cfg_rst_n`` rises, ``s_axil_awready``, ``s_axil_wready`` and
   ``s_axil_arready`` are 1 within four cfg_clk edges.
-- After ``noc_rst_n`` rises, the AXI4 master is back in operation within
-  32 core cycles and then issues the retries.
-- After ``core_rst_n`` rises, the core is out of reset within 32 core
-  cycles of the later of that edge and the noc side's acknowledgement,
-  which comes once every response outstanding at the reset has arrived and
-  every open burst has been closed. ``ray_in_ready`` can then rise if
-  CTRL.ENABLE is 1.
+- After ``noc_rst_n`` rises, the crossing is up again within 32 core
+  cycles, and the AXI4 master then issues the retries.
+- After ``core_rst_n`` rises, the crossing comes back only once the noc
+  side has closed every open burst and the fabric has answered every
+  request outstanding at the reset. That can take as long as the fabric's
+  slowest response, so the core reset release has no fixed bound. With
+  nothing outstanding it takes about ten core cycles, and with a 128-beat
+  node fetch in flight a few hundred. STATUS.CORE_RESET stays 1 until then,
+  and ``ray_in_ready`` can then rise if CTRL.ENABLE is 1.
 
 The fabric port of this block must be reset with ``noc_rst_n``, so that no
 R beat or B response of a transfer issued before a noc reset arrives after

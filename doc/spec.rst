@@ -9,15 +9,14 @@ work on one treelet's nodes for a long run. While a stream drains, the next
 treelet's nodes are fetched into the idle half of a double-buffered node
 cache. When the pool runs low, whole queues are written to memory over an
 AXI4 master and read back when their treelet streams. The block runs at
-850 MHz in ASAP7, with about 50,000 standard cells and seven SRAM macros,
-placed flat.
+850 MHz in ASAP7 with seven SRAM macros, placed flat. It was planned at
+about 50,000 standard cells, and the first syntheses are about twice that
+(see Size).
 
 The ports and registers are specified in :doc:`interface`, and the
 throughput budgets are derived in :doc:`throughput`. The top module is
 ``rss``, the modes are ``func`` and ``shift``, and the parameter ``QUEUES``
-is the number of queue entries. It is 64 as planned and may lie between 32
-and 96; it is set once after the first synthesis to the value whose cell
-count comes nearest 50,000, and no cell is added to reach a size.
+is the number of queue entries, which is 32 (see Size).
 
 Data flow
 ---------
@@ -42,7 +41,8 @@ The scheduler's worst spillable entry is the spill victim. The spill engine
 reads its head block from the pool, sends the rays as one W burst for each
 block and commits them when the B response arrives. Read-back of the current
 and next streams reads rays from memory with AR bursts of up to four beats
-and writes them into the pool through a lane of the ingress append path.
+and writes each burst into a pool block of its own, through a lane of the
+ingress append path.
 
 .. list-table:: Units
    :header-rows: 1
@@ -91,7 +91,7 @@ and writes them into the pool through a lane of the ingress append path.
      - ``rss_axi_master``
      - both
      - The six dual-clock FIFOs, the AXI4 channels on noc_clk, the reset
-       handshake
+       phase handshake of each side and ``link_up``
    * - registers
      - ``rss_regs``
      - cfg
@@ -108,9 +108,11 @@ Pool and blocks
 The pool holds 512 rays as 128 blocks of four slots, one 256-bit ray per
 SRAM word. Block b lies in bank b[0] at rows {b[6:1], slot}, so each bank
 holds 64 blocks. A queue is a linked list of blocks from head to tail, and
-consecutive blocks lie in alternate banks. The one exception comes after a
-spill error returns blocks to the head of a queue, where two neighbours may
-share a bank; egress stays correct then and is only slower.
+ingress opens each new block in the bank opposite its tail. A new queue
+takes its first block from the bank with more free blocks. Two neighbours in
+a list can still share a bank in two cases: a read-back block is linked at
+the tail whatever its bank, and a spill error returns blocks to the head of
+a queue. Egress stays correct then and is only slower.
 
 The allocator keeps its state in flops: the free map (128 bits), the link
 table (128 x 7 bits) and a slot-valid mask for each block (written and not
@@ -119,21 +121,30 @@ one for ingress and one for read-back. The allocation loop closes in one
 core cycle. It runs a find-first over the bank's 64 free bits (ingress from
 the low end, read-back from the high end) and updates the map, clearing the
 bits taken and setting the bits that egress and spill release in that cycle.
-Read-back's registers refill first.
+Read-back's registers refill first. A block in a ready register is not in
+the free map and is not counted by the low-water mark, but it holds no ray,
+and STATUS counts it as free.
 
-Read-back's two ready registers are a reserve that keeps read-back
-going.
-Ingress never takes a block from them, and it may not take the last free
-block of a bank while read-back's register for that bank is empty. A
-read-back burst is issued only while read-back holds a block in the bank
-that the burst's first new block needs. When no block is free apart from
-the reserve, at most one read-back burst is outstanding; otherwise two. So
-the current stream can always bring back its rays, even when the next
-stream's rays arrive fast enough to take every other block.
+Read-back's two ready registers are the reserve that lets the current
+stream bring back its rays. Ingress never takes a block from them. While
+the current stream has rays in memory, ingress may not take the last free
+block of a bank whose read-back register is empty. A read-back burst takes
+a whole block from a read-back register when it is issued, and its beats
+are written only into that block (see Read-back). The next stream's
+read-back issues a burst only while the free map itself holds a block, so
+it can never empty the reserve. So the current stream always brings back
+its rays, even when the next stream's rays arrive fast enough to take every
+other block.
 
-A block is released when all its slots are read and it is not the tail, or
-when it is the tail and all four slots have been written and read. Egress
-and the spill engine may each release one block in the same cycle.
+A block is released in these cases:
+
+- a block that is not the tail, once its slot-valid mask is empty;
+- the tail, once it is full or closed and its slot-valid mask is empty;
+- the empty tail of an entry that is neither current nor next and holds no
+  resident ray;
+- a read-back block that received no ray (see Read-back).
+
+Egress and the spill engine may each release one block in the same cycle.
 
 Queue entries
 -------------
@@ -161,16 +172,30 @@ next streams are two entry pointers held by the scheduler.
        FREE when it holds no ray, no spilled ray, is neither current nor
        next stream and no ingress stage holds its treelet.
    * - SPILLING
-     - Blocks are moving to memory. Left once spilling of the entry stops
-       and its last outstanding burst is answered, to FREE (treelet into the
-       spilled map) when no block is left and no ingress stage holds the
-       treelet, else to ACTIVE.
+     - Blocks are moving to memory. Left once spilling of the entry has
+       stopped (see Spill-out) and every burst of its blocks has had its
+       write response. It goes to FREE (treelet into the spilled map) when
+       no block is left and no ingress stage holds the treelet, else to
+       ACTIVE.
 
 A treelet is in at most one entry, or in the spilled map, never both. An
 entry is freed only in a cycle where no ingress stage (lookup and the four
 window slots) holds its treelet; every stage's treelet is compared in the
 cycle of the free. Rays that arrive for a SPILLING entry are appended at its
 tail as usual.
+
+The lookup result is registered, so a second ray of a new treelet can look
+up before the first one claims its entry. The claim therefore compares the
+ray's treelet with every entry again in the cycle of the claim. On a match
+the ray takes that entry and claims nothing. The same compare catches a
+treelet that readmission gave an entry while the ray was on its way.
+
+Resident counts are updated one cycle after the append or egress read that
+changes them. The ranking and the SPILL_MAX check can act on a count one
+cycle old, which is harmless, since both are checked again before each
+block moves. The decisions that need the exact count (freeing an entry,
+releasing its empty tail, ending the current stream) are taken only when
+no append or egress read of that entry happened in the cycle before.
 
 When an entry is free and no ray claims it in that cycle, the spill engine
 readmits the next treelet of the spilled map in round-robin order, so that
@@ -181,9 +206,11 @@ When a ray waits in the lookup stage for an entry and none is free, an
 entry must be given up. An ACTIVE entry that holds spilled rays but no
 block, is neither current nor next and is not held by an ingress stage goes
 back to the spilled map at once, since that costs only a spill table write.
-Failing that, the spill engine spills the worst spillable entry whole. The
-waiting ray takes the entry once it is freed. If neither is possible,
-``ray_in_ready`` falls until an entry frees.
+Failing that, once the ray has waited 16 cycles, ingress is starved (see
+Ingress and egress) and the spill engine spills the smallest spillable
+entry whole, without the SPILL_MAX limit. The waiting ray takes the entry
+once it is freed. If neither is possible, ``ray_in_ready`` falls until an
+entry frees.
 
 Where updates meet on one entry in one cycle, the queue table merges them.
 An append and a spill take of the head block can meet only when head and
@@ -194,20 +221,32 @@ Ingress and egress
 ------------------
 
 Each cycle ingress picks the oldest ray of the window whose target bank is
-free. The target is the tail block if it has a free slot, else a new block
-in the opposite bank from the ingress ready register. Read-back beats enter
+free. The target is the tail block if it has a free slot and is not a
+closed read-back block, else a new block in the opposite bank from the
+ingress ready register. Read-back beats enter
 the same append path through their own lane, with priority over the window,
-and at most one pool write happens in a cycle. A read-back beat fills the
-queue's tail block or a block from read-back's ready registers, which is
-linked at the tail when full or when no read-back beat is outstanding.
+and at most one pool write happens in a cycle. A read-back beat is written
+only into its burst's own block, never into the tail.
+
+Ingress can also starve. When a ray has waited in the lookup stage for a
+free entry, or the window has been full with no block for any of its rays,
+for 16 cycles in a row, spilling starts as if the pool were low (see
+Spill-out).
 
 Egress serves only the current stream. It reads one valid slot a cycle from
-the head block or the next block of the queue, which lie in opposite banks,
-and chooses the bank that leaves the oldest window ray its own bank. The
+the head block or the next block of the queue, which normally lie in
+opposite banks, and chooses the bank that leaves the oldest window ray its own bank. The
 SRAM read data is valid in the cycle after the read, and the output FIFO
 counts reads in flight as taken entries, so it never overflows. The order
 of rays within a stream is free, and the design relies on that twice: egress
 reads from two blocks and ingress writes out of order from its window.
+
+Egress reads from the slot-valid masks, so a partly filled block in the
+middle of a list (a read-back block with an error beat) is read like any
+other. When egress's only readable block is the current queue's tail and a
+window ray for that queue can be written into it in this cycle, egress
+waits for that cycle. Without this rule egress and ingress take turns on
+one block at about 0.57 rays a cycle each way.
 
 Pool arbitration
 ----------------
@@ -220,12 +259,12 @@ priority, to:
 3. the ingress write from the window,
 4. the spill read.
 
-While the free blocks are below SPILL_LOW, the spill read goes ahead of the
-ingress write. With the filling and draining blocks in different banks,
-ingress and egress both get a bank every cycle, which gives the peak rate of
-one ray each way per cycle. The bank-level budget for the sustained
-workload, the R channel budget, the spill share and the proof that 0.8 rays
-a cycle each way are reached are derived in :doc:`throughput`.
+While the pool is below the low-water mark (see Spill-out), the spill read
+goes ahead of the ingress write. With the filling and draining blocks in
+different banks, ingress and egress both get a bank every cycle, which
+gives the peak rate of one ray each way per cycle. The bank-level budget for
+the sustained workload, the R channel budget, the spill share and the proof
+that 0.8 rays a cycle each way are reached are derived in :doc:`throughput`.
 
 Scheduler and prefetch
 ----------------------
@@ -235,16 +274,26 @@ saturating at 1023) and its age. The age is 8 bits, saturates, counts up
 once every 256 cycles while the entry holds rays and is not current, and is
 cleared when the entry becomes the next stream.
 
-An ACTIVE entry that is not current can start a stream when its occupancy is
-at least STREAM_MIN, or its age is at least AGE_LIMIT, or its nodes are
-still loaded in the idle buffer. Among those, the best is the highest
-occupancy, with ties going to the higher age and then the lower index.
-An entry is spillable when it is ACTIVE, holds at least one block, is
-neither current nor next, has no read-back outstanding, and its spilled
-count leaves room in its 2048-ray region for the next burst. The worst
-spillable entry is the one with the lowest occupancy, with ties going to the
-lower index. A three-stage register tree finds both, so its results can be
-four cycles old, and every user checks them again when acting.
+Only ACTIVE entries that are not current are candidates for the next
+stream. A candidate can start a stream when its occupancy is at least
+STREAM_MIN, or its age is at least AGE_LIMIT, or its nodes are still loaded
+in the idle buffer. When the pool is below the low-water mark and no spill
+victim can be claimed, the largest candidate may start whatever its
+occupancy, so a full pool always drains. Among those that can start, the
+best is the highest occupancy, with ties going to the higher age and then
+the lower index. A SPILLING entry is not a candidate, so a spill victim
+never becomes the next stream, and it becomes a candidate again when
+spilling ends.
+
+An entry is spillable when it is ACTIVE, holds at least one resident ray,
+is neither current nor next, has no read-back outstanding, holds fewer than
+SPILL_MAX rays in the pool, and its spilled count leaves room in its
+2048-ray region for the next burst. The worst spillable entry is the one
+with the lowest occupancy, with ties going to the lower index. A
+three-stage register tree finds both, so its results can be four cycles
+old. Every user checks them again when acting: the stage that makes an
+entry next checks that it is still ACTIVE in that cycle, as the spill claim
+does.
 
 When a buffer is free and there is no next stream, the best entry becomes
 next. If its nodes are still loaded in the idle buffer, no fetch is made.
@@ -253,8 +302,8 @@ FIFO. From the edge at which a count change makes an entry the best to the
 edge at which its fetch request is written into the FIFO, at most eight core
 cycles pass: three for ranking, one for the choice and two for the address
 and the FIFO write, with two to spare. The bound holds when a buffer is free,
-the core is enabled and the noc domain is out of reset, and an RTL assertion
-checks it in every run. The fetch FIFO has two entries of its own, and the
+the core is enabled and the crossing is up (``link_up`` is 1), and an RTL
+assertion checks it. The fetch FIFO has two entries of its own, and the
 noc side serves it first on AR, so read-back never delays a fetch.
 
 A fetch, once issued, is never retargeted, and its treelet stays the next
@@ -273,7 +322,8 @@ current at once. The current stream keeps taking rays that arrive for its
 treelet, and STREAMS counts every start.
 
 Read-back runs for the current stream, and for the next stream once it has
-been chosen and its fetch, if one is needed, has been issued.
+been chosen and its fetch, if one is needed, has been issued, within the
+reserve rule of Pool and blocks.
 
 Minimum stream length
 ~~~~~~~~~~~~~~~~~~~~~
@@ -288,12 +338,13 @@ takes the share r. At 0.8 rays a cycle a stream therefore needs at least
 
    N = 0.8 x (H + L + 128 / (1 - r))
 
-rays. For example, with 36 cycles of late reads, RELEASE 32 and the four
-cycles of the release itself (H = 72), L = 50 and r = 0, N is 200, which is
-the reset value of STREAM_MIN. The sustained workload (how many treelets
-are hot at once, for how long, the share of rays outside them and the
-fabric latency of the memory model) and its own H, L, r and N are stated in
-:doc:`throughput`, and the testbench programs STREAM_MIN to that N.
+rays. On the sustained workload of :doc:`throughput` (three hot treelets,
+5% of rays outside them, 64 noc cycles of read latency) the reference model
+measures H = 105.9 cycles on average, L = 67.3 and r = 0.062, which gives
+N = 247.7. STREAM_MIN resets to 248, N rounded up to a multiple of eight.
+RELEASE resets to 64, not 32, because the traversal units make one node
+request a cycle shared by up to 60 rays, so two requests for one treelet
+can be 60 cycles apart.
 
 Node cache
 ----------
@@ -331,28 +382,40 @@ as a ring of 2048 rays. The spill table (a 256x64 SRAM) holds one word for
 each treelet: the read index in bits [63:52], the count (0 to 2048) in bits
 [51:40], and zero below. The write index is the read index plus the count,
 modulo 2048, and ray index i lies at region + (i mod 2048) x 32. A resident
-entry keeps its treelet's word in its own fields; the word goes back to the
-table when the entry is freed from SPILLING, and it is read into the entry
-in LOADING.
+entry keeps its treelet's word in its own fields. The word goes back to the
+table when the entry is freed from SPILLING or evicted under entry
+pressure, and it is read into the entry in LOADING.
 
 Spill-out
 ~~~~~~~~~
 
-Spilling starts when the free blocks (not counting ready registers) fall
-below SPILL_LOW and stops when they rise above SPILL_LOW + 8. It also runs
-when a ray waits for an entry, as above. It needs SPILL_ENABLE and
-ERROR.SPILL_WRITE at 0.
+The low-water mark is compared per bank, since one bank can run out while
+the total stays high. The pool is low while twice the free blocks of the
+emptier bank (not counting the ready registers) are fewer than SPILL_LOW,
+so with SPILL_LOW at 16 spilling starts when a bank has fewer than eight
+free blocks. It stops when twice that count rises above SPILL_LOW + 8.
+Spilling also runs while ingress is starved. It needs SPILL_ENABLE at 1
+and ERROR.SPILL_WRITE at 0.
 
-The spill engine claims its victim in one cycle, checking again that the
-entry still holds the treelet that was ranked, is ACTIVE, and is neither
-current nor next. When the scheduler makes the same entry next in the same
-cycle, the choice of next wins and the claim fails. The victim becomes
-SPILLING, and only one entry spills at a time.
+A victim must hold at least one resident ray. The spill engine claims it in
+one cycle, checking again that the entry still holds the treelet that was
+ranked, is ACTIVE, and is neither current nor next. When the scheduler
+makes the same entry next in the same cycle, the choice of next wins and
+the claim fails. The victim becomes SPILLING. One victim at a time gives up
+blocks, while the held list can still hold blocks of earlier victims that
+wait for their write responses.
 
 The engine takes the victim's head block off the queue onto its held list
 (up to four blocks), reads the block's valid slots from the pool, and issues
 one burst at the write index. A block whose rays would cross a 128-byte line
-goes out as two bursts.
+goes out as two bursts. Before each block it takes, the engine checks again
+that the entry has fewer than SPILL_MAX rays in the pool (resident, plus
+held by the engine), so only small queues go to memory and a hot queue
+keeps its rays. An entry spilled whole under entry pressure is the
+exception. Spilling of the victim stops when its queue has no block left,
+when it reaches SPILL_MAX rays in the pool, when the pool is no longer low
+and ingress no longer starved, or when spilling is disabled or stopped by
+an error.
 
 Commit points
 ~~~~~~~~~~~~~
@@ -368,21 +431,27 @@ Commit points
        cleared in the held block, RAYS_SPILLED counts them, and a block
        with no slot left is released.
    * - error B of a spill burst
-     - Every held block goes back to the head of the queue in order, with
-       the slots not yet committed. Later B responses of that victim are
-       taken without effect. Spilling stops until ERROR.SPILL_WRITE is
-       cleared, and WRITE_ERRORS counts the burst.
+     - Every held block goes back to the head of its own treelet's queue,
+       in order, with the slots not yet committed. The B responses of
+       bursts already issued are counted and dropped when they arrive,
+       with no commit, and the data they wrote lies beyond the count.
+       Spilling stops until ERROR.SPILL_WRITE is cleared, and WRITE_ERRORS
+       counts the burst.
    * - last B of a victim
-     - The entry leaves SPILLING. With no block left and no ingress stage
-       holding its treelet, the entry is freed, its word is written to the
-       spill table and its spilled map bit is set.
+     - The entry leaves SPILLING once its spilling has stopped. With no
+       block left and no ingress stage holding its treelet, the entry is
+       freed, its word is written to the spill table and its spilled map
+       bit is set. Otherwise it returns to ACTIVE.
    * - noc reset
      - Held blocks whose burst had no B are written again to the same
        address once the handshake completes. Nothing else changes.
    * - R beat of a read-back
      - The read index advances and the count falls by one, whether the beat
-       is written into the pool (RAYS_READ_BACK) or dropped on an error
-       (RAYS_LOST, ERROR.READ_BACK, its reserved slot given back).
+       is written into its block (RAYS_READ_BACK) or dropped on an error
+       (RAYS_LOST, ERROR.READ_BACK, its slot left empty).
+   * - last beat of a read-back burst
+     - The burst's block is linked at the queue's tail and closed. A block
+       that received no ray goes back to the free map.
    * - last beat of a node fetch
      - With no error beat, the buffer becomes LOADED and NODE_FETCHES
        counts it. With one, the fetch has failed, as above.
@@ -398,18 +467,32 @@ Read-back
 
 Read-back waits for every write response of its treelet, which the rule
 above already ensures. It issues a burst from the read index of up to four
-beats, never crossing a 128-byte line, and only after reserving pool slots
-for every beat in the queue's tail block and read-back's ready registers.
-Every read is issued against reserved space, so ``m_axi_rready`` never waits
-for the pool. After a noc reset, read-back restarts from the current read
-index, which counts every beat taken.
+beats, never crossing a 128-byte line, and only while it holds a block in a
+read-back ready register. The burst takes that whole block when it is
+issued, in either bank, and beat k is written into slot k. Ingress never
+writes into it. At most two read-back bursts are outstanding.
+
+When the burst's last beat has been taken, the block is linked at the
+queue's tail and closed, so the tail counts as full and the next ingress
+ray opens a new block. A dropped error beat leaves its slot empty. A block
+that received no ray (every beat in error, or a noc reset before the first
+beat) goes back to the free map. Every read is issued against reserved
+space, so ``m_axi_rready`` never waits for the pool. After a noc reset,
+read-back restarts from the current read index, which counts every beat
+taken.
 
 Core and noc boundary
 ---------------------
 
-``rss_axi_master`` holds the dual-clock FIFOs (Gray pointers, two-flop
-synchronisers) and the AXI4 logic on ``noc_clk``. The core side of each FIFO
-takes at most one entry a core cycle and the noc side one a noc cycle.
+``rss_axi_master`` holds the six dual-clock FIFOs (Gray pointers, two-flop
+synchronisers), the AXI4 logic on ``noc_clk`` behind two-entry register
+slices, and the reset handshake of both sides. The core side of each FIFO
+takes or gives at most one entry a core cycle and the noc side one a noc
+cycle. The core takes a beat from the read data FIFO in every core cycle in
+which one is waiting, since every read already has its space reserved. The
+R channel brings up to 1.176 beats a core cycle, so during a long burst the
+eight-entry FIFO fills and ``m_axi_rready`` falls for a cycle now and then,
+and a 128-beat fill takes about 128 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -434,18 +517,25 @@ takes at most one entry a core cycle and the noc side one a noc cycle.
    * - write data
      - core to noc
      - data[255:0], last
-     - 16
+     - 8
    * - read data
      - noc to core
      - id, data[255:0], resp, last
-     - 16
+     - 8
    * - write response
      - noc to core
      - resp
      - 4
 
-No configuration crosses between ``cfg_clk`` and ``noc_clk``; the core
-computes every address and sends it with its request.
+No configuration crosses between ``cfg_clk`` and ``noc_clk``. The core
+computes every address and sends it with its request. The AR channel serves
+the fetch FIFO first and the read request FIFO after it, and W beats follow
+their AW bursts in order.
+
+The crossing tells the core whether it is up through ``link_up``, a core
+clock flop. While it is 0, every core-side valid and ready of the six FIFOs
+is 0. When it falls, every request whose response the core has not taken is
+lost, and the core retries once it rises again.
 
 Resets
 ------
@@ -457,22 +547,58 @@ flops have no reset.
 
 The two halves of the core and noc boundary are never reset one without the
 other. Each side has a handshake phase, a two-bit Gray code that the other
-side samples through a synchroniser: RUN, STOP, CLEAR and LEAVE. A side
-goes to STOP on its own reset or when it sees the other side stop. In STOP
-it freezes its FIFO halves, and the noc side closes its open write bursts
-and collects its outstanding responses (during a core reset) or abandons
-them (during its own reset, when the fabric port is reset too). Once both
-sides are stopped and drained, both go to CLEAR, which holds every pointer
-and pointer synchroniser at zero on both halves at overlapping times. A
-side leaves CLEAR when its own reset has ended and the other side has
-cleared, and it returns to RUN through LEAVE. Its ports stay not ready until
-RUN, so the release follows the handshake and not a fixed count.
+side samples through a two-flop synchroniser, so every step changes one
+bit.
+
+.. list-table:: Handshake phases of one side
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - phase
+     - code
+     - meaning and exit
+   * - RUN
+     - 00
+     - Normal operation. Left to STOP on the side's own reset (taken
+       through two more flops, so that it reaches the phase on a clock
+       edge) or when the other side is seen in STOP or CLEAR.
+   * - STOP
+     - 01
+     - The side's FIFO halves are frozen and its ports are not ready. Left
+       to CLEAR once the other side is seen in STOP or CLEAR and the side's
+       own work is drained. The noc side is drained when every open write
+       burst has been closed with zero-strobe beats and every outstanding R
+       beat and B response has arrived and been dropped.
+   * - CLEAR
+     - 11
+     - The side's FIFO halves and pointer synchronisers are held at zero.
+       Left to LEAVE when the side's own reset has been released and the
+       other side has cleared too.
+   * - LEAVE
+     - 10
+     - Left to RUN at the next edge. ``link_up`` rises when the core side
+       is back in RUN.
+
+Both halves of every FIFO are thus cleared together, and neither is ever
+reset alone. During a noc reset every ``m_axi`` valid and ready is 0, and
+the fabric port is reset with it, so nothing outstanding arrives later.
+During a core reset the noc side keeps ``m_axi_rready`` and ``m_axi_bready``
+at 1, completes what the fabric has started and drops the data.
+
+The two resets release differently. After a noc reset alone the crossing is
+up again within 32 core cycles of ``noc_rst_n`` rising. After a core reset
+the noc side must first collect every response outstanding at the reset,
+so the crossing comes back only once the fabric has answered them all. That
+takes as long as the fabric's slowest response, and with a 128-beat fetch
+in flight it can be a few hundred cycles, so the core reset release has no
+fixed bound.
 
 After a noc reset the core side keeps its own state. A node fetch in flight
 restarts from beat 0 into the same buffer, spill bursts without B are
 written again, and read-back restarts from its read index. A beat or error
 of an abandoned fetch is forgotten. A core reset discards every ray, and
-the noc side drops any data of transfers started before it.
+requests that the core pushed before it may still go out to the fabric,
+whose responses the noc side drops.
 
 A cfg reset returns the RW registers to their reset values and leaves the
 core running on its enable and configuration copy, since the core takes that
@@ -496,10 +622,29 @@ only QN, so each chain inverts at every flop. Clock gates are
 on ``scan_enable``. In shift mode every clock mux selects ``scan_clk``, and
 the SRAM wrappers hold chip enable low.
 
-The core tree holds about three quarters of the flops, so its six chains
-come to about 2,800 flops each. The noc domain holds the storage of the read
-data FIFO and the AXI4 register slices, about 5,000 flops in one chain,
-which sets the shift length.
+At 32 entries and with eight-entry data FIFOs the block holds about 14,000
+flops. The noc domain holds the storage of the read data FIFO and the AXI4
+register slices, about 3,500 flops in one chain, which sets the shift
+length. The core tree holds nearly all the rest, so its six chains come to
+about 1,700 flops each.
+
+Size
+----
+
+``QUEUES`` may lie between 32 and 96, and it was to be set to the value
+whose trial synthesis comes nearest 50,000 cells. At 32 entries the trial
+synthesis gave about 106,000 cells (18,200 flops), and at 64 entries about
+160,000 (25,700 flops), both with 16-entry data FIFOs across the crossing.
+Even the smallest legal value is far above the plan, so ``QUEUES`` is 32.
+The data FIFOs were then cut to eight entries, which removes about 4,200
+flops of FIFO storage. The queue table, scheduler and spill engine are the
+largest units after the AXI4 master, and no cell is added to reach a size.
+
+Fewer entries spill sooner, but they do not change the per-cycle rate. The
+throughput analysis was made with 64 entries. We ran its sustained workload
+again with 32 entries (``rss_model.py workload --set queues=32``, seeds 1
+to 3) and got 0.889 to 0.913 rays a cycle in and 0.844 to 0.869 out, so the
+0.8 target holds at 32.
 
 Floorplan
 ---------
@@ -534,29 +679,29 @@ The macros take 12,513 um2:
      - 1
      - 702
 
-We estimate the cells from their flops. The units hold about 22,000 flops,
-of which about 8,900 are FIFO storage across the crossing, 4,200 the queue
-table at 64 entries, 2,200 the ingress registers and 1,600 the allocator.
-As ``SDFHx1`` scan flops of 0.365 um2 they take about 8,000 um2. About
-28,000 other cells at an average of 0.10 um2 add 2,800 um2, for about
-10,800 um2 of cells.
+The plan estimated the cells from their flops: about 22,000 flops as
+``SDFHx1`` scan flops of 0.365 um2 (8,000 um2) and about 28,000 other cells
+at 0.10 um2 (2,800 um2), for about 10,800 um2 of cells. At 53% utilisation
+(cells and macros over the core area) that gives (10,800 + 12,513) / 0.53 =
+44,000 um2, a 2:1 core of 297.0 x 148.5 um.
 
-At 53% utilisation (cells and macros over the core area) the core is
-(10,800 + 12,513) / 0.53 = 44,000 um2. With a 2:1 outline that gives a
-core of 297.0 x 148.5 um, which is 5,500 sites by 550 rows. The floorplan
-script computes the outline the same way from the synthesised cell area;
-an earlier estimate of 8,600 um2 of cells gave 282 x 141 um. Figures
-here rest on the typical-only macro views and are estimates until the first
-synthesis.
+The first synthesis in the flow was made at 64 entries with 16-entry data
+FIFOs. It gave 178,450 cells and 20,900 um2 of cells, or 22,700 um2 with
+every flop counted at the area of its scan flop, and the floorplan script
+made the core 362.9 x 181.4 um from that, at 53.5%. The script computes the
+outline the same way from every synthesis, so the core shrinks again at 32
+entries with eight-entry FIFOs. Figures here rest on the typical-only macro
+views and are estimates.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The kit macros have all pins on their west edge on M4 and obstruct M1 to M4
 only. Each pair of macros faces a shared channel, so the west macro of a
-pair is mirrored (MY) and the east one is not (R0). Positions are the lower
-left corner of each macro in the 297.0 x 148.5 um core, to be snapped to
-the placement grid by the script.
+pair is mirrored (MY) and the east one is not (R0). The script places the
+node cache centred under the node pins and the pool under the ray output
+pins, so the positions move with the outline. The table gives the lower
+left corner of each macro in the planned 297.0 x 148.5 um core.
 
 .. list-table::
    :header-rows: 1
@@ -779,6 +924,62 @@ Protocol models
 Two Murphi models are run by ``make model`` outside CI, at the smallest
 sizes at which requests collide: one of the spill, read-back and node buffer
 protocol, and one of the queue table pipeline cycle by cycle. They check
-ownership of every block and ray, data, order and deadlock. Neither has
-been run yet. What they find, and what their writer decides, is added to
-this specification, and each counterexample becomes a testbench run.
+ownership of every block and ray, data, order and deadlock. Each fix is a
+switch in the model, so that its counterexample can be shown again. The
+rules as first written failed in these cases, and the fixes are the rules
+stated above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - #
+     - counterexample
+     - rule now
+   * - M1
+     - Ingress writes into the slots that a read-back burst counted on and
+       moves the tail to the other bank, so a later beat finds no block.
+     - Each read-back burst fills a whole block of its own (Read-back).
+   * - M2
+     - The spill victim is chosen as next stream and becomes current while
+       the spill engine still takes its blocks.
+     - Only ACTIVE entries are candidates, checked again at the choice
+       (Scheduler and prefetch).
+   * - M3
+     - A drained queue keeps its empty tail block and counts as spillable
+       with no ray, giving a burst of zero beats.
+     - The empty tail is released, and a victim must hold a ray (Pool and
+       blocks, Spill-out).
+   * - M4
+     - The next stream's read-back refills from the reserve until it holds
+       every block, and the current stream can never end.
+     - The next stream reads back only while the free map holds a block
+       (Pool and blocks).
+   * - M5
+     - A write error returns the held blocks while another burst's OKAY is
+       still to come, which then commits rays past the failed slots.
+     - Every held block goes back, and later responses are dropped without
+       commit (Commit points).
+   * - M6
+     - The release count frees the next stream's loaded buffer, and streams
+       stop for good.
+     - The count applies only to a buffer of neither the current nor the
+       next stream (Node cache).
+   * - M7
+     - A victim whose last block is held is freed before its write
+       responses, and a count that misses the held rays is copied.
+     - The entry stays SPILLING until every burst is answered (Queue
+       entries).
+   * - M8
+     - Two rays of a new treelet both see a miss in the registered lookup
+       and claim two entries.
+     - The claim compares the treelet again in its own cycle (Queue
+       entries).
+   * - M9
+     - A ray on its way and a readmission of its treelet open two entries.
+     - The same claim-cycle compare.
+
+The spill model runs with three treelets and four blocks of two slots, and
+the queue table model with two entries, three treelets and six blocks. The
+ray data, the bank arbitration and the node port data are left to the
+reference model and the testbench.
