@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# One checker run: check.sh NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass", or the text that the verifier must report for a rule that
-# is switched off to show that the property catches it.
+# usage: check.sh NAME MODEL EXPECT [CONSTANT=VALUE ...], EXPECT "pass" or the failure text
 set -euo pipefail
 
 name=$1

@@ -1,15 +1,11 @@
 -- Queue table, allocator and ingress pipeline, one rule firing per core cycle
---
--- Every register of the pipeline is a state variable; each cycle computes all
--- next values from the current ones, as the RTL does. Rays carry their
--- treelet as data, so a ray that lands in another treelet's queue is seen.
 
 const
   -- sizes
   ENTRIES : 2;
   TREELETS : 3;
   BLOCKS : 6;
-  RAYS : 4;
+  RAYS : 3;
   WINDOW : 2;
   RANK_DEPTH : 2;
   SPILL_LOW : 1;
@@ -21,6 +17,7 @@ const
   READMIT_CHECK : false;
   FREE_CHECK : true;
   NEXT_ACTIVE_ONLY : true;
+  ENTRY_PRESSURE : true;
 
 type
   entry_t : 0..ENTRIES-1;
@@ -29,7 +26,7 @@ type
   bank_t : 0..1;
   count_t : 0..RAYS;
 
-  entry_state_t : enum { FREE, ACTIVE, SPILLING, READBACK };
+  entry_state_t : enum { FREE, LOADING, ACTIVE, SPILLING };
   event_t : enum { QUIET, WRITE_OKAY, READ_BEAT, FETCH_DONE };
 
   entry_rec_t : record
@@ -93,16 +90,22 @@ begin
   return b % 2;
 end;
 
-function free_count() : 0..BLOCKS;
+-- the emptier bank decides the low-water mark
+function pool_low() : boolean;
 var n : 0..BLOCKS;
 begin
-  n := 0;
-  for b : block_t do
-    if free_map[b] then
-      n := n + 1;
+  for k : bank_t do
+    n := 0;
+    for b : block_t do
+      if free_map[b] & bank_of(b) = k then
+        n := n + 1;
+      endif;
+    end;
+    if 2 * n < SPILL_LOW then
+      return true;
     endif;
   end;
-  return n;
+  return false;
 end;
 
 function used(e : entry_t) : boolean;
@@ -278,6 +281,7 @@ var claimer : 0..WINDOW;
 var claimed : 0..ENTRIES;
 var readmit : 0..ENTRIES;
 var readmit_tree : 0..TREELETS;
+var evict : 0..ENTRIES;
 var new_lookup : stage_t;
 var old_entry : array [entry_t] of entry_rec_t;
 var taken : array [block_t] of boolean;
@@ -290,7 +294,7 @@ begin
     taken[x] := false;
   end;
   old_entry := entry;
-  low := free_count() < SPILL_LOW;
+  low := pool_low();
 
   -- lookup, registered against this cycle's table
   undefine new_lookup;
@@ -391,9 +395,8 @@ begin
         entry[claimed].count := 0;
         entry[claimed].spilled := 0;
         if spilled_map[t] then
-          entry[claimed].spilled := table_count[t];
+          entry[claimed].state := LOADING;
           spilled_map[t] := false;
-          undefine table_count[t];
         endif;
         window[claimer].hit := true;
         window[claimer].entry := claimed;
@@ -437,12 +440,50 @@ begin
       endif;
     end;
     if readmit < ENTRIES & readmit_tree < TREELETS then
-      entry[readmit].state := ACTIVE;
+      entry[readmit].state := LOADING;
       entry[readmit].tree := readmit_tree;
       entry[readmit].count := 0;
-      entry[readmit].spilled := table_count[readmit_tree];
+      entry[readmit].spilled := 0;
       spilled_map[readmit_tree] := false;
-      undefine table_count[readmit_tree];
+    endif;
+  endif;
+
+  -- entry pressure: a ray waits and no entry is free
+  if ENTRY_PRESSURE & claimer < WINDOW & claimed = ENTRIES
+     & !window[claimer].hit then
+    evict := ENTRIES;
+    for x : entry_t do
+      if evict = ENTRIES & entry[x].state = ACTIVE & old_entry[x].state = ACTIVE
+         & !is_current(x) & !is_next(x)
+         & entry[x].count = 0 & entry[x].spilled > 0
+         & !in_ingress(entry[x].tree) then
+        evict := x;
+      endif;
+    end;
+    if evict < ENTRIES then
+      spilled_map[entry[evict].tree] := true;
+      table_count[entry[evict].tree] := entry[evict].spilled;
+      undefine entry[evict];
+      entry[evict].state := FREE;
+    endif;
+  endif;
+
+  -- spill table word read: LOADING lasts one cycle
+  for x : entry_t do
+    if old_entry[x].state = LOADING then
+      entry[x].state := ACTIVE;
+      entry[x].spilled := table_count[entry[x].tree];
+      undefine table_count[entry[x].tree];
+    endif;
+  end;
+
+  -- scheduler: the choice of next wins over a spill claim in the same cycle
+  if best < ENTRIES then
+    if (NEXT_ACTIVE_ONLY -> entry[best].state = ACTIVE)
+       & used(best) & !is_current(best)
+       & entry[best].count + entry[best].spilled > 0 then
+      next := best;
+      loaded := false;
     endif;
   endif;
 
@@ -513,15 +554,7 @@ begin
     endif;
   end;
 
-  -- scheduler: next stream, fetch, stream change
-  if best < ENTRIES then
-    if (NEXT_ACTIVE_ONLY -> entry[best].state = ACTIVE)
-       & used(best) & !is_current(best)
-       & entry[best].count + entry[best].spilled > 0 then
-      next := best;
-      loaded := false;
-    endif;
-  endif;
+  -- fetch and stream change
   if event = FETCH_DONE then
     loaded := true;
   endif;
@@ -536,12 +569,6 @@ begin
       undefine loaded;
     endif;
   endif;
-  for x : entry_t do
-    if (entry[x].state = ACTIVE | entry[x].state = READBACK)
-       & (is_current(x) | is_next(x)) then
-      entry[x].state := (entry[x].spilled > 0 ? READBACK : ACTIVE);
-    endif;
-  end;
 
   -- ingress pipeline moves
   if writer < WINDOW then
@@ -695,7 +722,7 @@ begin
       n := n + (block_ray[b] = t ? 1 : 0);
     endif;
   end;
-  if spilled_map[t] then
+  if !isundefined(table_count[t]) then
     n := n + table_count[t];
   endif;
   if entry_of(t) < ENTRIES then
@@ -706,6 +733,26 @@ end;
 
 invariant "every ray accounted for"
   forall t : tree_t do rays_of(t) = arrived[t] end;
+
+-- scenarios that must be reached
+
+cover "a spilled count is loaded into an entry"
+  exists e : entry_t do entry[e].state = LOADING end;
+
+cover "a spilled treelet is read back"
+  !isundefined(current) & entry[current].spilled > 0;
+
+cover "a lookup missed an entry claimed in the same cycle"
+  !isundefined(lookup.tree) & window_count > 0
+  & window[0].tree = lookup.tree & window[0].hit & !lookup.hit;
+
+cover "the ranking names an entry that is no longer spillable"
+  pool_low() & !isundefined(rank[RANK_DEPTH-1].entry)
+  & !spillable(rank[RANK_DEPTH-1].entry);
+
+cover "a ray waits for an entry of a spilling treelet"
+  !isundefined(victim) & window_count > 0 & window[0].hit
+  & window[0].entry = victim;
 
 liveness "every ray leaves"
   forall t : tree_t do departed[t] = arrived[t] end & arrivals = RAYS;

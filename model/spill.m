@@ -1,8 +1,4 @@
--- Spill, read-back and node buffer protocol of the treelet ray-stream scheduler
---
--- Each rule is one message or one atomic step of a unit. Fields that are idle
--- are undefined, and a message that arrives in a state that does not expect it
--- is an error.
+-- Spill, read-back and node buffer messages; an unexpected message is an error
 
 const
   -- sizes
@@ -694,7 +690,7 @@ begin
   clear_all();
   plan_rays();
 
-  -- second review, case 1
+  -- current stream in memory, next stream fetching
   if START = 1 then
     current := 0;
     current_buffer := 0;
@@ -1409,6 +1405,34 @@ invariant "loaded buffer holds its treelet's nodes"
   forall b : buffer_t do
     buffer_state[b] = LOADED -> !buffer_wrong[b]
   end;
+
+-- scenarios that must be reached, in the checkers that allow them
+
+cover "a write error with a burst still to answer"
+  START = 1 | ERRORS = 0 | drain > 0;
+
+cover "a read-back beat dropped on an error"
+  START = 0 | ERRORS = 0 | lost > 0;
+
+cover "a node fetch that failed"
+  ERRORS = 0 | exists b : buffer_t do
+    buffer_state[b] = FILLING & !isundefined(buffer_error[b]) & buffer_error[b] end;
+
+cover "a block spilled as two bursts"
+  START = 1 | held_count = 2 & held[0].block = held[1].block;
+
+cover "a fetch retried after a noc reset"
+  RESETS = 0 | exists b : buffer_t do fetch_retry[b] end;
+
+cover "a held burst rewritten after a noc reset"
+  RESETS = 0 | START = 1 | resets_left = 0 & held_count > 0 & !held[0].issued;
+
+cover "a ray waits in the output FIFO while its buffer counts idle"
+  ERRORS = 0 | out_count > 0 & exists b : buffer_t do
+    !isundefined(idle[b]) & buffer_tree[b] = ray_tree[out_fifo[0]] end;
+
+cover "the next stream reads back"
+  MEMORY_1 = 0 | !isundefined(next) & in_flight(next) > 0;
 
 liveness "every ray leaves or is counted lost"
   arrived = RAYS & forall r : ray_t do fate[r] != LIVE end;
