@@ -18,7 +18,15 @@ bench:
 mutants:
 	signoff run signoff/rss.toml --only lock,design,bench,mutants --out build/signoff_function
 
+# CI: function checks, flow through global placement, early sign-off and the
+# floorplan targets on the placed database
+ci:
+	signoff run signoff/rss.toml --only lock,design,bench,mutants --out build/ci/function -j 4
+	$(MAKE) place_gp
+	signoff run signoff/rss.toml --early build/flow/results/3_3_place_gp.odb --out build/ci/early -j 4
+	$(MAKE) check_floorplan
+
 -include model/model.mk
 -include flow/flow.mk
 
-.PHONY: help bench mutants
+.PHONY: help bench mutants ci

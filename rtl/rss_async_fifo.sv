@@ -1,0 +1,106 @@
+// Dual-clock FIFO with Gray-coded pointers and 2**DEPTH_LOG2 entries.
+// Each half has an enable (normal operation) and a clear (pointers held at
+// zero). With neither, the half is frozen: it accepts and offers nothing and
+// keeps its pointers, so the other half can be stopped first. The parent must
+// clear both halves at overlapping times, never one alone.
+
+module rss_async_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 2
+) (
+  input  logic             write_clk,
+  input  logic             write_enable,
+  input  logic             write_clear,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+
+  input  logic             read_clk,
+  input  logic             read_enable,
+  input  logic             read_clear,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH         = 1 << DEPTH_LOG2;
+  localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
+
+  // Full when the pointers differ only in their two top Gray bits
+  localparam logic [POINTER_WIDTH-1:0] FULL_MASK = POINTER_WIDTH'(3) << (DEPTH_LOG2 - 1);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  // Pointers and flags
+  logic [POINTER_WIDTH-1:0] write_binary;
+  logic [POINTER_WIDTH-1:0] write_gray;
+  logic [POINTER_WIDTH-1:0] write_binary_next;
+  logic [POINTER_WIDTH-1:0] write_gray_next;
+  logic [POINTER_WIDTH-1:0] read_gray_in_write;
+  logic                     write_full;
+  logic                     write_push;
+  logic [POINTER_WIDTH-1:0] read_binary;
+  logic [POINTER_WIDTH-1:0] read_gray;
+  logic [POINTER_WIDTH-1:0] read_binary_next;
+  logic [POINTER_WIDTH-1:0] read_gray_next;
+  logic [POINTER_WIDTH-1:0] write_gray_in_read;
+  logic                     read_empty;
+  logic                     read_pop;
+
+  // Write half
+  rss_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_read_pointer_sync (
+    .clk      (write_clk),
+    .data_in  (read_gray),
+    .data_out (read_gray_in_write)
+  );
+
+  assign write_ready = write_enable & ~write_full;
+
+  assign write_push = write_valid & write_ready;
+
+  assign write_binary_next = write_clear ? '0 : write_binary + POINTER_WIDTH'(write_push);
+
+  assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
+
+  always_ff @(posedge write_clk) begin
+    write_binary <= write_binary_next;
+    write_gray   <= write_gray_next;
+    write_full   <= (write_gray_next == (read_gray_in_write ^ FULL_MASK));
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_push) begin
+      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+    end
+  end
+
+  // Read half
+  rss_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_write_pointer_sync (
+    .clk      (read_clk),
+    .data_in  (write_gray),
+    .data_out (write_gray_in_read)
+  );
+
+  assign read_valid = read_enable & ~read_empty;
+
+  assign read_pop = read_valid & read_ready;
+
+  assign read_binary_next = read_clear ? '0 : read_binary + POINTER_WIDTH'(read_pop);
+
+  assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+
+  always_ff @(posedge read_clk) begin
+    read_binary <= read_binary_next;
+    read_gray   <= read_gray_next;
+    read_empty  <= (read_gray_next == write_gray_in_read);
+  end
+
+  // Storage is written on write_clk and read here only after the entry's
+  // pointer has passed the synchroniser; the path is bounded in the SDC.
+  assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+
+endmodule

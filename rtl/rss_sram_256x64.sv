@@ -1,0 +1,26 @@
+// 256x64 single-port SRAM, chip enable held low in scan mode
+
+module rss_sram_256x64 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic macro_enable;
+
+  assign macro_enable = ce & ~scan_mode;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
