@@ -1,0 +1,106 @@
+# Physical design of rss with OpenROAD-flow-scripts, included by the top
+# Makefile. Each stage keeps its database under FLOW_BUILD/results and is
+# made again when its own scripts or the stage before it change.
+
+FLOW_BUILD ?= build/flow
+FLOW_CORES ?= 8
+FLOW_CPUS ?= 0-7
+RTL_FILES ?= $(wildcard rtl/*.sv)
+
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_FUNC_SDC ?= flow/rss_func.sdc
+FLOW_SDC := $(FLOW_FUNC_SDC) flow/rss_environment.sdc
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	RESULTS_DIR=$(FLOW_RESULTS) \
+	LOG_DIR=$(FLOW_LOGS) \
+	REPORTS_DIR=$(FLOW_BUILD)/reports \
+	OBJECTS_DIR=$(FLOW_BUILD)/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	RSS_RTL_FILES="$(RTL_FILES)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# The first session that reads the SDC fails the stage on a name that
+# matches nothing
+sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid objects)" $(1); then rm -f $(2); false; fi
+
+FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
+
+.PHONY: synth floorplan place place_gp cts route final check_floorplan flow_ci flow_target
+
+# Synthesis. The netlist depends on the RTL and the settings; the constraints
+# are read again on their own when only they change.
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk
+	rm -f $(FLOW_RESULTS)/1_*
+	$(ORFS) $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
+	cp $(FLOW_FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	$(call sdc_matches,$(FLOW_LOGS)/1_synth.log,$@)
+
+# Outline from the synthesised area
+$(FLOW_BUILD)/outline.env: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl
+	mkdir -p $(FLOW_LOGS)
+	RSS_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb RSS_OUTLINE=$@ \
+		$(FLOW_OPENROAD) flow/outline.tcl > $(FLOW_LOGS)/2_0_outline.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/2_0_outline.log; false)
+
+# Floorplan: outline, pins, macros, scan flops, taps and power grid
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/outline.env $(FLOORPLAN_SCRIPTS) flow/layout.mk
+	. $(FLOW_BUILD)/outline.env && $(ORFS) do-floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
+
+# Global placement, scan stitching and the checks that CI runs on it
+PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl
+
+place_gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/layout.mk
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Timing repair and detailed placement
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	RSS_ODB=$< $(FLOW_OPENROAD) signoff/check_floorplan.tcl
+
+flow_ci: check_floorplan
+
+# Clock tree, routing and final views
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl $(FLOW_SDC)
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# Any other target of the underlying flow, such as FLOW_TARGET=gui_3_place
+# or FLOW_TARGET="run RUN_SCRIPT=script.tcl"
+flow_target:
+	$(ORFS) $(FLOW_TARGET)

@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Every endpoint constrained, every register clocked, no loop. Ports are
+# held to their budgets by the SDC itself, and the reset inputs have only a
+# bound.
+estimate_parasitics -placement
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  utl::error FLW 40 "check_setup found unconstrained or unclocked logic"
+}
