@@ -270,15 +270,15 @@ module rss_ingress #(
     end
   end
 
-  // Starved: the lookup waits for a free entry, or a full window waits for
-  // blocks, for sixteen cycles in a row. The spill engine then frees space
-  // even when the free-block count is not yet below its low-water mark.
+  // Starved: the lookup waits for a free entry, or a full window has no
+  // block for any of its rays, for sixteen cycles in a row. The spill engine
+  // then frees space even when the pool is not yet below its low-water mark.
   always_ff @(posedge clock) begin
     if (reset) begin
       starve_count <= '0;
       starved <= 1'b0;
     end else begin
-      if ((lookup_valid && !lookup_resolved) || (window_count == 3'd4 && !window_grant_valid)) begin
+      if ((lookup_valid && !lookup_resolved) || (window_count == 3'd4 && window_banks == '0)) begin
         if (starve_count != 4'hf) begin
           starve_count <= starve_count + 4'd1;
         end
