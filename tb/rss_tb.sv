@@ -390,8 +390,10 @@ module rss_tb;
     end
   endtask
 
+  // A reset that falls on a clock edge races the reset synchroniser in simulation, so move it a quarter period on
   task automatic noc_reset_on();
     reset_span_t span;
+    #(0.25 * noc_period);
     noc_rst_n = 0;
     span.fall = $realtime;
     span.rise = -1.0;
@@ -605,9 +607,11 @@ module rss_tb;
         end
       end
     end
+    // A stream starts after a fetch, or on nodes still loaded, and then gives a run of its own on the output
     read_register(REG_STREAMS, value);
-    if (longint'(value) < output_runs) begin
-      fail($sformatf("STREAMS reads %0d, but the output changed treelet %0d times", value, output_runs));
+    if (longint'(value) < output_runs || longint'(value) > output_runs + expect_node_fetches + 2) begin
+      fail($sformatf("STREAMS reads %0d, with %0d treelet runs on the output and %0d node fetches", value, output_runs,
+                     expect_node_fetches));
     end
     note($sformatf("counters: in %0d out %0d spilled %0d read back %0d lost %0d fetches %0d write errors %0d fetch errors %0d streams %0d",
                    expect_rays_in, expect_rays_out, expect_rays_spilled, expect_rays_read_back, expect_rays_lost, expect_node_fetches,
@@ -909,8 +913,41 @@ module rss_tb;
     check_status_idle();
   endtask
 
+  // A few rays of a treelet below STREAM_MIN stream once their age reaches AGE_LIMIT, counted every 256 cycles, and
+  // then wait for their node fetch
+  task automatic age_probe(logic [7:0] treelet, int unsigned age_limit);
+    longint start;
+    longint out_start;
+    longint delay;
+    source_mode = SOURCE_LIST;
+    send_list(treelet, 3);
+    wait_list_sent(2000);
+    start = core_cycle;
+    out_start = rays_out_total;
+    while (rays_out_total == out_start && core_cycle - start < 3000 && !stopping()) begin
+      @(posedge core_clk);
+    end
+    delay = core_cycle - start;
+    if (delay < longint'(age_limit - 1) * 256 + 200 || delay > longint'(age_limit) * 256 + 300) begin
+      fail($sformatf("treelet %0d with 3 rays, STREAM_MIN 1000 and AGE_LIMIT %0d streamed %0d cycles after its rays arrived (%0d to %0d expected)",
+                     treelet, age_limit, delay, (age_limit - 1) * 256 + 200, age_limit * 256 + 300));
+    end
+    note($sformatf("treelet %0d streamed on age %0d cycles after its rays arrived", treelet, delay));
+    core_cycles(100);
+  endtask
+
   task automatic test_node();
     setup_bases();
+
+    // Streams started by age, the second time on a fresh entry after its buffer was released
+    configure(1000, 4, 16, 16);
+    enable_block();
+    age_probe(8'h31, 4);
+    age_probe(8'h52, 4);
+    age_probe(8'h31, 4);
+    drain(4000);
+    disable_block();
+
     configure(32, 1, 16, 16);
     enable_block();
     node_background_permille = 300;
