@@ -1,0 +1,40 @@
+Testbench on the RTL
+====================
+
+The sign-off command built the bench with Verilator and ran its ten runs on the
+RTL of commit ``3ab8eb1`` with the bench of ``d2387a8``
+(``signoff run signoff/rss.toml --only lock,design,bench``). All sixteen items
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - target
+   * - bench_in_rate_permille (workload)
+     - 853
+     - at least 800
+   * - bench_out_rate_permille (workload)
+     - 810
+     - at least 800
+   * - bench_peak_rate_permille (peak)
+     - 1000
+     - at least 1000
+   * - bench_cycles (workload)
+     - 100,230
+     -
+
+Seeds 2 to 5 of the workload gave 851 to 861 in and 809 to 820 out. The
+output margin is small (1 to 2.5%), and at 64 or 96 queues with a 16-entry
+read FIFO the workload reached only 753/719 and 716/684, so the rate depends on
+the queue count more than the requirement expects. The cause has not been
+found.
+
+Before this run the review run failed at 10,356 ns with ``m_axi outputs during
+noc reset: ... rready 1 bready 1``. The bench asserted ``noc_rst_n`` on a
+``noc_clk`` edge and judged the outputs at that same edge, where the order of
+the reset synchroniser's asynchronous assertion and the flop update is a race in
+simulation. The bench now asserts its noc resets a quarter period after an
+edge; the interface counts reset values from the first edge after the reset
+falls.

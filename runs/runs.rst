@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derate and the specification's
+uncertainty, ideal clocks, placement parasitics. The SRAM views are typical
+only, so every figure that includes a macro path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-q64
+     - working copy before ``d4488cf``, QUEUES 64
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 20,900 (178,450 cells)
+     - :doc:`synth-q64`
+   * - place-q32
+     - working copy before ``d4488cf``, QUEUES 32
+     - detailed placement
+     - -463
+     - -1,676
+     - not run
+     - not run
+     - not run
+     - 15,880 (132,176 cells)
+     - :doc:`place-q32`
+   * - bench-3ab8eb1
+     - ``3ab8eb1`` with bench ``d2387a8``
+     - RTL simulation
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - :doc:`bench`
