@@ -38,3 +38,28 @@ the reset synchroniser's asynchronous assertion and the flop update is a race in
 simulation. The bench now asserts its noc resets a quarter period after an
 edge; the interface counts reset values from the first edge after the reset
 falls.
+
+Mutants
+-------
+
+``signoff run signoff/rss.toml --only lock,design,bench,mutants`` on the same
+commits passed the mutant check (the bars are 26 of 30 over all modules and 14
+of 20 in control logic). Three mutants survived, and each still needs a better
+test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what the bench misses
+   * - 29 (all)
+     - bit 10 of a loaded spilled count in the queue table stuck at 0
+     - no run readmits a treelet with 1,024 or more rays in memory
+   * - 103 (control)
+     - the entry-wait condition of the spill engine's entry pressure stuck at 1
+     - whole-queue spilling after 16 cycles of entry wait is not told apart
+       from spilling at once
+   * - 109 (control)
+     - the free test in the queue table's high-end free-entry search stuck at 1
+     - no run fills every entry so that the high-end search must skip a busy one
