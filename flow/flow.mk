@@ -80,7 +80,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
-	RSS_ODB=$< $(FLOW_OPENROAD) signoff/check_floorplan.tcl
+	RSS_ODB=$< RSS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_OPENROAD) signoff/check_floorplan.tcl
 
 flow_ci: check_floorplan
 
@@ -89,6 +89,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl $(FLOW_SDC)
 	$(ORFS) do-cts
+	$(call sdc_matches,$(FLOW_LOGS)/4_1_cts.log,$@)
 
 route: $(FLOW_RESULTS)/5_route.odb
 

@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 
   set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block "${name}_scan_out"]
+  }
   dict for {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }

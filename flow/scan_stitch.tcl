@@ -7,34 +7,34 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # Clock port behind a clock pin, through buffers, clock gates and the root
-# muxes (functional input A1)
+# muxes (functional input A1). Each net is traced once.
 proc clock_port {net} {
-  set seen 0
-  while {$net ne "NULL" && $seen < 64} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {[info exists ::scan_clock_port($name)]} {
+    return $::scan_clock_port($name)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port eq ""} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      switch -glob [[$inst getMaster] getName] {
+        ICG* {set port [clock_port [[$inst findITerm CLK] getNet]]}
+        AO22* {set port [clock_port [[$inst findITerm A1] getNet]]}
+        default {set port [clock_port [[$inst findITerm A] getNet]]}
       }
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match AO22* $master]} {
-      set net [[$inst findITerm A1] getNet]
-    } else {
-      set net [[$inst findITerm A] getNet]
-    }
-    incr seen
   }
-  return ""
+  set ::scan_clock_port($name) $port
+  return $port
 }
 
 set domains {core_clk {} noc_clk {} cfg_clk {}}

@@ -1,6 +1,7 @@
-# Floorplan and scan targets on a placed database (RSS_ODB), against the
-# flow's settings and the specification's limits. Run with openroad -exit;
-# any miss ends it with status 1.
+# Floorplan and scan targets on a placed database (RSS_ODB) and its
+# floorplan (RSS_FLOORPLAN_ODB), against the flow's settings and the
+# specification's limits. Run with openroad -exit; any miss ends it with
+# status 1.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 read_db $::env(RSS_ODB)
@@ -39,20 +40,29 @@ set limit_supply [setting $root/signoff/rss.limits.toml {^top_supply_layer\s*=\s
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $limit_top] getRoutingLevel]
 
-# Utilisation: cells, taps and macros over the core, 53% to start
+# Utilisation: cells, taps and macros over the core, 53% in the floorplan.
+# Placement then adds port buffers and resizes, so the placed figure is
+# only reported.
+proc utilisation {block} {
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller]} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(RSS_FLOORPLAN_ODB)
+set start [utilisation [[$start_db getChip] getBlock]]
+result [expr {abs($start - 53.0) <= 0.5}] [format "floorplan utilisation %.1f%% (53%% start), placed %.1f%%" $start [utilisation $block]]
+
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} {
-    continue
-  }
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
-result [expr {abs($utilisation - 53.0) <= 1.0}] [format "utilisation %.1f%% (53%% start, within 1 point)" $utilisation]
 
 # Outline: 2:1, long side north
 set die [$block getDieArea]
