@@ -980,6 +980,8 @@ stated above.
      - The same claim-cycle compare.
 
 The spill model runs with three treelets and four blocks of two slots, and
-the queue table model with two entries, three treelets and six blocks. The
-ray data, the bank arbitration and the node port data are left to the
+the queue table model with two entries, three treelets and six blocks. Both
+carry each ray's identity and treelet tag, and the queue table model has the
+per-bank priority of read-back, egress and ingress. Ray contents, the full
+arbitration rule with spill reads and the node port data are left to the
 reference model and the testbench.
