@@ -4,7 +4,9 @@
 // as they empty (the head, or the head and the next block together). Reads are
 // issued only against credit in a four-entry output FIFO, which feeds the
 // ray_out register. After each release the next block is loaded again from the
-// link table, so for one cycle only the head can be read.
+// link table, so for one cycle only the head can be read. The read request
+// to the pool leaves from flops, set a cycle ahead from the slots that this
+// cycle's read leaves.
 
 module rss_egress #(
   parameter int QUEUES = 64,
@@ -69,7 +71,6 @@ module rss_egress #(
   logic head_readable;
   logic next_readable;
   logic active;
-  logic can_read;
   logic [2:0] reserved;
   logic [1:0] head_first_slot;
   logic [1:0] next_first_slot;
@@ -81,8 +82,23 @@ module rss_egress #(
   logic [3:0] next_remaining;
   logic release_head;
   logic release_next;
-  logic head_open;
-  logic next_open;
+
+  // read requests registered one cycle ahead
+  logic head_request;
+  logic [1:0] head_request_slot;
+  logic next_request;
+  logic [1:0] next_request_slot;
+  logic [2:0] reserved_after;
+  logic head_known_after;
+  logic [3:0] head_slots_after;
+  logic next_known_after;
+  logic [3:0] next_slots_after;
+  logic [6:0] linked_block;
+  logic [3:0] linked_slots;
+  logic [6:0] after_next_block;
+  logic [3:0] after_next_slots;
+  logic head_open_after;
+  logic next_open_after;
   logic yield_tail;
 
   // read pipeline and FIFO
@@ -103,18 +119,17 @@ module rss_egress #(
   assign next_is_tail = next == tail;
   assign head_slots = slot_valid[head];
   assign next_slots = slot_valid[next];
-  assign can_read = reserved != 3'd4;
-  assign head_open = active && can_read && head_slots != 4'b0000;
-  assign next_open = active && can_read && next_valid && next_slots != 4'b0000;
 
   // Egress waits while its only readable block is the open tail and a window
   // ray of the stream can fill it, so that filling and draining one block do
   // not alternate.
   assign yield_tail = window_current
                       && !tail_full
-                      && ((head_open && head_is_tail) || (!head_open && next_open && next_is_tail));
-  assign head_readable = head_open && !yield_tail;
-  assign next_readable = next_open && !yield_tail;
+                      && ((head_request && head_is_tail) || (!head_request && next_request && next_is_tail));
+
+  // A request implies a valid head in this cycle.
+  assign head_readable = current_valid && !stream_start && head_request && !yield_tail;
+  assign next_readable = current_valid && !stream_start && next_request && !yield_tail;
 
   function automatic logic [1:0] first_slot(input logic [2:0] slots);
     if (slots[0]) begin
@@ -129,8 +144,8 @@ module rss_egress #(
     return 2'd3;
   endfunction
 
-  assign head_first_slot = first_slot(head_slots[2:0]);
-  assign next_first_slot = first_slot(next_slots[2:0]);
+  assign head_first_slot = head_request_slot;
+  assign next_first_slot = next_request_slot;
 
   // bank options
   always_comb begin
@@ -195,6 +210,50 @@ module rss_egress #(
       next <= link_table[head];
       next_valid <= head_valid && !head_is_tail && !release_head && !stream_start;
     end
+  end
+
+  // Requests for the next cycle, from the slots left after this cycle's read.
+  // A block not yet loaded is looked up through the link table. A head loaded
+  // from the queue table asks one cycle later.
+  assign reserved_after = reserved + 3'(granted) - 3'(fifo_pop);
+  assign linked_block = link_table[head];
+  assign linked_slots = slot_valid[linked_block];
+  assign after_next_block = link_table[next];
+  assign after_next_slots = slot_valid[after_next_block];
+
+  always_comb begin
+    head_known_after = active && !(release_head && head_is_tail);
+    head_slots_after = head_remaining;
+    if (release_head) begin
+      if (!next_valid) begin
+        head_slots_after = linked_slots;
+      end else begin
+        head_slots_after = next_remaining;
+        if (release_next) begin
+          head_slots_after = after_next_slots;
+        end
+      end
+    end
+  end
+
+  assign next_known_after = active && !release_head && !head_is_tail;
+  assign next_slots_after = next_valid ? next_remaining : linked_slots;
+  assign head_open_after = head_known_after && reserved_after != 3'd4 && head_slots_after != 4'b0000;
+  assign next_open_after = next_known_after && reserved_after != 3'd4 && next_slots_after != 4'b0000;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_request <= 1'b0;
+      next_request <= 1'b0;
+    end else begin
+      head_request <= head_open_after;
+      next_request <= next_open_after;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    head_request_slot <= first_slot(head_slots_after[2:0]);
+    next_request_slot <= first_slot(next_slots_after[2:0]);
   end
 
   // read pipeline
