@@ -284,6 +284,7 @@ module rss_tb;
       #(core_period / 2.0);
       core_clk = 1;
       core_cycle++;
+      core_edge_time = $realtime;
       if (!cfg_phase) begin
         cfg_clk = 1;
         cfg_cycle++;
@@ -304,6 +305,7 @@ module rss_tb;
       #(noc_period / 2.0);
       noc_clk = 1;
       noc_cycle++;
+      noc_edge_time = $realtime;
       #(noc_period / 2.0);
       noc_clk = 0;
     end
@@ -356,9 +358,31 @@ module rss_tb;
     history_rays_out[int'(core_cycle % 256)] = expect_rays_out;
   end
 
-  // Reset drivers
+  // Reset drivers. A reset input never changes within 20 ps of a clock edge, so that the edge at which it acts is
+  // defined in simulation.
+  realtime core_edge_time = 0.0;
+  realtime noc_edge_time = 0.0;
+
+  function automatic bit near_edge();
+    if ($realtime - core_edge_time < 0.02 || core_edge_time + core_period - $realtime < 0.02) begin
+      return 1;
+    end
+    if ($realtime - noc_edge_time < 0.02 || noc_edge_time + noc_period - $realtime < 0.02) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic away_from_edges();
+    #(0.001);
+    while (near_edge()) begin
+      #(0.02);
+    end
+  endtask
+
   task automatic core_reset_on();
     reset_span_t span;
+    away_from_edges();
     core_rst_n = 0;
     span.fall = $realtime;
     span.rise = -1.0;
@@ -381,6 +405,7 @@ module rss_tb;
 
   // The core takes CTRL.ENABLE as it stands, and a copy of the configuration if it is 1
   task automatic core_reset_off();
+    away_from_edges();
     core_rst_n = 1;
     core_resets[core_resets.size() - 1].rise = $realtime;
     core_enable = cfg_rst_n && reg_ctrl[0];
@@ -394,6 +419,7 @@ module rss_tb;
   task automatic noc_reset_on();
     reset_span_t span;
     #(0.25 * noc_period);
+    away_from_edges();
     noc_rst_n = 0;
     span.fall = $realtime;
     span.rise = -1.0;
@@ -403,12 +429,14 @@ module rss_tb;
   endtask
 
   task automatic noc_reset_off();
+    away_from_edges();
     noc_rst_n = 1;
     noc_resets[noc_resets.size() - 1].rise = $realtime;
   endtask
 
   task automatic cfg_reset_on();
     reset_span_t span;
+    away_from_edges();
     cfg_rst_n = 0;
     span.fall = $realtime;
     span.rise = -1.0;
@@ -428,6 +456,7 @@ module rss_tb;
   endtask
 
   task automatic cfg_reset_off();
+    away_from_edges();
     cfg_rst_n = 1;
     cfg_resets[cfg_resets.size() - 1].rise = $realtime;
   endtask
@@ -1009,7 +1038,6 @@ module rss_tb;
   endtask
 
   task automatic test_errors();
-    longint aw_mark;
     setup_bases();
     configure(40, 1, 32, 48);
     enable_block();
@@ -1022,7 +1050,6 @@ module rss_tb;
     wait_event(EVENT_AW, 4, 8000, "four spill bursts");
     inject_write_errors = 1;
     wait_event(EVENT_WRITE_ERRORS, 1, 8000, "a spill write error");
-    aw_mark = aw_handshakes;
     noc_cycles(600);
     expect_register(REG_ERROR);
     expect_register(REG_WRITE_ERRORS);
@@ -1064,7 +1091,6 @@ module rss_tb;
     logic [31:0] value;
     logic [31:0] data;
     logic [31:0] old_value;
-    logic [31:0] mask;
     bit read_after_write;
 
     writable = '{REG_SPILL_BASE_LO, REG_SPILL_BASE_HI, REG_NODE_BASE_LO, REG_NODE_BASE_HI, REG_STREAM_MIN, REG_AGE_LIMIT,

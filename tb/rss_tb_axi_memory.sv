@@ -114,8 +114,6 @@ module rss_tb_axi_memory
   logic previous_wvalid = 0;
   logic previous_wready = 0;
   logic [288:0] previous_w = 0;
-  logic previous_rready = 0;
-  logic previous_bready = 0;
 
   bit reset_at_edge = 0;
   bit was_in_reset = 1;
@@ -588,7 +586,6 @@ module rss_tb_axi_memory
       note($sformatf("B %h len %0d resp %0d%s", b_burst.address, b_burst.length, bresp, b_burst.without_effect ? " (without effect)" : ""));
     end
     b_busy = 0;
-    b_handshakes++;
     writes_per_treelet[b_burst.treelet]--;
     if (!fresh(b_burst.epoch, b_burst.stale)) begin
       return;
@@ -780,8 +777,6 @@ module rss_tb_axi_memory
     previous_wvalid = wvalid;
     previous_wready = wready;
     previous_w = w_now;
-    previous_rready = rready;
-    previous_bready = bready;
   endtask
 
 endmodule

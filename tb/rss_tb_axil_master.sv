@@ -64,7 +64,6 @@ module rss_tb_axil_master
   logic previous_rready = 0;
   logic [33:0] previous_r = 0;
   bit reset_at_edge = 0;
-  longint accesses = 0;
 
   initial begin
     awaddr = 0;
@@ -247,7 +246,6 @@ module rss_tb_axil_master
       ar_delay = random_below(delay_max + 1);
     end
     active = 1;
-    accesses++;
   endtask
 
   task automatic finish();
@@ -284,9 +282,5 @@ module rss_tb_axil_master
     value = read_data;
     read_after_write = read_accepted >= write_accepted;
   endtask
-
-  function automatic bit idle();
-    return !active;
-  endfunction
 
 endmodule

@@ -45,9 +45,8 @@ package rss_tb_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
-  // Reset timing: 16 cfg_clk cycles minimum, handshake within 32 of the slowest clock
+  // Minimum reset length in cfg_clk cycles
   localparam int unsigned RESET_MIN_CFG_CYCLES = 16;
-  localparam int unsigned RESET_RELEASE_CFG_CYCLES = 32;
 
   // Node port latency in core cycles
   localparam int unsigned NODE_LATENCY = 3;
@@ -192,7 +191,6 @@ package rss_tb_pkg;
   int unsigned core_release = RELEASE_RESET;
   int unsigned core_age_limit = AGE_LIMIT_RESET;
   int unsigned core_spill_low = SPILL_LOW_RESET;
-  int unsigned core_spill_max = SPILL_MAX_RESET;
 
   // The core's enable: it follows each CTRL write three core edges after the write's handshake edge
   bit core_enable = 0;
@@ -244,7 +242,6 @@ package rss_tb_pkg;
     core_release = reg_release;
     core_age_limit = reg_age_limit;
     core_spill_low = reg_spill_low;
-    core_spill_max = reg_spill_max;
   endfunction
 
   // Reset history of each input, as times of falling and rising edges
@@ -273,21 +270,6 @@ package rss_tb_pkg;
 
   function automatic bit core_reset_overlaps(realtime from, realtime to);
     return span_overlaps(core_resets, from, to);
-  endfunction
-
-  function automatic bit noc_reset_overlaps(realtime from, realtime to);
-    return span_overlaps(noc_resets, from, to);
-  endfunction
-
-  function automatic bit cfg_reset_overlaps(realtime from, realtime to);
-    return span_overlaps(cfg_resets, from, to);
-  endfunction
-
-  function automatic realtime last_core_reset_rise();
-    if (core_resets.size() == 0) begin
-      return 0.0;
-    end
-    return core_resets[core_resets.size() - 1].rise;
   endfunction
 
   // Node buffers: spans of time in which a hit on a tag is allowed
@@ -370,7 +352,6 @@ package rss_tb_pkg;
   longint ar_read_back_handshakes = 0;
   longint fetch_last_beats = 0;
   longint read_back_beats = 0;
-  longint b_handshakes = 0;
   longint r_fetch_beats = 0;
   longint fetches_per_treelet[256];
   longint read_back_beats_per_treelet[256];
@@ -410,15 +391,13 @@ package rss_tb_pkg;
 
   localparam int unsigned SOURCE_IDLE = 0;
   localparam int unsigned SOURCE_HOT = 1;
-  localparam int unsigned SOURCE_FIXED = 2;
-  localparam int unsigned SOURCE_LIST = 3;
-  localparam int unsigned SOURCE_SET = 4;
+  localparam int unsigned SOURCE_LIST = 2;
+  localparam int unsigned SOURCE_SET = 3;
 
   // Hot-set workload: hot treelets at once, one replaced every hot_roll rays, a share uniform over the others
   int unsigned hot_count = 3;
   int unsigned hot_roll = 10922;
   int unsigned cold_permille = 50;
-  logic [7:0] fixed_treelet = 8'd0;
   logic [7:0] treelet_list[$];
   logic [7:0] treelet_set[$];
 

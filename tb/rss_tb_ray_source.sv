@@ -15,7 +15,6 @@ module rss_tb_ray_source
   int unsigned number = 0;
   bit holding = 0;
   bit reset_at_edge = 0;
-  longint offered_cycles = 0;
 
   initial begin
     ray_in_valid = 0;
@@ -72,10 +71,6 @@ module rss_tb_ray_source
         treelet = hot_treelet();
         return 1;
       end
-      SOURCE_FIXED: begin
-        treelet = fixed_treelet;
-        return 1;
-      end
       SOURCE_LIST: begin
         if (treelet_list.size() == 0) begin
           treelet = 0;
@@ -119,9 +114,6 @@ module rss_tb_ray_source
       end
     end
     ray_in_valid = holding;
-    if (holding) begin
-      offered_cycles++;
-    end
     // A handshake at an edge where the core is already in reset does not count
     if (ray_in_valid && ray_in_ready && core_rst_n) begin
       rss_tb_scoreboard::accepted(number, ray_in_treelet);

@@ -140,8 +140,4 @@ package rss_tb_scoreboard;
     return rays.exists(number) && rays[number].state == RAY_INSIDE;
   endfunction
 
-  function automatic logic [7:0] treelet_of(int unsigned number);
-    return rays[number].treelet;
-  endfunction
-
 endpackage
