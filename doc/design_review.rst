@@ -10,8 +10,8 @@ RTL. These later changes have not had a review of their own.
 
 Bench runs are named by their testbench argument (``+test=NAME``), RTL
 assertions by their message, and the protocol models are run by ``make
-model``. All ten bench runs pass on the RTL of commit ``3ab8eb1`` with the
-bench of ``d2387a8`` (sign-off command, ``--only lock,design,bench,mutants``),
+model``. All ten bench runs pass on the RTL of commit ``b0dae37`` with the
+bench of ``f9d7525`` (sign-off command, ``--only lock,design,bench,mutants``),
 and the mutant check passes with three survivors that still need better
 tests. The
 protocol models pass in every configuration of ``make model`` with the fixes
@@ -40,7 +40,7 @@ Reviews of the plan
        banks, and ingress writes any ray of a four-ray window whose bank is
        free. A fixed priority decides each bank (specification, Pool
        arbitration).
-     - ``workload`` and ``peak``: passes (sign-off bench, RTL 3ab8eb1). Bank model
+     - ``workload`` and ``peak``: passes (sign-off bench, RTL b0dae37). Bank model
        in the throughput analysis: run.
    * - 2
      - One node fill takes at least 109 core cycles, so a 30-ray stream
@@ -48,14 +48,14 @@ Reviews of the plan
      - high
      - A stream starts only at STREAM_MIN rays, on age, or with its nodes
        still loaded. The minimum length is derived (see R6).
-     - ``workload``: passes (sign-off bench, RTL 3ab8eb1)
+     - ``workload``: passes (sign-off bench, RTL b0dae37)
    * - 3
      - A buffer is refilled with the next treelet within a few cycles of
        its last ray leaving, while traversal units still read its nodes.
      - high
      - A buffer keeps its tag until no request has named it for RELEASE
        cycles (widened by R2). The tag is cleared before any fill write.
-     - ``node``: passes (sign-off bench, RTL 3ab8eb1)
+     - ``node``: passes (sign-off bench, RTL b0dae37)
    * - 4
      - A ray looks up entry e, then e is freed and given to another
        treelet before the ray's tail write, so the ray leaves with the wrong
@@ -64,7 +64,7 @@ Reviews of the plan
      - Entry states. An entry is freed only when no ingress stage holds its
        treelet. A treelet lives in one entry or in the spilled map, never
        both, and a new entry takes over the spilled count.
-     - ``crossings`` and ``review``: passes (sign-off bench, RTL 3ab8eb1).
+     - ``crossings`` and ``review``: passes (sign-off bench, RTL b0dae37).
        Assertions "treelet %0d claimed while already in entry %0d" and
        "treelet %0d both in entry %0d and in the spilled map". Queue table
        model: passes.
@@ -75,7 +75,7 @@ Reviews of the plan
      - Only spillable entries are ranked, and the claim checks treelet,
        state and current or next in one cycle. Ingress stalls when nothing
        can be spilled.
-     - ``spill``: passes (sign-off bench, RTL 3ab8eb1). Assertions "spill claimed
+     - ``spill``: passes (sign-off bench, RTL b0dae37). Assertions "spill claimed
        the current or next stream" and "spill took a block of the current
        or next stream"; the second fires in ``workload``.
    * - 6
@@ -86,7 +86,7 @@ Reviews of the plan
        FIFO are cleared together, and ports stay not ready until both sides
        run again.
      - ``resets`` and ``crossings`` (every FIFO occupancy, pointer wrap and
-       crossing cycle): passes (sign-off bench, RTL 3ab8eb1)
+       crossing cycle): passes (sign-off bench, RTL b0dae37)
    * - 7
      - A noc reset before B leaves spilled blocks owned by nobody, SLVERR
        frees blocks and loses rays, and R errors enter the pool as rays.
@@ -95,7 +95,7 @@ Reviews of the plan
        at a time. Held blocks are rewritten after a noc reset, errors
        return the blocks and set sticky bits, and read-back advances per
        beat.
-     - ``errors`` and ``review``: passes (sign-off bench, RTL 3ab8eb1). Spill
+     - ``errors`` and ``review``: passes (sign-off bench, RTL b0dae37). Spill
        protocol model: passes.
    * - 8
      - The next stream changes during a fetch, and the old fetch's beats
@@ -103,7 +103,7 @@ Reviews of the plan
      - medium
      - A fetch is never retargeted. Data of fetches started before a core
        reset is dropped by the noc side before the crossing comes back.
-     - ``backpressure`` (slow R while rankings change): passes (sign-off bench, RTL 3ab8eb1). Assertion "node beat for a buffer that is not filling".
+     - ``backpressure`` (slow R while rankings change): passes (sign-off bench, RTL b0dae37). Assertion "node beat for a buffer that is not filling".
    * - 9
      - A core reset drops node responses in flight, so later responses pair
        with the wrong requests.
@@ -111,14 +111,14 @@ Reviews of the plan
      - ``node_rsp_valid`` follows ``node_req_valid`` by three cycles in
        every cycle, and hit is 0 in reset.
      - ``resets`` (requests every cycle through the reset): passes (sign-off bench,
-       RTL 3ab8eb1)
+       RTL b0dae37)
    * - 10
      - Read-back beats wait for pool space at the head of the R FIFO, and
        the next buffer's node beats wait behind them: deadlock.
      - medium
      - Every read is issued only against space reserved for all its beats,
        so ``m_axi_rready`` never waits for the pool.
-     - ``spill``: passes (sign-off bench, RTL 3ab8eb1). Assertions "read-back burst
+     - ``spill``: passes (sign-off bench, RTL b0dae37). Assertions "read-back burst
        issued without reserved space" and "read-back beat arrived without
        reserved space". Spill protocol model: passes.
    * - 11
@@ -127,7 +127,7 @@ Reviews of the plan
      - medium
      - Node fetches have their own two-entry FIFO, served first on AR.
      - ``backpressure`` (``arready`` low for 200 cycles during read-back):
-       passes (sign-off bench, RTL 3ab8eb1). Assertion "node fetch not requested
+       passes (sign-off bench, RTL b0dae37). Assertion "node fetch not requested
        within eight cycles of a count change".
    * - 12
      - The macro powers give about 2.2 W/mm2 over the pool, and one feed
@@ -141,7 +141,7 @@ Reviews of the plan
        counted.
      - low
      - Counters and error bits live in the core domain and are read whole.
-     - ``registers``: passes (sign-off bench, RTL 3ab8eb1)
+     - ``registers``: passes (sign-off bench, RTL b0dae37)
    * - 14
      - The plan routed the eastward ray bus on M5 and M7, which are
        vertical.
@@ -156,7 +156,7 @@ Reviews of the plan
      - Read-back's two ready registers, one block per bank, are a reserve
        that ingress never takes, and the next stream's read-back never
        empties it (M4).
-     - ``review``: passes (sign-off bench, RTL 3ab8eb1). Assertions "ingress took an
+     - ``review``: passes (sign-off bench, RTL b0dae37). Assertions "ingress took an
        empty ready register" and "read-back ready register loaded with a
        block that is not free". Reference model case: run, no hang. Spill
        protocol model: passes, and fails as expected without the reserve.
@@ -169,7 +169,7 @@ Reviews of the plan
        on ``ray_out``, and each ``ray_out`` handshake restarts the release
        count.
      - ``review`` and ``node`` (long output stall at the end of a stream):
-       passes (sign-off bench, RTL 3ab8eb1). Assertion "current stream without a
+       passes (sign-off bench, RTL b0dae37). Assertion "current stream without a
        loaded buffer".
    * - R3
      - One error beat in the next stream's node fetch leaves it not
@@ -179,7 +179,7 @@ Reviews of the plan
      - A failed fetch frees the buffer, sets a sticky error and drops the
        treelet as next stream with its age cleared. It is chosen again only
        when no other treelet can start.
-     - ``review`` and ``errors``: passes (sign-off bench, RTL 3ab8eb1). Spill
+     - ``review`` and ``errors``: passes (sign-off bench, RTL b0dae37). Spill
        protocol model: passes.
    * - R4
      - Read-back of eight rays with beat 3 in error advanced only for
@@ -187,7 +187,7 @@ Reviews of the plan
      - high
      - The read index and count advance for every beat taken, written or
        dropped, and the dropped beat's slot stays empty.
-     - ``review`` (error on beat 3, then a noc reset): passes (sign-off bench, RTL 3ab8eb1). Spill protocol model: passes.
+     - ``review`` (error on beat 3, then a noc reset): passes (sign-off bench, RTL b0dae37). Spill protocol model: passes.
    * - R5
      - A noc reset after 60 of 128 fetch beats, with the fabric not reset,
        delivers 68 old beats as the start of the retry, and the buffer is
@@ -197,7 +197,7 @@ Reviews of the plan
        from before the reset arrives after it (integration notes, Resets).
        The memory model drops all it holds on a noc reset and fails on a
        late beat.
-     - ``review``: passes (sign-off bench, RTL 3ab8eb1). Spill protocol model:
+     - ``review``: passes (sign-off bench, RTL b0dae37). Spill protocol model:
        passes.
    * - R6
      - The minimum stream length left out the time that the old buffer is
@@ -207,7 +207,7 @@ Reviews of the plan
      - N = 0.8 x (H + L + 128/(1 - r)), with H the time from a stream's
        end to its tag being cleared. STREAM_MIN resets to 248 and RELEASE
        to 64, from the sustained workload.
-     - ``review`` and ``workload``: passes (sign-off bench, RTL 3ab8eb1). Reference
+     - ``review`` and ``workload``: passes (sign-off bench, RTL b0dae37). Reference
        model case: run.
 
 Later changes
@@ -235,7 +235,7 @@ read-back block of M1, bring it to 0.88 and 0.84.
      - high
      - Each read-back burst takes a whole block of its own, linked at the
        tail and closed when the burst ends.
-     - ``spill`` and ``review``: passes (sign-off bench, RTL 3ab8eb1). Spill model
+     - ``spill`` and ``review``: passes (sign-off bench, RTL b0dae37). Spill model
        passes, and fails as expected with the rule off.
    * - M2
      - The spill victim becomes the next and then the current stream, and a
@@ -244,20 +244,20 @@ read-back block of M1, bring it to 0.88 and 0.84.
      - Only ACTIVE entries are candidates for the next stream, checked
        again at the choice.
      - ``workload`` with the assertion "spill took a block of the current or
-       next stream": passes (sign-off bench, RTL 3ab8eb1). Spill model passes, and fails as expected
+       next stream": passes (sign-off bench, RTL b0dae37). Spill model passes, and fails as expected
        with the rule off.
    * - M3
      - A drained queue keeps its empty tail, counts as spillable and gives
        a burst of zero beats.
      - medium
      - The empty tail is released, and a victim must hold a ray.
-     - ``spill``: passes (sign-off bench, RTL 3ab8eb1). Spill model passes.
+     - ``spill``: passes (sign-off bench, RTL b0dae37). Spill model passes.
    * - M4
      - The next stream's read-back takes the whole reserve, so the current
        stream can never end.
      - high
      - The next stream reads back only while the free map holds a block.
-     - ``review``: passes (sign-off bench, RTL 3ab8eb1). Spill model passes, and
+     - ``review``: passes (sign-off bench, RTL b0dae37). Spill model passes, and
        fails as expected with the rule off.
    * - M5
      - A write error returns the held blocks while another burst's OKAY is
@@ -265,20 +265,20 @@ read-back block of M1, bring it to 0.88 and 0.84.
      - high
      - Every held block goes back, and the responses of bursts already
        issued are dropped with no commit.
-     - ``errors``: passes (sign-off bench, RTL 3ab8eb1). Spill model passes.
+     - ``errors``: passes (sign-off bench, RTL b0dae37). Spill model passes.
    * - M6
      - The release count frees the next stream's loaded buffer, and
        streams stop for good.
      - high
      - The count applies only to a buffer of neither the current nor the
        next stream.
-     - ``node``: passes (sign-off bench, RTL 3ab8eb1). Spill model passes.
+     - ``node``: passes (sign-off bench, RTL b0dae37). Spill model passes.
    * - M7
      - A victim is freed before its write responses, and a count that
        misses the held rays is copied.
      - high
      - The entry stays SPILLING until every burst is answered.
-     - ``spill`` and ``errors``: passes (sign-off bench, RTL 3ab8eb1). Spill model
+     - ``spill`` and ``errors``: passes (sign-off bench, RTL b0dae37). Spill model
        passes.
    * - M8, M9
      - Two rays of a new treelet, or a ray and a readmission, open two
@@ -286,7 +286,7 @@ read-back block of M1, bring it to 0.88 and 0.84.
      - high
      - The claim compares the treelet with every entry again in its own
        cycle.
-     - ``crossings``: passes (sign-off bench, RTL 3ab8eb1). Assertions "treelet %0d
+     - ``crossings``: passes (sign-off bench, RTL b0dae37). Assertions "treelet %0d
        claimed while already in entry %0d" and "treelet %0d readmitted
        while already in entry %0d". Queue table model passes.
    * - T1
@@ -294,39 +294,39 @@ read-back block of M1, bring it to 0.88 and 0.84.
        0.27 in and 0.22 out.
      - high
      - SPILL_MAX register, checked before every block a queue gives up.
-     - ``workload``: passes (sign-off bench, RTL 3ab8eb1). Reference model: run.
+     - ``workload``: passes (sign-off bench, RTL b0dae37). Reference model: run.
    * - T2
      - A full pool with no victim waits for ageing before any stream
        starts.
      - medium
      - The largest entry may start below STREAM_MIN when the pool is low
        and no victim can be claimed.
-     - ``spill``: passes (sign-off bench, RTL 3ab8eb1). Reference model: run.
+     - ``spill``: passes (sign-off bench, RTL b0dae37). Reference model: run.
    * - T3
      - With no free entry, a ray waits until an entry drains by itself.
      - medium
      - An entry holding only spilled rays is evicted, else the smallest
        entry is spilled whole, and 16 cycles of ingress starvation also
        start spilling.
-     - ``spill``: passes (sign-off bench, RTL 3ab8eb1). Reference model: run.
+     - ``spill``: passes (sign-off bench, RTL b0dae37). Reference model: run.
    * - T4
      - One bank runs empty while the total free count stays above
        SPILL_LOW, and ingress stalls.
      - medium
      - The low-water mark is compared per bank, and a new queue opens in
        the fuller bank.
-     - ``workload``: passes (sign-off bench, RTL 3ab8eb1). Reference model: run.
+     - ``workload``: passes (sign-off bench, RTL b0dae37). Reference model: run.
    * - T5
      - Egress and ingress take turns on the current queue's tail block at
        about 0.57 rays a cycle.
      - medium
      - Egress yields the tail block for a cycle when a window ray can be
        written into it.
-     - ``peak`` and ``workload``: passes (sign-off bench, RTL 3ab8eb1). Reference
+     - ``peak`` and ``workload``: passes (sign-off bench, RTL b0dae37). Reference
        model: run.
    * - T6
      - With one node request a cycle shared by up to 60 rays, requests for
        one treelet come 60 cycles apart and late reads miss at RELEASE 32.
      - medium
      - RELEASE resets to 64.
-     - ``node``: passes (sign-off bench, RTL 3ab8eb1). Reference model: run.
+     - ``node``: passes (sign-off bench, RTL b0dae37). Reference model: run.

@@ -2,7 +2,7 @@ Testbench on the RTL
 ====================
 
 The sign-off command built the bench with Verilator and ran its ten runs on the
-RTL of commit ``3ab8eb1`` with the bench of ``d2387a8``
+RTL of commit ``b0dae37`` with the bench of ``f9d7525``
 (``signoff run signoff/rss.toml --only lock,design,bench``). All sixteen items
 pass.
 
@@ -13,10 +13,10 @@ pass.
      - result
      - target
    * - bench_in_rate_permille (workload)
-     - 853
+     - 860
      - at least 800
    * - bench_out_rate_permille (workload)
-     - 810
+     - 819
      - at least 800
    * - bench_peak_rate_permille (peak)
      - 1000
@@ -25,7 +25,8 @@ pass.
      - 100,230
      -
 
-Seeds 2 to 5 of the workload gave 851 to 861 in and 809 to 820 out. The
+On the earlier RTL of ``3ab8eb1`` the workload gave 853 in and 810 out, and
+seeds 2 to 5 gave 851 to 861 in and 809 to 820 out. The
 output margin is small (1 to 2.5%), and at 64 or 96 queues with a 16-entry
 read FIFO the workload reached only 753/719 and 716/684, so the rate depends on
 the queue count more than the requirement expects. The cause has not been

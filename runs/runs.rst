@@ -39,8 +39,8 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - 15,880 (132,176 cells)
      - :doc:`place-q32`
-   * - bench-3ab8eb1
-     - ``3ab8eb1`` with bench ``d2387a8``
+   * - bench-b0dae37
+     - ``b0dae37`` with bench ``f9d7525``
      - RTL simulation
      - not applicable
      - not applicable

@@ -26,10 +26,11 @@ sign-off command has not been run whole.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 853 | bench, `3ab8eb1` RTL, `d2387a8` bench |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 810 | bench, same |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 860 | bench, `b0dae37` RTL, `f9d7525` bench |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 819 | bench, same |
 | peak rate | 1000 | 1000 | bench, same |
 | bench runs passing | all | 16 of 16 items | bench, same |
+| mutants | 26 of 30, 14 of 20 in control | pass, three survivors listed in runs/bench.rst | bench, same |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -463 ps (TNS -1,676 ns): missed | place-q32, RTL before `d4488cf` |
 | cells | about 50,000 planned, at most 150,000 synthesised | 132,176 at QUEUES 32 | place-q32 |
 | starting utilisation, outline | 53%, 2:1 | 53.2%, 336.96 x 168.48 um | place-q32 |
