@@ -58,7 +58,9 @@ proc utilisation {block} {
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(RSS_FLOORPLAN_ODB)
 set start [utilisation [[$start_db getChip] getBlock]]
-result [expr {abs($start - 53.0) <= 0.5}] [format "floorplan utilisation %.1f%% (53%% start), placed %.1f%%" $start [utilisation $block]]
+# The outline steps on a 2.16 um grid, which moves the utilisation by about
+# 1.3 points a step, so the start is held to within one point
+result [expr {abs($start - 53.0) <= 1.0}] [format "floorplan utilisation %.1f%% (53%% start, within 1 point), placed %.1f%%" $start [utilisation $block]]
 
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
