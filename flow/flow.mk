@@ -65,7 +65,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/outli
 	. $(FLOW_BUILD)/outline.env && $(ORFS) do-floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
 
 # Global placement, scan stitching and the checks that CI runs on it
-PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 
 place_gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 

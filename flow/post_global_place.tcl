@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Every endpoint constrained, every register clocked, no loop. Ports are
 # held to their budgets by the SDC itself, and the reset inputs have only a

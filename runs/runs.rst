@@ -39,6 +39,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - 15,880 (132,176 cells)
      - :doc:`place-q32`
+   * - place-q32b
+     - ``3ab8eb1`` with an intermediate egress change
+     - detailed placement
+     - -203
+     - -436
+     - -16 (fast corner, not repaired)
+     - not run
+     - not run
+     - 16,379 (136,370 cells)
+     - :doc:`place-q32b`
    * - bench-b0dae37
      - ``b0dae37`` with bench ``f9d7525``
      - RTL simulation

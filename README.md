@@ -9,7 +9,7 @@ queues are spilled over an AXI4 master and read back when their treelet is
 scheduled. The block is built flat in ASAP7 at 850 MHz with seven SRAM macros,
 four clocks and two modes (func, shift).
 
-![Placed block, QUEUES 32: cell density in grey, macros in blue, pins in red](runs/place-q32.png)
+![Placed block, QUEUES 32: cell density in grey, macros in blue, pins in red](runs/place-q32b.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst) (the specification, with
 floorplan and clocking), [doc/interface.rst](doc/interface.rst) (ports and
@@ -31,7 +31,7 @@ sign-off command has not been run whole.
 | peak rate | 1000 | 1000 | bench, same |
 | bench runs passing | all | 16 of 16 items | bench, same |
 | mutants | 26 of 30, 14 of 20 in control | pass, three survivors listed in runs/bench.rst | bench, same |
-| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -463 ps (TNS -1,676 ns): missed | place-q32, RTL before `d4488cf` |
+| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -203 ps (TNS -432 ns): missed | place-q32b, `3ab8eb1` with an intermediate egress change |
 | cells | about 50,000 planned, at most 150,000 synthesised | 132,176 at QUEUES 32 | place-q32 |
 | starting utilisation, outline | 53%, 2:1 | 53.2%, 336.96 x 168.48 um | place-q32 |
 | pin order and sides, macro orientation and keep-outs | as specified | all pass (own check) | place-q32 |
@@ -52,8 +52,8 @@ order, power grid, scan flop replacement and chain stitching by script.
 
 Open:
 
-- placed timing misses by about 400 ps; the worst path runs from egress's block
-  release into the allocator's link table (runs/place-q32.rst);
+- placed timing misses by about 145 ps on core_clk and 64 ps on noc_clk; the
+  worst paths and their RTL fixes are in runs/place-q32b.rst;
 - the cell count is about 2.6 times the plan, and the outline is sized from it;
 - the output rate margin on the sustained workload is 1 to 2.5%;
 - clock trees, routing, GDS, the whole sign-off run, the scan shift and
