@@ -16,17 +16,29 @@ bench:
 	signoff run signoff/rss.toml --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run signoff/rss.toml --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# Sign-off: the flow to GDS, the whole sign-off command (both modes, both
+# corners), then the project's own checks. A failure of either fails the
+# target, once both have run.
+OWN_CHECKS ?= check_floorplan fourstate fourstate_selftest
+
+signoff: final
+	status=0; \
+	signoff run signoff/rss.toml --out build/signoff/rss -j 4 || status=1; \
+	signoff/own_checks.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # CI: function checks, flow through global placement, early sign-off and the
 # floorplan targets on the placed database
 ci:
-	signoff run signoff/rss.toml --only lock,design,bench,mutants --out build/ci/function -j 4
+	signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 4
 	$(MAKE) place_gp
 	signoff run signoff/rss.toml --early build/flow/results/3_3_place_gp.odb --out build/ci/early -j 4
 	$(MAKE) check_floorplan
 
 -include model/model.mk
 -include flow/flow.mk
+-include signoff/fourstate.mk
 
-.PHONY: help bench mutants ci
+.PHONY: help bench mutants ci signoff

@@ -15,3 +15,4 @@ pool runs low. It is built flat in ASAP7 at 850 MHz.
    throughput
    integration
    design_review
+   clock_offsets

@@ -35,3 +35,4 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan, placement and clock tree
 include $(FLOW_DIR)layout.mk
+include $(FLOW_DIR)backend.mk

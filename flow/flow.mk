@@ -33,43 +33,69 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts route final check_floorplan flow_ci flow_target
+.PHONY: synth floorplan place place_gp cts route final check_floorplan flow_ci flow_target FORCE
+
+# A stage is made again when the content of its inputs changes, not their
+# dates: each stage depends on a stamp that holds its inputs' checksums and is
+# rewritten only when they differ
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+define content_stamp
+$(FLOW_STAMPS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_rules.tcl
+PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_schedule.tcl flow/clock_offsets.tcl flow/backend.mk
+FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))
+$(eval $(call content_stamp,sdc,$(FLOW_SDC)))
+$(eval $(call content_stamp,outline,flow/outline.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) flow/layout.mk))
+$(eval $(call content_stamp,place_gp,$(PLACE_SCRIPTS) flow/layout.mk))
+$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(FLOW_SDC)))
+$(eval $(call content_stamp,route,flow/backend.mk))
+$(eval $(call content_stamp,final,$(FINAL_SCRIPTS)))
 
 # Synthesis. The netlist depends on the RTL and the settings; the constraints
 # are read again on their own when only they change.
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.md5
 	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.md5
 	cp $(FLOW_FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 	$(call sdc_matches,$(FLOW_LOGS)/1_synth.log,$@)
 
 # Outline from the synthesised area
-$(FLOW_BUILD)/outline.env: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl
+$(FLOW_BUILD)/outline.env: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/outline.md5
 	mkdir -p $(FLOW_LOGS)
 	RSS_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb RSS_OUTLINE=$@ \
 		$(FLOW_OPENROAD) flow/outline.tcl > $(FLOW_LOGS)/2_0_outline.log 2>&1 \
 		|| (tail -20 $(FLOW_LOGS)/2_0_outline.log; false)
 
 # Floorplan: outline, pins, macros, scan flops, taps and power grid
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/outline.env $(FLOORPLAN_SCRIPTS) flow/layout.mk
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/outline.env $(FLOW_STAMPS)/floorplan.md5
 	. $(FLOW_BUILD)/outline.env && $(ORFS) do-floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
 
 # Global placement, scan stitching and the checks that CI runs on it
-PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 
 place_gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/layout.mk
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place_gp.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Timing repair and detailed placement
@@ -87,19 +113,20 @@ flow_ci: check_floorplan
 # Clock tree, routing and final views
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
 	$(ORFS) do-cts
 	$(call sdc_matches,$(FLOW_LOGS)/4_1_cts.log,$@)
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
 	$(ORFS) do-route
 
-final: $(FLOW_RESULTS)/6_final.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # Any other target of the underlying flow, such as FLOW_TARGET=gui_3_place
 # or FLOW_TARGET="run RUN_SCRIPT=script.tcl"

@@ -1,9 +1,28 @@
+# SRAM clock pins onto the register tree, with the scheduled offsets, and
+# cfg_clk balanced to core_clk
+source $::env(RSS_FLOW_DIR)/clock_schedule.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rss_hang_srams slow
+rss_balance_cfg slow
+
 # Port budgets count from the registers' mean clock arrival, which is known
 # only once the tree is built, so the SDC is read again before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(RSS_FUNC_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -group_path_count 1
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,15 @@
+# Clock tree, routing and final settings, included by flow/config.mk
+
+# Clock tree: SRAM clock pins off the tree while it is built, then hung on
+# the register tree with their scheduled offsets (flow/clock_schedule.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
+export RSS_FLOW_DIR = $(FLOW_DIR)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+
+# The stock metrics reports take several minutes a stage at this size
+export SKIP_REPORT_METRICS = 1
+
+# Final report: the platform gives M8 and M9 no resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)pre_final_report.tcl

@@ -1,0 +1,257 @@
+# Scheduled clock arrivals after the tree: SRAM clock pins hung on the
+# register tree, the scheduled offsets, and cfg_clk balanced to core_clk.
+# Times in ps at the slow corner.
+
+source /opt/signoff/sdc.tcl
+source $::env(RSS_FLOW_DIR)/clock_offsets.tcl
+
+# SRAM taps drive a long wire from the tree; the cfg_clk delay chain drives
+# only the next stage
+set ::rss_tap_buffer BUFx12_ASAP7_75t_SL
+set ::rss_delay_buffer BUFx4_ASAP7_75t_R
+
+proc rss_block {} {
+  return [ord::get_db_block]
+}
+
+proc rss_dbu {} {
+  return [[rss_block] getDbUnitsPerMicron]
+}
+
+# Mean of the early and late rising arrival at a pin, in ps
+proc rss_arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    error "no $clock arrival at $pin_name at the $corner corner"
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Mean register arrival of a clock, in ps; SRAMs are no sinks
+proc rss_mean_arrival {clock corner} {
+  return [expr {[sta::time_ui_sta [mean_clock_arrival $clock $corner]] * 1e12}]
+}
+
+proc rss_output_pin {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# The net that a clock mux drives
+proc rss_mux_net {mux} {
+  set inst [[rss_block] findInst $mux.u_mux]
+  if {$inst eq "NULL"} {
+    error "clock mux $mux.u_mux not found"
+  }
+  return [[rss_output_pin $inst] getNet]
+}
+
+# Buffers and inverters of the tree below a net, as {instance depth}
+proc rss_tree_cells {root} {
+  set found {}
+  set level [list $root]
+  set depth 0
+  while {[llength $level]} {
+    incr depth
+    set next {}
+    foreach net $level {
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match rss_* [$inst getName]]} {
+          continue
+        }
+        set out [rss_output_pin $inst]
+        if {[$out getNet] ne "NULL"} {
+          lappend found [list $inst $depth]
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
+proc rss_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+
+proc rss_place_near {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# SRAMs whose clock pin the tree builder was not given
+proc rss_loose_srams {} {
+  set found {}
+  foreach inst [[rss_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# A tap buffer next to a tree buffer drives the wire to the SRAM clock pin.
+# The tree buffer is chosen by estimated arrival (tree arrival + fixed +
+# per-um delay), the estimate corrected from each measured try.
+proc rss_hang_sram {sram target corner} {
+  set block [rss_block]
+  set dbu [rss_dbu]
+  set clock_pin [$sram findITerm clk]
+  lassign [rss_xy $clock_pin] px py
+  set name "rss_sram_clock_[string map {. _} [$sram getName]]"
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::rss_tap_buffer] $name]
+  set wire [odb::dbNet_create $block "${name}_net"]
+  $wire setSigType CLOCK
+  [$tap findITerm Y] connect $wire
+  $clock_pin connect $wire
+
+  set candidates {}
+  foreach entry [rss_tree_cells [rss_mux_net u_core_clock_mux]] {
+    set out [rss_output_pin [lindex $entry 0]]
+    lassign [rss_xy $out] bx by
+    set distance [expr {(abs($bx - $px) + abs($by - $py)) / double($dbu)}]
+    if {$distance <= 150} {
+      set arrival [rss_arrival "[[lindex $entry 0] getName]/[[$out getMTerm] getName]" core_clk $corner]
+      lappend candidates [list [$out getNet] $arrival $distance $bx $by]
+    }
+  }
+  if {![llength $candidates]} {
+    error "no core_clk tree buffer within 150 um of [$sram getName]"
+  }
+
+  set fixed 25.0
+  set per_um 0.25
+  set tried {}
+  set best {}
+  for {set try 0} {$try < 4} {incr try} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance bx by
+      if {[$net getName] in $tried} {
+        continue
+      }
+      set estimate [expr {$arrival + $fixed + $per_um * $distance}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $candidate]
+    }
+    if {![llength $ranked]} {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss candidate
+    lassign $candidate net arrival distance bx by
+    lappend tried [$net getName]
+    [$tap findITerm A] connect $net
+    rss_place_near $tap $bx $by
+    estimate_parasitics -placement
+    set measured [rss_arrival "[$sram getName]/clk" core_clk $corner]
+    set error [expr {$measured - $target}]
+    puts [format "  try %s (%.0f um): %.1f ps, target %.1f ps" [$net getName] $distance $measured $target]
+    if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $net $bx $by $measured $distance]
+    }
+    if {abs($error) <= 10} {
+      break
+    }
+    # The fixed part holds the tap buffer, the rest goes with the wire
+    if {$distance > 20} {
+      set per_um [expr {max(0.05, ($measured - $arrival - $fixed) / $distance)}]
+    } else {
+      set fixed [expr {$measured - $arrival - $per_um * $distance}]
+    }
+    [$tap findITerm A] disconnect
+  }
+  lassign $best error net bx by measured distance
+  if {[[$tap findITerm A] getNet] ne $net} {
+    catch {[$tap findITerm A] disconnect}
+    [$tap findITerm A] connect $net
+    rss_place_near $tap $bx $by
+  }
+  puts [format "SRAM clock %s from %s (%.0f um): %.1f ps, target %.1f ps" [$sram getName] [$net getName] $distance $measured $target]
+}
+
+proc rss_hang_srams {corner} {
+  set mean [rss_mean_arrival core_clk $corner]
+  puts [format "core_clk mean register arrival %.1f ps" $mean]
+  set srams [rss_loose_srams]
+  if {[llength $srams] != 7} {
+    error "expected 7 SRAM clock pins off the tree, found [llength $srams]"
+  }
+  foreach sram $srams {
+    set offset 0
+    foreach {pattern early} $::rss_clock_offsets {
+      if {[string match $pattern [$sram getName]]} {
+        set offset $early
+      }
+    }
+    rss_hang_sram $sram [expr {$mean - $offset}] $corner
+  }
+  global_connect
+  estimate_parasitics -placement
+  set mean [rss_mean_arrival core_clk $corner]
+  foreach sram $srams {
+    set arrival [rss_arrival "[$sram getName]/clk" core_clk $corner]
+    puts [format "SRAM clock %s arrival %.1f ps, %.1f ps ahead of the registers" [$sram getName] $arrival [expr {$mean - $arrival}]]
+  }
+}
+
+# One delay buffer after a clock mux, ahead of everything that it drove
+proc rss_delay_stage {mux index} {
+  set block [rss_block]
+  set net [rss_mux_net $mux]
+  set driver [rss_output_pin [$block findInst $mux.u_mux]]
+  lassign [rss_xy $driver] x y
+  set name "rss_[string map {. _} $mux]_delay$index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::rss_delay_buffer] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $out
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  rss_place_near $buffer $x $y
+}
+
+# cfg_clk registers meet core_clk registers, so the cfg_clk tree gets the
+# core_clk tree's insertion delay by a delay chain after its clock mux
+proc rss_balance_cfg {corner} {
+  set core [rss_mean_arrival core_clk $corner]
+  set cfg [rss_mean_arrival cfg_clk $corner]
+  puts [format "cfg_clk mean %.1f ps, core_clk mean %.1f ps" $cfg $core]
+  set stages 0
+  set gain 0
+  for {set round 0} {$round < 4 && $core - $cfg >= 10} {incr round} {
+    set count [expr {$gain > 0 ? max(1, int(round(($core - $cfg) / $gain))) : 1}]
+    for {set i 0} {$i < $count} {incr i} {
+      rss_delay_stage u_cfg_clock_mux [incr stages]
+    }
+    global_connect
+    estimate_parasitics -placement
+    set before $cfg
+    set cfg [rss_mean_arrival cfg_clk $corner]
+    set gain [expr {max(5.0, ($cfg - $before) / $count)}]
+    puts [format "cfg_clk mean %.1f ps after %d delay stages" $cfg $stages]
+  }
+  if {abs($core - $cfg) > 20} {
+    error [format "cfg_clk mean %.1f ps against core_clk %.1f ps" $cfg $core]
+  }
+}

@@ -1,0 +1,46 @@
+# The SRAM clock pins join the register tree once it is built, so that the
+# tree builder puts no SRAM on a macro tree of its own
+set ::rss_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/clk is not connected"
+  }
+  lappend ::rss_sram_clocks [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "SRAM clock pins held off the tree: [llength $::rss_sram_clocks]"
+if {[llength $::rss_sram_clocks] != 7} {
+  error "expected 7 SRAM clock pins, found [llength $::rss_sram_clocks]"
+}
+
+# Clock wires run on M4 to M7; the platform's clock estimate is for M2
+set_wire_rc -clock -layer M5
+
+# Each clock mux sits at its clock pin: placed where its fanout pulled it, the
+# port's driver took 56 ps on a long net and the mux 57 ps on the slow edge
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach {mux port} {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_noc_clock_mux noc_clk} {
+  set inst [$block findInst $mux.u_mux]
+  set bterm [$block findBTerm $port]
+  if {$inst eq "NULL" || $bterm eq "NULL"} {
+    error "clock mux $mux.u_mux or port $port not found"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$box xCenter] - [[$inst getMaster] getWidth] / 2}]
+  $inst setLocation $x [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach mux {u_core_clock_mux u_cfg_clock_mux u_noc_clock_mux} {
+  set inst [$block findInst $mux.u_mux]
+  lassign [$inst getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  puts [format "clock mux %s at %.2f %.2f um" $mux [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  $inst setPlacementStatus FIRM
+}
