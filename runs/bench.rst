@@ -43,24 +43,80 @@ falls.
 Mutants
 -------
 
-``signoff run signoff/rss.toml --only lock,design,bench,mutants`` on the same
-commits passed the mutant check (the bars are 26 of 30 over all modules and 14
-of 20 in control logic). Three mutants survived, and each still needs a better
-test:
+``signoff run signoff/rss.toml --only lock,design,bench,mutants`` on the RTL of
+``b0dae37`` and the bench of ``f9d7525`` passed the mutant check (the bars are 26
+of 30 over all modules and 14 of 20 in control logic), with three survivors. We
+then added two phases at the start of the spill run and ran the same command
+again on the same RTL with the bench of the working tree, which is not yet
+committed. All sixteen bench items pass, the workload still gives
+860 in and 819 out, and the mutant check gives 30 of 30 over all modules and 19
+of 20 in control logic (one mutant of each draw is proved equivalent by the
+command).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - what the bench misses
+     - before
+     - after
    * - 29 (all)
-     - bit 10 of a loaded spilled count in the queue table stuck at 0
-     - no run readmits a treelet with 1,024 or more rays in memory
+     - bit 10 of entry 21's spilled count in the queue table stuck at 0
+     - survived
+     - caught by the spill run
    * - 103 (control)
-     - the entry-wait condition of the spill engine's entry pressure stuck at 1
-     - whole-queue spilling after 16 cycles of entry wait is not told apart
-       from spilling at once
+     - ``entry_wait`` stuck at 1 in ``entry_wait && entry_wait_count == 4'hf``,
+       the entry pressure term of the spill engine
+     - survived
+     - survived, see below
    * - 109 (control)
-     - the free test in the queue table's high-end free-entry search stuck at 1
-     - no run fills every entry so that the high-end search must skip a busy one
+     - the free test of entry 22 in the queue table's high-end free-entry
+       search stuck at 1
+     - survived
+     - caught by the spill run
+
+The first new phase fills all 32 entries with the output held: a held stream,
+a next stream, a third stream of 20 rays and 28 queues of SPILL_MAX (12) rays.
+One more treelet, placed in entry 21 by the order of its first ray, is then fed
+in batches of 11 rays with SPILL_LOW at 127, so it is the only queue that can be
+spilled. It reaches 1,104 rays in memory, and the bench fails any spill burst for
+another treelet. When the output opens, every ray of the four streams must leave
+within 15,000 cycles. With mutant 29 the grown treelet's entry holds a count 1,024
+too low, its stream never ends and the third stream's 20 rays stay inside.
+
+The second phase keeps the small queues in entries 3 to 31, puts two new
+streams in entries 0 and 1, and spills a fifth treelet of 22 rays into memory
+while every entry is taken. Once the two streams end, their entries are free and
+the spilled treelet must be readmitted and stream within 10,000 cycles. With
+mutant 109 the high-end search points at the busy entry 22, no readmission
+happens, and the run fails with all 22 rays still in memory.
+
+The spill run grew from 25,707 to 43,601 core cycles. The runs take 12.1 s of
+simulation together (``rtl_simulation_s``), against 40 s allowed. The spill run
+also passed with seeds 2 to 7. The new spill-burst check was seen to fail once,
+with the expected treelet set to the wrong one.
+
+The phases rely on the order in which the design hands out entries, so they
+test the load path of entries 21 and 1 and the high-end search against entries 2
+to 31. A bit 10 fault in the load path of another entry is not exercised.
+
+Mutant 103 cannot be killed by a check the specification supports. The counter
+``entry_wait_count`` still needs 16 cycles of waiting, so whole-queue spilling
+starts at the same cycle as in the design. The mutant only keeps entry pressure
+on for one more cycle after the waiting ray has taken its entry. The design
+itself already allows a whole-queue claim in the first cycle after that, and its
+``starved`` signal keeps spilling active over that second cycle as well. The
+only difference is that a victim claimed in that one cycle is spilled whole
+instead of to the SPILL_MAX limit. The specification fixes neither the cycle at
+which starvation ends relative to the claim of the entry nor any port event from
+which that cycle could be inferred, and the claim itself is not visible at the
+ports. We compared the AXI4 traces of all ten runs with and without the mutant.
+Nine are identical. In the spill run the pool overflow phase spills a slightly
+different set of one-ray queues at different times, and every ray still comes
+back with consistent counters, which the specification allows.
+
+While building the second phase we saw that the design readmits a spilled
+treelet only while two entries are free, whereas the specification (Queue
+entries) readmits when one entry is free and no ray claims it. The phase passes
+either way, since two entries free before the check. The RTL was not changed for
+it.

@@ -394,6 +394,9 @@ module rss_tb;
     buffer_cleared(0, $realtime);
     buffer_cleared(1, $realtime);
     clear_counter_expectations();
+    foreach (spilled_per_treelet[i]) begin
+      spilled_per_treelet[i] = 0;
+    end
     output_runs = 0;
     expect_error_write = 0;
     expect_error_read_back = 0;
@@ -888,10 +891,185 @@ module rss_tb;
     check_status_idle();
   endtask
 
+  task automatic wait_loaded(logic [7:0] treelet, int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (!hit_allowed(treelet, $realtime) && waited < limit && !stopping()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!hit_allowed(treelet, $realtime)) begin
+      fail($sformatf("the nodes of treelet %0d were not loaded within %0d cycles", treelet, limit));
+    end
+  endtask
+
+  task automatic wait_spilled(logic [7:0] treelet, longint target, int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (spilled_per_treelet[treelet] < target && waited < limit && !stopping()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (spilled_per_treelet[treelet] < target) begin
+      fail($sformatf("treelet %0d has %0d rays committed to memory after %0d cycles, %0d expected (Specification, Spill-out)", treelet,
+                     spilled_per_treelet[treelet], limit, target));
+    end
+  endtask
+
+  // Rays of the listed treelets all leave within the limit
+  task automatic wait_treelets_out(logic [7:0] treelets[$], int unsigned limit, string reason);
+    int unsigned waited;
+    int unsigned remaining;
+    waited = 0;
+    remaining = 1;
+    while (remaining > 0 && waited < limit && !stopping()) begin
+      @(posedge core_clk);
+      waited++;
+      remaining = 0;
+      foreach (treelets[i]) begin
+        remaining += rss_tb_scoreboard::inside_per_treelet[treelets[i]];
+      end
+    end
+    foreach (treelets[i]) begin
+      if (rss_tb_scoreboard::inside_per_treelet[treelets[i]] > 0) begin
+        fail($sformatf("%0d rays of treelet %0d still inside %0d cycles after the output opened; %s",
+                       rss_tb_scoreboard::inside_per_treelet[treelets[i]], treelets[i], waited, reason));
+      end
+    end
+  endtask
+
+  // Every queue entry is taken while one treelet grows past 1,024 rays in memory, and its stream must then bring every ray
+  // back. The design claims the lowest free entry, so the order of first rays places three streams in entries 0 to 2 and
+  // the grown treelet in entry 21. The checks hold for any placement; the order only chooses which entries are exercised.
+  task automatic grown_treelet_phase();
+    logic [7:0] held;
+    logic [7:0] second;
+    logic [7:0] third;
+    logic [7:0] grown;
+    longint target;
+    held = 8'hC0;
+    second = 8'hC1;
+    third = 8'hC2;
+    grown = 8'hC3;
+    memory_read_latency = 8;
+    memory_write_latency = 8;
+
+    // Three streams of 20 rays and 28 queues of SPILL_MAX rays; the pool never counts as low
+    configure(16, 255, 64, 0);
+    write_register(REG_SPILL_MAX, 12);
+    enable_block();
+    sink_hold = 1;
+    source_mode = SOURCE_LIST;
+    source_offer_permille = 1000;
+    send_list(held, 20);
+    send_list(second, 20);
+    send_list(third, 20);
+    for (int i = 0; i < 28; i++) begin
+      if (i == 18) begin
+        send_list(grown, 4);
+      end
+      send_list(8'(8 + i), 12);
+    end
+    wait_list_sent(4000);
+    wait_loaded(held, 4000);
+    wait_loaded(second, 4000);
+
+    // Growth: the pool counts as low from now on, and only the grown treelet holds fewer than SPILL_MAX rays in the pool
+    disable_block();
+    configure(16, 255, 64, 127);
+    enable_block();
+    spill_only_set = 1;
+    spill_only_treelet = grown;
+    target = 4;
+    wait_spilled(grown, target, 3000);
+    while (target < 1100 && !stopping()) begin
+      core_cycles(40);
+      send_list(grown, 11);
+      target += 11;
+      wait_spilled(grown, target, 3000);
+    end
+
+    // One more ray gives the grown treelet its entry back, and it streams once the output opens
+    core_cycles(100);
+    disable_block();
+    configure(16, 255, 64, 0);
+    enable_block();
+    send_list(grown, 1);
+    wait_list_sent(2000);
+    sink_hold = 0;
+    wait_treelets_out('{held, second, third, grown}, 15000,
+                      "every ray leaves, however many of its treelet were in memory (Interface, Ray streams)");
+    note($sformatf("treelet %0d: %0d rays through memory and back", grown, spilled_per_treelet[grown]));
+    spill_only_set = 0;
+  endtask
+
+  // With the small queues of the phase before still in entries 3 to 31, a spilled treelet waits in memory while every
+  // entry is taken. Two streams then end in entries 0 and 1, and the spilled treelet must be readmitted and stream.
+  task automatic readmission_phase();
+    logic [7:0] held;
+    logic [7:0] second;
+    logic [7:0] third;
+    logic [7:0] waiting;
+    logic [7:0] late;
+    longint target;
+    held = 8'hC4;
+    second = 8'hC5;
+    third = 8'hC6;
+    waiting = 8'hC7;
+    late = 8'hC8;
+
+    // The held stream replaces the last one, whose entry frees
+    sink_hold = 1;
+    send_list(held, 20);
+    wait_loaded(held, 4000);
+    send_list(second, 20);
+    wait_loaded(second, 4000);
+    send_list(third, 20);
+    wait_list_sent(2000);
+    core_cycles(50);
+
+    // The waiting treelet goes to memory in two batches, then a late queue takes its entry
+    disable_block();
+    configure(16, 255, 64, 127);
+    enable_block();
+    spill_only_set = 1;
+    spill_only_treelet = waiting;
+    target = spilled_per_treelet[waiting];
+    for (int batch = 0; batch < 2; batch++) begin
+      send_list(waiting, 11);
+      target += 11;
+      wait_spilled(waiting, target, 3000);
+      core_cycles(40);
+    end
+    core_cycles(100);
+    disable_block();
+    configure(16, 255, 64, 0);
+    enable_block();
+    send_list(late, 12);
+    wait_list_sent(2000);
+    sink_hold = 0;
+    wait_treelets_out('{held, second, third, waiting}, 10000,
+                      "a spilled treelet is readmitted when an entry is free and no ray claims it (Specification, Queue entries)");
+    spill_only_set = 0;
+
+    // The small queues stream out
+    disable_block();
+    configure(1, 1, 16, 16);
+    write_register(REG_SPILL_MAX, 16);
+    enable_block();
+    drain(40000);
+    check_counters();
+    disable_block();
+    memory_read_latency = 64;
+    memory_write_latency = 32;
+  endtask
+
   task automatic test_spill();
     int unsigned waited;
     longint mark;
     setup_bases();
+    grown_treelet_phase();
+    readmission_phase();
 
     // Spill start: with the output held, queues fill until the emptier bank runs low
     configure(1000, 255, 32, 16);

@@ -249,6 +249,10 @@ module rss_tb_axi_memory
     if (requests_forbidden()) begin
       fail("AW while the block is disabled");
     end
+    if (spill_only_set && treelet != spill_only_treelet && core_rst_n) begin
+      fail($sformatf("spill burst for treelet %0d while only treelet %0d has fewer than SPILL_MAX rays in the pool and no ray waits for an entry (Specification, Spill-out)",
+                     treelet, spill_only_treelet));
+    end
     if (spill_stopped && $realtime - spill_stopped_time > 200.0 * noc_period) begin
       fail("spill burst issued after a write error, before the error bit was cleared");
     end
@@ -606,6 +610,7 @@ module rss_tb_axi_memory
       end
     end else begin
       expect_rays_spilled += longint'(b_burst.length);
+      spilled_per_treelet[b_burst.treelet] += longint'(b_burst.length);
       for (int beat = 0; beat < int'(b_burst.length); beat++) begin
         committed[longint'(b_burst.address + 40'(beat * 32))] = 1;
       end

@@ -357,6 +357,13 @@ package rss_tb_pkg;
   longint read_back_beats_per_treelet[256];
   int unsigned memory_outstanding = 0;
 
+  // Rays committed to each treelet's spill region since the last core reset
+  longint spilled_per_treelet[256];
+
+  // While set, a spill burst for any other treelet's region is an error
+  bit spill_only_set = 0;
+  logic [7:0] spill_only_treelet = 0;
+
   // Error bits that the bench expects set
   bit expect_error_write = 0;
   bit expect_error_read_back = 0;
@@ -423,6 +430,7 @@ package rss_tb_pkg;
     foreach (fetches_per_treelet[i]) begin
       fetches_per_treelet[i] = 0;
       read_back_beats_per_treelet[i] = 0;
+      spilled_per_treelet[i] = 0;
     end
     foreach (history_rays_in[i]) begin
       history_rays_in[i] = 0;
