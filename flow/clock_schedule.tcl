@@ -66,7 +66,7 @@ proc rss_tree_cells {root} {
           continue
         }
         set inst [$pin getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match rss_* [$inst getName]]} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match rss_sram_clock_* [$inst getName]]} {
           continue
         }
         set out [rss_output_pin $inst]
