@@ -8,6 +8,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 
+# Setup repair after the tree and after global route works on the worst 5%
+# of the violating endpoints: on the old RTL's 6,094 endpoints a full repair
+# after the tree moved WNS by 10 ps in 60 iterations of several seconds each.
+# Hold is repaired in full.
+export TNS_END_PERCENT = 5
+
 # The stock metrics reports take several minutes a stage at this size
 export SKIP_REPORT_METRICS = 1
 

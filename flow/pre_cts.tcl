@@ -40,6 +40,9 @@ foreach {mux port} {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_noc_cloc
   $inst setLocation $x [$core yMin]
   $inst setPlacementStatus PLACED
 
+  # The fastest flavour of the same cell
+  $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+
   set net [[$inst findITerm Y] getNet]
   set name "[string map {. _} $mux]_root"
   set root [odb::dbInst_create $block $root_master $name]
