@@ -9,6 +9,8 @@ source $::env(RSS_FLOW_DIR)/clock_offsets.tcl
 # only the next stage
 set ::rss_tap_buffer BUFx12_ASAP7_75t_SL
 set ::rss_delay_buffer BUFx4_ASAP7_75t_R
+set ::rss_tap_fixed 25.0
+set ::rss_tap_per_um 0.25
 
 proc rss_block {} {
   return [ord::get_db_block]
@@ -136,8 +138,8 @@ proc rss_hang_sram {sram target corner} {
     error "no core_clk tree buffer within 150 um of [$sram getName]"
   }
 
-  set fixed 25.0
-  set per_um 0.25
+  # The estimate learnt on one SRAM starts the next
+  upvar #0 ::rss_tap_fixed fixed ::rss_tap_per_um per_um
   set tried {}
   set best {}
   for {set try 0} {$try < 4} {incr try} {

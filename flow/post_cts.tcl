@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 rss_hang_srams slow
 rss_balance_cfg slow
+orfs_write_db $::env(RESULTS_DIR)/4_1_scheduled.odb
 
 # Port budgets count from the registers' mean clock arrival, which is known
 # only once the tree is built, so the SDC is read again before timing repair
@@ -19,7 +20,10 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Setup repair is bounded: on the old RTL 600 iterations (40 minutes) moved
+# WNS from -209 to -166 ps and no further. Hold is repaired in full.
+repair_timing_helper -setup -max_iterations $::env(RSS_SETUP_REPAIR_ITERATIONS)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
