@@ -60,7 +60,7 @@ $(eval $(call content_stamp,outline,flow/outline.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,place_gp,$(PLACE_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(FLOW_SDC)))
-$(eval $(call content_stamp,route,flow/backend.mk))
+$(eval $(call content_stamp,route,flow/backend.mk flow/pre_global_route.tcl))
 $(eval $(call content_stamp,final,$(FINAL_SCRIPTS)))
 
 # Synthesis. The netlist depends on the RTL and the settings; the constraints
