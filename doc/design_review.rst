@@ -330,3 +330,12 @@ read-back block of M1, bring it to 0.88 and 0.84.
      - medium
      - RELEASE resets to 64.
      - ``node``: passes (sign-off bench, RTL b0dae37). Reference model: run.
+   * - T7
+     - The spill engine readmits a spilled treelet only while two entries
+       are free; the specification readmits when one entry is free and no
+       ray claims it.
+     - low
+     - Open. The two rules differ only when exactly one entry is free;
+       neither the bench nor the reference model has decided which gives
+       the better throughput.
+     - ``spill``: its readmission phase passes under either rule.

@@ -125,6 +125,13 @@ Read-back's registers refill first. A block in a ready register is not in
 the free map and is not counted by the low-water mark, but it holds no ray,
 and STATUS counts it as free.
 
+The ingress writes into the link table and the slot-valid masks depend on
+the bank grant, which comes late in the cycle, so they are held in a pending
+register and reach the table flops one cycle later. Every reader sees the
+tables with the pending write applied, so no reader sees the delay. The
+next free map is worked out both with and without an ingress refill, and
+the late ingress take only selects between the two.
+
 Read-back's two ready registers are the reserve that lets the current
 stream bring back its rays. Ingress never takes a block from them. While
 the current stream has rays in memory, ingress may not take the last free
@@ -187,20 +194,30 @@ tail as usual.
 The lookup result is registered, so a second ray of a new treelet can look
 up before the first one claims its entry. The claim therefore compares the
 ray's treelet with every entry again in the cycle of the claim. On a match
-the ray takes that entry and claims nothing. The same compare catches a
-treelet that readmission gave an entry while the ray was on its way.
+the ray takes that entry and claims nothing. That compare is itself made
+one cycle ahead, as the ray enters the lookup stage or waits in it, with the
+claim of that cycle applied. A readmission gives an entry a treelet that
+the compare has not seen, so in the cycle after one the readmitted entry
+matches no ray and no ray claims an entry. The ray then finds the treelet
+in its entry.
 
-Resident counts are updated one cycle after the append or egress read that
-changes them. The ranking and the SPILL_MAX check can act on a count one
-cycle old, which is harmless, since both are checked again before each
-block moves. The decisions that need the exact count (freeing an entry,
-releasing its empty tail, ending the current stream) are taken only when
-no append or egress read of that entry happened in the cycle before.
+Resident counts are updated one cycle after the append, egress read or spill
+take that changes them. The ranking can act on a count one cycle old and the
+SPILL_MAX check on a count two cycles old, which is harmless, since both are
+checked again before each block moves. The spill engine adds a take to its
+own count of taken rays in the same cycle as the queue table, so the
+SPILL_MAX check never counts a take twice. The decisions that need the exact
+count (freeing an entry, releasing its empty tail, ending the current
+stream) are taken only when no append or egress read of that entry happened
+in the cycle before. A spill take cannot meet them, because its entry is
+SPILLING until at least two cycles after its last take.
 
 When an entry is free and no ray claims it in that cycle, the spill engine
 readmits the next treelet of the spilled map in round-robin order, so that
-no ray stays in memory for good. A ray claim wins over readmission in the
-same cycle.
+no ray stays in memory for good. The treelet and entry are chosen one cycle
+and readmitted the next, after checking again that the entry is free, the
+treelet is still in the map and no ray claims an entry in that cycle. A ray
+claim wins over readmission in the same cycle.
 
 When a ray waits in the lookup stage for an entry and none is free, an
 entry must be given up. An ACTIVE entry that holds spilled rays but no
@@ -228,6 +245,20 @@ the same append path through their own lane, with priority over the window,
 and at most one pool write happens in a cycle. A read-back beat is written
 only into its burst's own block, never into the tail.
 
+The bank choice must start from flops to fit the cycle, so each window slot
+keeps its own copy of its queue's tail block, tail fill and whether the
+queue has a block, with the banks it can take already decoded. The copy is
+loaded in the cycle before, from the queue table and from that cycle's own
+append, which also reaches every other window ray of the same queue. Three
+cases are not forwarded. After a read-back link, spill take or spill return
+on its queue, a slot sits out one cycle while its copy is reloaded. A ray
+entering the window sits out when any such event happens in that cycle. The
+spill engine announces a take or return one cycle ahead for this. An egress
+release that empties the queue leaves a full tail in the copy for one
+cycle. That only makes a new block open in the bank opposite the released
+tail and writes the link of the released block, which nothing reads before
+the block is taken again.
+
 Ingress can also starve. When a ray has waited in the lookup stage for a
 free entry, or the window has been full with no block for any of its rays,
 for 16 cycles in a row, spilling starts as if the pool were low (see
@@ -243,10 +274,18 @@ reads from two blocks and ingress writes out of order from its window.
 
 Egress reads from the slot-valid masks, so a partly filled block in the
 middle of a list (a read-back block with an error beat) is read like any
-other. When egress's only readable block is the current queue's tail and a
-window ray for that queue can be written into it in this cycle, egress
+other. Egress's block releases and slot-valid clears leave from registers,
+so the allocator and the queue table see them one cycle after the read that
+empties the block, and egress masks its own clear until then. Each release
+names its entry, because the current stream may change in that cycle. The
+full tail is released only in a cycle in which no block joins the queue.
+Otherwise it stays the head, and egress releases it in a later cycle as an
+inner block. When egress's only readable block is the current queue's tail
+and a window ray for that queue can be written into it in this cycle, egress
 waits for that cycle. Without this rule egress and ingress take turns on
-one block at about 0.57 rays a cycle each way.
+one block at about 0.57 rays a cycle each way. Ingress compares its window
+with the current entry a cycle ahead, so in the first cycle of a new stream
+the rule still looks at the old one.
 
 Pool arbitration
 ----------------
@@ -408,14 +447,17 @@ wait for their write responses.
 The engine takes the victim's head block off the queue onto its held list
 (up to four blocks), reads the block's valid slots from the pool, and issues
 one burst at the write index. A block whose rays would cross a 128-byte line
-goes out as two bursts. Before each block it takes, the engine checks again
-that the entry has fewer than SPILL_MAX rays in the pool (resident, plus
-held by the engine), so only small queues go to memory and a hot queue
-keeps its rays. An entry spilled whole under entry pressure is the
-exception. Spilling of the victim stops when its queue has no block left,
-when it reaches SPILL_MAX rays in the pool, when the pool is no longer low
-and ingress no longer starved, or when spilling is disabled or stopped by
-an error.
+goes out as two bursts. The head block and its slot-valid mask are
+registered in the cycle before the take. Only an ingress write can change
+that mask in that cycle, so the engine also registers the pool write of
+that cycle and adds its slot in the take cycle. Before each block it takes,
+the engine checks again that the entry has fewer than SPILL_MAX rays in the
+pool (resident, plus held by the engine), so only small queues go to memory
+and a hot queue keeps its rays. An entry spilled whole under entry
+pressure is the exception. Spilling of the victim stops when its queue has
+no block left, when it reaches SPILL_MAX rays in the pool, when the pool is
+no longer low and ingress no longer starved, or when spilling is disabled
+or stopped by an error.
 
 Commit points
 ~~~~~~~~~~~~~
@@ -493,6 +535,18 @@ which one is waiting, since every read already has its space reserved. The
 R channel brings up to 1.176 beats a core cycle, so during a long burst the
 eight-entry FIFO fills and ``m_axi_rready`` falls for a cycle now and then,
 and a 128-beat fill takes about 128 core cycles.
+
+The read data and write response FIFOs hand each entry to the core from an
+output register on core_clk, loaded from the FIFO storage whenever it is
+empty or being taken. The timed crossing path then ends at that register
+after the storage read multiplexer alone, and the core logic that decodes
+RRESP and RID starts from a flop. The register takes the place of the
+registered empty flag, and the noc side sees an entry freed only when the
+core takes it, so entries reach the core and free their space at the same
+edges as without the register, one entry a core cycle. On the noc side, the
+R and B register slices load their data registers whenever those hold no
+beat, so ``m_axi_rvalid`` and ``m_axi_bvalid`` reach only the valid and
+ready flops of their slice, never the enables of its data bits.
 
 .. list-table::
    :header-rows: 1

@@ -254,7 +254,7 @@ module rss #(
   logic [7:0] claim_treelet;
   logic claim_loading;
   logic readmit_valid;
-  logic [INDEX_WIDTH-1:0] readmit_entry;
+  logic [QUEUES-1:0] readmit_select;
   logic [7:0] readmit_treelet;
   logic load_valid;
   logic [INDEX_WIDTH-1:0] load_entry;
@@ -273,16 +273,18 @@ module rss #(
   logic egress_read_valid;
   logic egress_release_valid;
   logic egress_release_empties;
+  logic [INDEX_WIDTH-1:0] egress_release_entry;
   logic [6:0] egress_new_head;
   logic spill_claim_valid;
   logic [INDEX_WIDTH-1:0] spill_claim_entry;
   logic take_valid;
-  logic [INDEX_WIDTH-1:0] take_entry;
-  logic [2:0] take_count;
+  logic [QUEUES-1:0] take_select;
   logic take_empties;
   logic [6:0] take_new_head;
+  logic take_count_valid;
+  logic [2:0] take_count;
   logic return_valid;
-  logic [INDEX_WIDTH-1:0] return_entry;
+  logic [QUEUES-1:0] return_select;
   logic [6:0] return_block;
   logic [2:0] return_count;
   logic commit_valid;
@@ -290,6 +292,8 @@ module rss #(
   logic [2:0] commit_beats;
   logic spill_end_valid;
   logic [INDEX_WIDTH-1:0] spill_end_entry;
+  logic [QUEUES-1:0] spill_end_select;
+  logic [7:0] spill_end_treelet;
   logic spill_end_try_free;
   logic age_clear_valid;
   logic [INDEX_WIDTH-1:0] age_clear_entry;
@@ -728,7 +732,7 @@ module rss #(
     .claim_treelet            (claim_treelet),
     .claim_loading            (claim_loading),
     .readmit_valid            (readmit_valid),
-    .readmit_entry            (readmit_entry),
+    .readmit_select           (readmit_select),
     .readmit_treelet          (readmit_treelet),
     .load_valid               (load_valid),
     .load_entry               (load_entry),
@@ -747,16 +751,18 @@ module rss #(
     .egress_read_valid        (egress_read_valid),
     .egress_release_valid     (egress_release_valid),
     .egress_release_empties   (egress_release_empties),
+    .egress_release_entry     (egress_release_entry),
     .egress_new_head          (egress_new_head),
     .spill_claim_valid        (spill_claim_valid),
     .spill_claim_entry        (spill_claim_entry),
     .take_valid               (take_valid),
-    .take_entry               (take_entry),
-    .take_count               (take_count),
+    .take_select              (take_select),
     .take_empties             (take_empties),
     .take_new_head            (take_new_head),
+    .take_count_valid         (take_count_valid),
+    .take_count               (take_count),
     .return_valid             (return_valid),
-    .return_entry             (return_entry),
+    .return_select            (return_select),
     .return_block             (return_block),
     .return_count             (return_count),
     .commit_valid             (commit_valid),
@@ -764,6 +770,8 @@ module rss #(
     .commit_beats             (commit_beats),
     .spill_end_valid          (spill_end_valid),
     .spill_end_entry          (spill_end_entry),
+    .spill_end_select         (spill_end_select),
+    .spill_end_treelet        (spill_end_treelet),
     .spill_end_try_free       (spill_end_try_free),
     .current_valid            (current_valid),
     .current_entry            (current_entry),
@@ -949,11 +957,20 @@ module rss #(
     .entry_head          (entry_head),
     .entry_tail          (entry_tail),
     .entry_tail_fill     (entry_tail_fill),
+    .append_valid        (append_valid),
+    .append_entry        (append_entry),
+    .append_new_block    (append_new_block),
+    .append_block        (append_block),
+    .readback_link_valid (readback_link_valid),
+    .readback_link_entry (readback_link_entry),
+    .readback_link_block (readback_link_block),
+    .readback_link_fill  (readback_link_fill),
     .link_table          (link_table),
     .slot_valid          (slot_valid),
     .read_valid          (egress_read_valid),
     .release_valid       (egress_release_valid),
     .release_empties     (egress_release_empties),
+    .release_entry       (egress_release_entry),
     .new_head            (egress_new_head),
     .block_release_valid (egress_block_release_valid),
     .block_release_block (egress_block_release_block),
@@ -1158,7 +1175,7 @@ module rss #(
     .free_high_entry          (free_high_entry),
     .claim_valid              (claim_valid),
     .readmit_valid            (readmit_valid),
-    .readmit_entry            (readmit_entry),
+    .readmit_select           (readmit_select),
     .readmit_treelet          (readmit_treelet),
     .load_valid               (load_valid),
     .load_entry               (load_entry),
@@ -1166,12 +1183,13 @@ module rss #(
     .spill_claim_valid        (spill_claim_valid),
     .spill_claim_entry        (spill_claim_entry),
     .take_valid               (take_valid),
-    .take_entry               (take_entry),
-    .take_count               (take_count),
+    .take_select              (take_select),
     .take_empties             (take_empties),
     .take_new_head            (take_new_head),
+    .take_count_valid         (take_count_valid),
+    .take_count               (take_count),
     .return_valid             (return_valid),
-    .return_entry             (return_entry),
+    .return_select            (return_select),
     .return_block             (return_block),
     .return_count             (return_count),
     .commit_valid             (commit_valid),
@@ -1179,6 +1197,8 @@ module rss #(
     .commit_beats             (commit_beats),
     .spill_end_valid          (spill_end_valid),
     .spill_end_entry          (spill_end_entry),
+    .spill_end_select         (spill_end_select),
+    .spill_end_treelet        (spill_end_treelet),
     .spill_end_try_free       (spill_end_try_free),
     .spill_block_valid        (spill_block_valid),
     .spill_block_entry        (spill_block_entry),
@@ -1199,6 +1219,9 @@ module rss #(
     .victim_treelet           (victim_treelet),
     .link_table               (link_table),
     .slot_valid               (slot_valid),
+    .slot_set_valid           (slot_set_valid),
+    .slot_set_block           (slot_set_block),
+    .slot_set_slot            (slot_set_slot),
     .link_write_valid         (spill_link_write_valid),
     .link_write_block         (spill_link_write_block),
     .link_write_value         (spill_link_write_value),

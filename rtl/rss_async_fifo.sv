@@ -2,11 +2,14 @@
 // Each half has an enable (normal operation) and a clear (pointers held at
 // zero). With neither, the half is frozen: it accepts and offers nothing and
 // keeps its pointers, so the other half can be stopped first. The parent must
-// clear both halves at overlapping times, never one alone.
+// clear both halves at overlapping times, never one alone. With
+// READ_REGISTER set, the read half moves each entry into an output register
+// before offering it, so the crossing path ends at a read-clock flop.
 
 module rss_async_fifo #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 2
+  parameter int WIDTH         = 8,
+  parameter int DEPTH_LOG2    = 2,
+  parameter bit READ_REGISTER = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_enable,
@@ -44,15 +47,16 @@ module rss_async_fifo #(
   logic [POINTER_WIDTH-1:0] read_binary_next;
   logic [POINTER_WIDTH-1:0] read_gray_next;
   logic [POINTER_WIDTH-1:0] write_gray_in_read;
-  logic                     read_empty;
   logic                     read_pop;
+  logic [WIDTH-1:0]         storage_head;
+  logic [POINTER_WIDTH-1:0] read_gray_released;
 
   // Write half
   rss_sync #(
     .WIDTH (POINTER_WIDTH)
   ) u_read_pointer_sync (
     .clk      (write_clk),
-    .data_in  (read_gray),
+    .data_in  (read_gray_released),
     .data_out (read_gray_in_write)
   );
 
@@ -85,22 +89,91 @@ module rss_async_fifo #(
     .data_out (write_gray_in_read)
   );
 
-  assign read_valid = read_enable & ~read_empty;
-
-  assign read_pop = read_valid & read_ready;
+  always_ff @(posedge read_clk) begin
+    read_binary <= read_binary_next;
+    read_gray   <= read_gray_next;
+  end
 
   assign read_binary_next = read_clear ? '0 : read_binary + POINTER_WIDTH'(read_pop);
 
   assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 
-  always_ff @(posedge read_clk) begin
-    read_binary <= read_binary_next;
-    read_gray   <= read_gray_next;
-    read_empty  <= (read_gray_next == write_gray_in_read);
-  end
-
   // Storage is written on write_clk and read here only after the entry's
   // pointer has passed the synchroniser; the path is bounded in the SDC.
-  assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+  assign storage_head = storage[read_binary[DEPTH_LOG2-1:0]];
+
+  if (READ_REGISTER) begin : g_read_register
+    logic             output_valid;
+    logic [WIDTH-1:0] output_data;
+    logic             output_free;
+    logic             entry_waiting;
+    logic [POINTER_WIDTH-1:0] taken_binary;
+    logic [POINTER_WIDTH-1:0] taken_binary_next;
+    logic [POINTER_WIDTH-1:0] taken_gray;
+
+    // The output register stands in for the empty flag's cycle, so emptiness
+    // is compared here from the pointer flops and the read latency stays as
+    // it is without the register
+    assign entry_waiting = (read_gray != write_gray_in_read);
+
+    // Output register, refilled in the cycle that it is taken
+    assign output_free = ~output_valid | (read_enable & read_ready);
+
+    assign read_pop = read_enable & entry_waiting & output_free;
+
+    always_ff @(posedge read_clk) begin
+      if (read_clear) begin
+        output_valid <= 1'b0;
+      end else if (output_free) begin
+        output_valid <= read_enable & entry_waiting;
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (read_pop) begin
+        output_data <= storage_head;
+      end
+    end
+
+    assign read_valid = read_enable & output_valid;
+    assign read_data  = output_data;
+
+    // The write half sees an entry freed only once it has been taken, so the
+    // FIFO fills and frees at the same edges as without the register
+    assign taken_binary_next = read_clear ? '0 : taken_binary + POINTER_WIDTH'(read_valid & read_ready);
+
+    always_ff @(posedge read_clk) begin
+      taken_binary <= taken_binary_next;
+      taken_gray   <= taken_binary_next ^ (taken_binary_next >> 1);
+    end
+
+    assign read_gray_released = taken_gray;
+
+    // Offered entry held until taken
+    always @(posedge read_clk) begin
+      if (read_enable && $past(read_enable & output_valid & ~output_free)) begin
+        output_held : assert (output_valid && output_data == $past(output_data));
+      end
+    end
+
+    // Output register holds the one entry between the two read pointers
+    always @(posedge read_clk) begin
+      if (read_enable) begin
+        taken_behind_read : assert (read_binary - taken_binary == POINTER_WIDTH'(output_valid));
+      end
+    end
+  end else begin : g_read_direct
+    logic read_empty;
+
+    always_ff @(posedge read_clk) begin
+      read_empty <= (read_gray_next == write_gray_in_read);
+    end
+
+    assign read_valid = read_enable & ~read_empty;
+    assign read_pop   = read_valid & read_ready;
+    assign read_data  = storage_head;
+
+    assign read_gray_released = read_gray;
+  end
 
 endmodule

@@ -437,8 +437,9 @@ module rss_axi_master (
   assign r_enable = ~noc_clear;
 
   rss_skid_buffer #(
-    .WIDTH       (263),
-    .CLEAR_WIDTH (7)
+    .WIDTH          (263),
+    .CLEAR_WIDTH    (7),
+    .LOAD_WHEN_FREE (1'b1)
   ) u_r_slice (
     .clk          (noc_clk),
     .clear        (noc_reset),
@@ -456,8 +457,9 @@ module rss_axi_master (
   assign read_finish = r_valid & r_ready & r_last;
 
   rss_async_fifo #(
-    .WIDTH      (263),
-    .DEPTH_LOG2 (3)
+    .WIDTH         (263),
+    .DEPTH_LOG2    (3),
+    .READ_REGISTER (1'b1)
   ) u_read_data_fifo (
     .write_clk    (noc_clk),
     .write_enable (noc_run),
@@ -483,8 +485,9 @@ module rss_axi_master (
   assign b_enable = ~noc_clear;
 
   rss_skid_buffer #(
-    .WIDTH       (2),
-    .CLEAR_WIDTH (2)
+    .WIDTH          (2),
+    .CLEAR_WIDTH    (2),
+    .LOAD_WHEN_FREE (1'b1)
   ) u_b_slice (
     .clk          (noc_clk),
     .clear        (noc_reset),
@@ -502,8 +505,9 @@ module rss_axi_master (
   assign write_finish = b_valid & b_ready;
 
   rss_async_fifo #(
-    .WIDTH      (2),
-    .DEPTH_LOG2 (2)
+    .WIDTH         (2),
+    .DEPTH_LOG2    (2),
+    .READ_REGISTER (1'b1)
   ) u_write_rsp_fifo (
     .write_clk    (noc_clk),
     .write_enable (noc_run),

@@ -54,7 +54,7 @@ module rss_ingress #(
   output logic map_clear_valid,
   output logic [7:0] map_clear_treelet,
 
-  // spill engine holds an entry's head this cycle
+  // spill engine holds an entry's head in the next cycle
   input  logic spill_block_valid,
   input  logic [INDEX_WIDTH-1:0] spill_block_entry,
 
@@ -128,6 +128,10 @@ module rss_ingress #(
   logic [7:0] lookup_treelet;
   logic [255:0] lookup_data;
   logic lookup_hit;
+  logic [QUEUES-1:0] lookup_treelet_match;
+  logic [QUEUES-1:0] entry_free_seen;
+  logic entry_readmitted;
+  logic claim_possible;
   logic [INDEX_WIDTH-1:0] lookup_hit_entry;
   logic lookup_resolved;
   logic [INDEX_WIDTH-1:0] lookup_entry;
@@ -141,12 +145,34 @@ module rss_ingress #(
   logic [3:0][255:0] window_data;
   logic [2:0] window_count;
 
-  // per-slot tail state
+  // per-slot tail view, registered
   logic [3:0] slot_has_blocks;
   logic [3:0][6:0] slot_tail;
   logic [3:0][2:0] slot_fill;
   logic [3:0] slot_needs_block;
+  logic [3:0] slot_fill_three;
   logic [3:0] slot_blocked;
+  logic [3:0] slot_ready;
+  logic [3:0] slot_current;
+  logic [3:0][1:0] slot_tail_banks;
+  logic [3:0][1:0] slot_new_banks;
+
+  // next view of the queue of each window slot and of the lookup ray
+  logic [QUEUES-1:0] lookup_match;
+  logic [3:0][3:0] same_entry;
+  logic [3:0] same_lookup;
+  logic spill_held;
+  logic [4:0] appended;
+  logic [4:0] base_has_blocks;
+  logic [4:0][6:0] base_tail;
+  logic [4:0][2:0] base_fill;
+  logic [4:0] view_has_blocks;
+  logic [4:0][6:0] view_tail;
+  logic [4:0][2:0] view_fill;
+  logic [4:0] view_needs_block;
+  logic [4:0] view_exact;
+  logic [4:0] view_blocked;
+  logic [4:0] view_current;
 
   // read-back lane, one block per outstanding burst
   logic beat_valid;
@@ -230,23 +256,55 @@ module rss_ingress #(
 
   assign skid_pop = skid_main_valid && (!lookup_valid || lookup_advance);
 
-  // lookup: compare against every entry
-  always_comb begin
-    lookup_hit = 1'b0;
-    lookup_hit_entry = '0;
+  // Lookup. The treelet compare with every entry is registered as the ray
+  // enters the stage, and again each cycle that it waits, with this cycle's
+  // own claim applied. A readmission changes an entry's treelet without
+  // ingress seeing it, so in the cycle after one that entry matches nothing
+  // and no ray claims an entry.
+  always_ff @(posedge clock) begin
+    logic [7:0] source_treelet;
+    source_treelet = skid_pop ? skid_main_treelet : lookup_treelet;
     for (int entry = 0; entry < QUEUES; entry++) begin
-      if (entry_state[entry] != 2'd0 && entry_treelet[entry] == lookup_treelet) begin
-        lookup_hit = 1'b1;
-        lookup_hit_entry = lookup_hit_entry | INDEX_WIDTH'(entry);
+      if (claim_valid && claim_entry == INDEX_WIDTH'(entry)) begin
+        lookup_treelet_match[entry] <= claim_treelet == source_treelet;
+      end else begin
+        lookup_treelet_match[entry] <= entry_treelet[entry] == source_treelet;
       end
     end
   end
 
-  assign lookup_resolved = lookup_hit || free_low_valid;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_free_seen <= '0;
+    end else begin
+      for (int entry = 0; entry < QUEUES; entry++) begin
+        entry_free_seen[entry] <= entry_state[entry] == 2'd0 && !(claim_valid && claim_entry == INDEX_WIDTH'(entry));
+      end
+    end
+  end
+
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_hit_entry = '0;
+    entry_readmitted = 1'b0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      lookup_match[entry] = entry_state[entry] != 2'd0 && lookup_treelet_match[entry] && !entry_free_seen[entry];
+      if (lookup_match[entry]) begin
+        lookup_hit = 1'b1;
+        lookup_hit_entry = lookup_hit_entry | INDEX_WIDTH'(entry);
+      end
+      if (entry_free_seen[entry] && entry_state[entry] != 2'd0) begin
+        entry_readmitted = 1'b1;
+      end
+    end
+  end
+
+  assign claim_possible = free_low_valid && !entry_readmitted;
+  assign lookup_resolved = lookup_hit || claim_possible;
   assign lookup_entry = lookup_hit ? lookup_hit_entry : free_low_entry;
   assign lookup_advance = lookup_valid && lookup_resolved && window_count != 3'd4;
 
-  assign claim_valid = lookup_valid && !lookup_hit && free_low_valid && window_count != 3'd4;
+  assign claim_valid = lookup_valid && !lookup_hit && claim_possible && window_count != 3'd4;
   assign claim_entry = free_low_entry;
   assign claim_treelet = lookup_treelet;
   assign claim_loading = spilled_map[lookup_treelet];
@@ -298,15 +356,11 @@ module rss_ingress #(
     end
   end
 
-  // a window ray of the current stream that could append this cycle
-  always_comb begin
-    window_current = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (window_valid[slot] && window_entry[slot] == current_entry) begin
-        window_current = 1'b1;
-      end
-    end
-  end
+  // A window ray of the current stream that could append this cycle. The
+  // compare is made a cycle ahead against the current entry of that cycle,
+  // so for one cycle after a stream change it still names the old stream.
+  // Egress then only waits or reads a cycle early.
+  assign window_current = |slot_current;
 
   // treelets that ingress holds, for the entry-free check
   always_comb begin
@@ -397,25 +451,77 @@ module rss_ingress #(
   assign lane_write_valid = lane_write;
   assign lane_write_bank = lane_target_block[0];
 
-  // window tail state
+  // Window tail view. Each slot keeps its queue's tail block, fill and
+  // has-blocks bit in its own flops, so that the bank request starts from
+  // registers and not from a lookup across the queue table. The view is
+  // reloaded every cycle from the table and this cycle's own append. After a
+  // read-back link or a spill take or return on the queue, the view is one
+  // cycle old, so the slot sits out one cycle. A ray entering the window
+  // sits out after such an event on any queue, and it counts as held by any
+  // spill take or return announced for its first cycle. An egress release
+  // that empties the queue leaves a full tail in the view for one cycle,
+  // which only opens the new block in the opposite bank and writes the link
+  // of a block that has just been released.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      slot_has_blocks[slot] = entry_has_blocks[window_entry[slot]];
-      slot_tail[slot] = entry_tail[window_entry[slot]];
-      slot_fill[slot] = entry_tail_fill[window_entry[slot]];
       slot_needs_block[slot] = !slot_has_blocks[slot] || slot_fill[slot] == 3'd4;
-      slot_blocked[slot] = !window_valid[slot]
-                           || (spill_block_valid && spill_block_entry == window_entry[slot]);
-      if (slot_blocked[slot]) begin
-        window_banks[slot] = 2'b00;
-      end else if (!slot_has_blocks[slot]) begin
-        window_banks[slot] = ingress_ready_valid;
-      end else if (slot_fill[slot] == 3'd4) begin
-        window_banks[slot][0] = slot_tail[slot][0] && ingress_ready_valid[0];
-        window_banks[slot][1] = !slot_tail[slot][0] && ingress_ready_valid[1];
+      window_banks[slot] = slot_tail_banks[slot] | (slot_new_banks[slot] & ingress_ready_valid);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      spill_held <= 1'b0;
+    end else begin
+      spill_held <= spill_block_valid;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int other = 0; other < 4; other++) begin
+        same_entry[slot][other] = window_entry[slot] == window_entry[other];
+      end
+      same_lookup[slot] = lookup_treelet == window_treelet[slot];
+      appended[slot] = window_grant_valid && same_entry[slot][window_grant_slot];
+      base_has_blocks[slot] = entry_has_blocks[window_entry[slot]];
+      base_tail[slot] = entry_tail[window_entry[slot]];
+      base_fill[slot] = entry_tail_fill[window_entry[slot]];
+      view_exact[slot] = !slot_blocked[slot] && !(lane_link && readback_entry == window_entry[slot]);
+      view_blocked[slot] = spill_block_valid && spill_block_entry == window_entry[slot];
+      view_current[slot] = window_entry[slot] == current_entry;
+    end
+
+    // The lookup ray reads its queue through the match vector. A read-back
+    // link or spill hold on any queue counts against it, as does any spill
+    // hold announced for the next cycle, to keep the entry compares off this
+    // path.
+    appended[4] = window_grant_valid && same_lookup[window_grant_slot];
+    base_has_blocks[4] = 1'b0;
+    base_tail[4] = '0;
+    base_fill[4] = '0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      if (lookup_match[entry]) begin
+        base_has_blocks[4] = base_has_blocks[4] | entry_has_blocks[entry];
+        base_tail[4] = base_tail[4] | entry_tail[entry];
+        base_fill[4] = base_fill[4] | entry_tail_fill[entry];
+      end
+    end
+    view_exact[4] = !spill_held && !lane_link;
+    view_blocked[4] = spill_block_valid;
+    view_current[4] = lookup_match[current_entry];
+
+    for (int source = 0; source < 5; source++) begin
+      if (appended[source]) begin
+        view_has_blocks[source] = 1'b1;
+        view_tail[source] = chosen_block;
+        view_fill[source] = chosen_needs_block ? 3'd1 : slot_fill[window_grant_slot] + 3'd1;
+        view_needs_block[source] = !chosen_needs_block && slot_fill_three[window_grant_slot];
       end else begin
-        window_banks[slot][0] = !slot_tail[slot][0];
-        window_banks[slot][1] = slot_tail[slot][0];
+        view_has_blocks[source] = base_has_blocks[source];
+        view_tail[source] = base_tail[source];
+        view_fill[source] = base_fill[source];
+        view_needs_block[source] = !base_has_blocks[source] || base_fill[source] == 3'd4;
       end
     end
   end
@@ -475,15 +581,45 @@ module rss_ingress #(
     if (reset) begin
       window_valid <= '0;
       window_count <= '0;
+      slot_ready <= '0;
+      slot_current <= '0;
+      slot_tail_banks <= '0;
+      slot_new_banks <= '0;
     end else begin
       logic [4:0] candidate_valid;
+      logic [4:0] candidate_ready;
+      logic [4:0] candidate_current;
+      logic [4:0][1:0] candidate_tail_banks;
+      logic [4:0][1:0] candidate_new_banks;
       logic removed_before;
+      for (int source = 0; source < 5; source++) begin
+        candidate_ready[source] = view_exact[source] && !view_blocked[source];
+        candidate_tail_banks[source][0] = !view_needs_block[source] && !view_tail[source][0];
+        candidate_tail_banks[source][1] = !view_needs_block[source] && view_tail[source][0];
+        candidate_new_banks[source][0] = view_needs_block[source] && !(view_has_blocks[source] && !view_tail[source][0]);
+        candidate_new_banks[source][1] = view_needs_block[source] && !(view_has_blocks[source] && view_tail[source][0]);
+      end
       candidate_valid = {1'b0, window_valid};
       candidate_valid[window_count] = lookup_advance;
+      candidate_ready[window_count] = candidate_ready[4];
+      candidate_current = view_current;
+      candidate_current[window_count] = view_current[4];
+      candidate_tail_banks[window_count] = candidate_tail_banks[4];
+      candidate_new_banks[window_count] = candidate_new_banks[4];
+      for (int source = 0; source < 5; source++) begin
+        candidate_ready[source] = candidate_ready[source] && candidate_valid[source];
+        candidate_current[source] = candidate_current[source] && candidate_ready[source];
+        candidate_tail_banks[source] = candidate_ready[source] ? candidate_tail_banks[source] : 2'b00;
+        candidate_new_banks[source] = candidate_ready[source] ? candidate_new_banks[source] : 2'b00;
+      end
       removed_before = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
         removed_before = removed_before | window_remove[slot];
         window_valid[slot] <= removed_before ? candidate_valid[slot + 1] : candidate_valid[slot];
+        slot_ready[slot] <= removed_before ? candidate_ready[slot + 1] : candidate_ready[slot];
+        slot_current[slot] <= removed_before ? candidate_current[slot + 1] : candidate_current[slot];
+        slot_tail_banks[slot] <= removed_before ? candidate_tail_banks[slot + 1] : candidate_tail_banks[slot];
+        slot_new_banks[slot] <= removed_before ? candidate_new_banks[slot + 1] : candidate_new_banks[slot];
       end
       window_count <= window_count + 3'(lookup_advance) - 3'(window_grant_valid);
     end
@@ -493,19 +629,36 @@ module rss_ingress #(
     logic [4:0][7:0] candidate_treelet;
     logic [4:0][INDEX_WIDTH-1:0] candidate_entry;
     logic [4:0][255:0] candidate_data;
+    logic [4:0] candidate_has_blocks;
+    logic [4:0][6:0] candidate_tail;
+    logic [4:0][2:0] candidate_fill;
+    logic [4:0] candidate_blocked;
     logic removed_before;
     candidate_treelet = {8'd0, window_treelet};
     candidate_entry = {INDEX_WIDTH'(0), window_entry};
     candidate_data = {256'd0, window_data};
+    candidate_has_blocks = view_has_blocks;
+    candidate_tail = view_tail;
+    candidate_fill = view_fill;
+    candidate_blocked = view_blocked;
     candidate_treelet[window_count] = lookup_treelet;
     candidate_entry[window_count] = lookup_entry;
     candidate_data[window_count] = lookup_data;
+    candidate_has_blocks[window_count] = view_has_blocks[4];
+    candidate_tail[window_count] = view_tail[4];
+    candidate_fill[window_count] = view_fill[4];
+    candidate_blocked[window_count] = view_blocked[4];
     removed_before = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
       removed_before = removed_before | window_remove[slot];
       window_treelet[slot] <= removed_before ? candidate_treelet[slot + 1] : candidate_treelet[slot];
       window_entry[slot] <= removed_before ? candidate_entry[slot + 1] : candidate_entry[slot];
       window_data[slot] <= removed_before ? candidate_data[slot + 1] : candidate_data[slot];
+      slot_has_blocks[slot] <= removed_before ? candidate_has_blocks[slot + 1] : candidate_has_blocks[slot];
+      slot_tail[slot] <= removed_before ? candidate_tail[slot + 1] : candidate_tail[slot];
+      slot_fill[slot] <= removed_before ? candidate_fill[slot + 1] : candidate_fill[slot];
+      slot_fill_three[slot] <= removed_before ? candidate_fill[slot + 1] == 3'd3 : candidate_fill[slot] == 3'd3;
+      slot_blocked[slot] <= removed_before ? candidate_blocked[slot + 1] : candidate_blocked[slot];
     end
   end
 
@@ -520,9 +673,20 @@ module rss_ingress #(
         assert (lane_valid[lane_read_pointer])
           else $error("read-back beat arrived without reserved space");
       end
+      if (lookup_valid && lookup_hit) begin
+        assert (entry_treelet[lookup_hit_entry] == lookup_treelet)
+          else $error("registered lookup compare names an entry of another treelet");
+      end
       if (window_grant_valid) begin
-        assert (window_valid[window_grant_slot] && !lane_busy)
+        assert (window_valid[window_grant_slot] && slot_ready[window_grant_slot] && !lane_busy)
           else $error("window grant to an empty slot or beside a lane write");
+        assert ((slot_has_blocks[window_grant_slot] == entry_has_blocks[append_entry]
+                 && (!slot_has_blocks[window_grant_slot]
+                     || (slot_tail[window_grant_slot] == entry_tail[append_entry]
+                         && slot_fill[window_grant_slot] == entry_tail_fill[append_entry])))
+                || (slot_has_blocks[window_grant_slot] && slot_fill[window_grant_slot] == 3'd4
+                    && !entry_has_blocks[append_entry]))
+          else $error("window tail view differs from the queue table");
       end
     end
   end

@@ -56,8 +56,20 @@ module rss_pool (
   logic [1:0] spill_mask;
   logic [1:0] spill_first;
   logic [1:0] ingress_allowed;
-  logic [1:0] ingress_mask;
-  logic [3:0] slot_possible;
+  logic first_single_low;
+  logic [1:0] pick_if_low;
+  logic [1:0] pick_if_not;
+  logic [1:0] allowed_if_low;
+  logic [1:0] allowed_if_not;
+  logic [1:0] spill_first_if_low;
+  logic [1:0] spill_first_if_not;
+  logic [2:0][3:0] case_possible;
+  logic [2:0] case_valid;
+  logic [2:0][1:0] case_slot;
+  logic [2:0] case_bank;
+  logic [2:0] case_spill_clash;
+  logic [3:0] first_any;
+  logic write_data_load;
   logic [1:0] read_egress_q;
   logic [1:0] read_spill_q;
   logic [1:0] read_egress_data_q;
@@ -66,54 +78,109 @@ module rss_pool (
   assign lane_mask = lane_write_valid ? (lane_write_bank ? 2'b10 : 2'b01) : 2'b00;
   assign spill_mask = spill_read_valid ? (spill_read_bank ? 2'b10 : 2'b01) : 2'b00;
 
-  // egress: leave the oldest window ray its bank
+  // Egress leaves the oldest window ray its bank. Only the bank request of
+  // window slot 0 is late here, so the egress pick, the spill pick and the
+  // banks left to ingress are worked out for both of its values and slot 0
+  // only selects.
   assign egress_open = egress_banks & ~lane_mask;
-
-  always_comb begin
-    if (egress_open == 2'b11) begin
-      if (window_banks[0] == 2'b01) begin
-        egress_pick = 2'b10;
-      end else begin
-        egress_pick = 2'b01;
-      end
-    end else begin
-      egress_pick = egress_open;
-    end
-  end
-
+  assign first_single_low = window_banks[0] == 2'b01;
+  assign pick_if_low = egress_open == 2'b11 ? 2'b10 : egress_open;
+  assign pick_if_not = egress_open == 2'b11 ? 2'b01 : egress_open;
+  assign egress_pick = first_single_low ? pick_if_low : pick_if_not;
   assign egress_grant = egress_pick;
 
   // spill ahead of ingress while blocks are low
-  assign spill_first = spill_urgent ? (spill_mask & ~lane_mask & ~egress_pick) : 2'b00;
+  assign spill_first_if_low = spill_urgent ? (spill_mask & ~lane_mask & ~pick_if_low) : 2'b00;
+  assign spill_first_if_not = spill_urgent ? (spill_mask & ~lane_mask & ~pick_if_not) : 2'b00;
+  assign spill_first = first_single_low ? spill_first_if_low : spill_first_if_not;
+  assign allowed_if_low = lane_busy ? 2'b00 : ~(lane_mask | pick_if_low | spill_first_if_low);
+  assign allowed_if_not = lane_busy ? 2'b00 : ~(lane_mask | pick_if_not | spill_first_if_not);
+  assign ingress_allowed = first_single_low ? allowed_if_low : allowed_if_not;
 
-  // ingress: oldest ray whose bank is open
-  assign ingress_allowed = lane_busy ? 2'b00 : ~(lane_mask | egress_pick | spill_first);
-
+  // Ingress takes the oldest ray whose bank is open. The choice is made for
+  // each of the three sets of open banks (bank 0, bank 1, both) straight
+  // from the window requests, and the open banks select one at the end.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      slot_possible[slot] = (window_banks[slot] & ingress_allowed) != 2'b00;
+      case_possible[0][slot] = window_banks[slot][0];
+      case_possible[1][slot] = window_banks[slot][1];
+      case_possible[2][slot] = window_banks[slot] != 2'b00;
     end
-    window_grant_valid = |slot_possible;
-    window_grant_slot = 2'd0;
-    for (int slot = 3; slot >= 0; slot--) begin
-      if (slot_possible[slot]) begin
-        window_grant_slot = 2'(slot);
+    for (int open = 0; open < 3; open++) begin
+      case_valid[open] = |case_possible[open];
+      case_slot[open] = 2'd0;
+      for (int slot = 3; slot >= 0; slot--) begin
+        if (case_possible[open][slot]) begin
+          case_slot[open] = 2'(slot);
+        end
       end
-    end
-    // a new queue takes its first block from the fuller bank
-    if ((window_banks[window_grant_slot] & ingress_allowed) == 2'b11) begin
-      window_grant_bank = new_block_bank;
-    end else begin
-      window_grant_bank = !(window_banks[window_grant_slot][0] && ingress_allowed[0]);
     end
   end
 
-  assign ingress_mask = window_grant_valid ? (window_grant_bank ? 2'b10 : 2'b01) : 2'b00;
+  // a new queue takes its first block from the fuller bank
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      first_any[slot] = case_possible[2][slot] && !seen;
+      seen = seen | case_possible[2][slot];
+    end
+    case_bank[0] = 1'b0;
+    case_bank[1] = 1'b1;
+    case_bank[2] = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (first_any[slot] && window_banks[slot][1] && (!window_banks[slot][0] || new_block_bank)) begin
+        case_bank[2] = 1'b1;
+      end
+    end
+    for (int open = 0; open < 3; open++) begin
+      case_spill_clash[open] = spill_read_valid && case_valid[open] && case_bank[open] == spill_read_bank;
+    end
+  end
+
+  always_comb begin
+    case (ingress_allowed)
+      2'b01: begin
+        window_grant_valid = case_valid[0];
+        window_grant_slot = case_slot[0];
+        window_grant_bank = case_bank[0];
+      end
+      2'b10: begin
+        window_grant_valid = case_valid[1];
+        window_grant_slot = case_slot[1];
+        window_grant_bank = case_bank[1];
+      end
+      2'b11: begin
+        window_grant_valid = case_valid[2];
+        window_grant_slot = case_slot[2];
+        window_grant_bank = case_bank[2];
+      end
+      default: begin
+        window_grant_valid = 1'b0;
+        window_grant_slot = 2'd0;
+        window_grant_bank = 1'b0;
+      end
+    endcase
+  end
 
   // spill takes what is left
-  assign spill_grant = spill_read_valid
-                       && ((spill_first != 2'b00)
-                           || ((spill_mask & (lane_mask | egress_pick | ingress_mask)) == 2'b00));
+  always_comb begin
+    logic ingress_clash;
+    case (ingress_allowed)
+      2'b01: ingress_clash = case_spill_clash[0];
+      2'b10: ingress_clash = case_spill_clash[1];
+      2'b11: ingress_clash = case_spill_clash[2];
+      default: ingress_clash = 1'b0;
+    endcase
+    spill_grant = spill_read_valid
+                  && ((spill_first != 2'b00)
+                      || ((spill_mask & (lane_mask | egress_pick)) == 2'b00 && !ingress_clash));
+  end
+
+  // Write data is loaded whenever a write can happen this cycle, in both
+  // banks, so the late grant does not reach the 512 data flops as an enable.
+  // A bank ignores its data register while it does not write.
+  assign write_data_load = lane_write_valid || window_banks != '0;
 
   // command registers
   always_ff @(posedge clock) begin
@@ -151,9 +218,11 @@ module rss_pool (
 
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < 2; bank++) begin
+      if (write_data_load) begin
+        bank_write_data[bank] <= pool_write_data;
+      end
       if (pool_write_valid && pool_write_bank == 1'(bank)) begin
         bank_address[bank] <= pool_write_address;
-        bank_write_data[bank] <= pool_write_data;
       end else if (egress_pick[bank]) begin
         bank_address[bank] <= egress_address[bank];
       end else if (spill_read_bank == 1'(bank)) begin
@@ -187,6 +256,8 @@ module rss_pool (
         assert (!egress_pick[pool_write_bank])
           else $error("pool write and egress read in one bank");
       end
+      assert (!pool_write_valid || write_data_load)
+        else $error("pool write without its data loaded");
       assert (read_egress_data_q != 2'b11 && read_spill_data_q != 2'b11)
         else $error("two reads for one requester");
     end

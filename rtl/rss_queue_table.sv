@@ -21,7 +21,7 @@ module rss_queue_table #(
 
   // readmission and spilled-count load by the spill engine
   input  logic readmit_valid,
-  input  logic [INDEX_WIDTH-1:0] readmit_entry,
+  input  logic [QUEUES-1:0] readmit_select,
   input  logic [7:0] readmit_treelet,
   input  logic load_valid,
   input  logic [INDEX_WIDTH-1:0] load_entry,
@@ -46,18 +46,20 @@ module rss_queue_table #(
   input  logic egress_read_valid,
   input  logic egress_release_valid,
   input  logic egress_release_empties,
+  input  logic [INDEX_WIDTH-1:0] egress_release_entry,
   input  logic [6:0] egress_new_head,
 
   // spill engine
   input  logic spill_claim_valid,
   input  logic [INDEX_WIDTH-1:0] spill_claim_entry,
   input  logic take_valid,
-  input  logic [INDEX_WIDTH-1:0] take_entry,
-  input  logic [2:0] take_count,
+  input  logic [QUEUES-1:0] take_select,
   input  logic take_empties,
   input  logic [6:0] take_new_head,
+  input  logic take_count_valid,
+  input  logic [2:0] take_count,
   input  logic return_valid,
-  input  logic [INDEX_WIDTH-1:0] return_entry,
+  input  logic [QUEUES-1:0] return_select,
   input  logic [6:0] return_block,
   input  logic [2:0] return_count,
   input  logic commit_valid,
@@ -65,6 +67,8 @@ module rss_queue_table #(
   input  logic [2:0] commit_beats,
   input  logic spill_end_valid,
   input  logic [INDEX_WIDTH-1:0] spill_end_entry,
+  input  logic [QUEUES-1:0] spill_end_select,
+  input  logic [7:0] spill_end_treelet,
   input  logic spill_end_try_free,
 
   // streams
@@ -130,6 +134,8 @@ module rss_queue_table #(
   logic drain_held;
   logic spill_end_held;
   logic spill_end_free;
+  logic spill_end_has_blocks;
+  logic spill_end_resident;
   logic free_low_found;
   logic free_high_found;
   logic [INDEX_WIDTH-1:0] free_low_index;
@@ -164,7 +170,7 @@ module rss_queue_table #(
       if (hold_valid[port] && hold_treelet[port] == entry_treelet[drain_candidate]) begin
         drain_held = 1'b1;
       end
-      if (hold_valid[port] && hold_treelet[port] == entry_treelet[spill_end_entry]) begin
+      if (hold_valid[port] && hold_treelet[port] == spill_end_treelet) begin
         spill_end_held = 1'b1;
       end
     end
@@ -204,11 +210,23 @@ module rss_queue_table #(
                       && !(next_valid && next_entry == drain_candidate)
                       && !drain_held;
 
+  // ending victim through its one-hot select
+  always_comb begin
+    spill_end_has_blocks = 1'b0;
+    spill_end_resident = 1'b0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      if (spill_end_select[entry]) begin
+        spill_end_has_blocks = spill_end_has_blocks | entry_has_blocks[entry];
+        spill_end_resident = spill_end_resident | (entry_resident[entry] != '0);
+      end
+    end
+  end
+
   assign spill_end_free = spill_end_valid
                           && spill_end_try_free
                           && !(append_delayed_valid && append_delayed_entry == spill_end_entry)
-                          && !entry_has_blocks[spill_end_entry]
-                          && entry_resident[spill_end_entry] == '0
+                          && !spill_end_has_blocks
+                          && !spill_end_resident
                           && !spill_end_held;
 
   always_ff @(posedge clock) begin
@@ -224,7 +242,7 @@ module rss_queue_table #(
   // The map bit must be set at the edge that frees the entry, so that a ray
   // looked up in the next cycle finds its treelet in one place or the other.
   assign map_set_valid = spill_end_free || (drain_free && drain_spilled && !drain_keep);
-  assign map_set_treelet = spill_end_free ? entry_treelet[spill_end_entry] : entry_treelet[drain_candidate];
+  assign map_set_treelet = spill_end_free ? spill_end_treelet : entry_treelet[drain_candidate];
 
   // entries
   for (genvar entry = 0; entry < QUEUES; entry++) begin : g_entry
@@ -239,32 +257,37 @@ module rss_queue_table #(
     logic link_hit;
     logic egress_hit;
     logic take_hit;
+    logic take_count_hit;
     logic return_hit;
     logic commit_hit;
     logic spill_claim_hit;
     logic spill_end_hit;
     logic drain_hit;
+    logic list_emptied;
+    logic list_opened;
     logic [4:0] resident_delta;
     logic [11:0] spilled_delta;
 
     assign is_current = current_valid && current_entry == INDEX_WIDTH'(entry);
     assign is_next = next_valid && next_entry == INDEX_WIDTH'(entry);
     assign claim_hit = claim_valid && claim_entry == INDEX_WIDTH'(entry);
-    assign readmit_hit = readmit_valid && readmit_entry == INDEX_WIDTH'(entry);
+    assign readmit_hit = readmit_valid && readmit_select[entry];
     assign load_hit = load_valid && load_entry == INDEX_WIDTH'(entry);
     assign append_hit = append_valid && append_entry == INDEX_WIDTH'(entry);
     assign consume_hit = readback_consume_valid && readback_consume_entry == INDEX_WIDTH'(entry);
     assign link_hit = readback_link_valid && readback_link_entry == INDEX_WIDTH'(entry);
-    assign egress_hit = is_current;
-    assign take_hit = take_valid && take_entry == INDEX_WIDTH'(entry);
-    assign return_hit = return_valid && return_entry == INDEX_WIDTH'(entry);
+    assign egress_hit = egress_release_valid && egress_release_entry == INDEX_WIDTH'(entry);
+    assign take_hit = take_valid && take_select[entry];
+    assign take_count_hit = take_count_valid && take_select[entry];
+    assign return_hit = return_valid && return_select[entry];
     assign commit_hit = commit_valid && commit_entry == INDEX_WIDTH'(entry);
     assign spill_claim_hit = spill_claim_valid && spill_claim_entry == INDEX_WIDTH'(entry);
-    assign spill_end_hit = spill_end_valid && spill_end_entry == INDEX_WIDTH'(entry);
+    assign spill_end_hit = spill_end_valid && spill_end_select[entry];
     assign drain_hit = drain_free && drain_candidate == INDEX_WIDTH'(entry);
 
-    // One adder per count. Appends and egress reads are decided late in the
-    // cycle, so they are counted one cycle later from registered events.
+    // One adder per count. Appends, egress reads and spill takes are decided
+    // late in the cycle, so they are counted one cycle later from registered
+    // events.
     always_comb begin
       resident_delta = '0;
       if (append_delayed_valid && append_delayed_entry == INDEX_WIDTH'(entry)) begin
@@ -276,7 +299,7 @@ module rss_queue_table #(
       if (consume_hit && readback_consume_written) begin
         resident_delta = resident_delta + 5'd1;
       end
-      if (take_hit) begin
+      if (take_count_hit) begin
         resident_delta = resident_delta - 5'(take_count);
       end
       if (return_hit) begin
@@ -320,63 +343,74 @@ module rss_queue_table #(
     end
 
     // block list
-    // Pointers and fill have no reset: they are read only while the entry
-    // holds blocks.
+    assign list_emptied = (egress_hit && egress_release_empties) || (take_hit && take_empties);
+    assign list_opened = (append_hit && append_new_block) || link_hit;
+
     always_ff @(posedge clock) begin
       if (reset) begin
         entry_has_blocks[entry] <= 1'b0;
-      end else begin
-        if (claim_hit || readmit_hit || drain_hit) begin
+      end else if (claim_hit || readmit_hit || drain_hit) begin
+        entry_has_blocks[entry] <= 1'b0;
+      end else if (list_emptied) begin
+        if (!list_opened) begin
           entry_has_blocks[entry] <= 1'b0;
-          entry_tail_fill[entry] <= '0;
-        end else begin
-
-          // head side: egress release, spill take, spill return
-          if (egress_hit && egress_release_valid && !egress_release_empties) begin
-            entry_head[entry] <= egress_new_head;
-          end
-          if (take_hit && !take_empties) begin
-            entry_head[entry] <= take_new_head;
-          end
-          if (return_hit && entry_has_blocks[entry]) begin
-            entry_head[entry] <= return_block;
-          end
-
-          // tail side: append and read-back link
-          if (append_hit && append_new_block) begin
-            entry_tail[entry] <= append_block;
-            entry_tail_fill[entry] <= 3'd1;
-          end else if (append_hit) begin
-            entry_tail_fill[entry] <= entry_tail_fill[entry] + 3'd1;
-          end else if (link_hit) begin
-            entry_tail[entry] <= readback_link_block;
-            entry_tail_fill[entry] <= readback_link_fill;
-          end
-
-          // list empty before, or emptied in this cycle
-          if ((egress_hit && egress_release_valid && egress_release_empties) || (take_hit && take_empties)) begin
-            if (append_hit && append_new_block) begin
-              entry_head[entry] <= append_block;
-            end else if (link_hit) begin
-              entry_head[entry] <= readback_link_block;
-            end else begin
-              entry_has_blocks[entry] <= 1'b0;
-            end
-          end else if (!entry_has_blocks[entry]) begin
-            if (append_hit && append_new_block) begin
-              entry_has_blocks[entry] <= 1'b1;
-              entry_head[entry] <= append_block;
-            end else if (link_hit) begin
-              entry_has_blocks[entry] <= 1'b1;
-              entry_head[entry] <= readback_link_block;
-            end else if (return_hit) begin
-              entry_has_blocks[entry] <= 1'b1;
-              entry_head[entry] <= return_block;
-              entry_tail[entry] <= return_block;
-              entry_tail_fill[entry] <= 3'd4;
-            end
-          end
         end
+      end else if (!entry_has_blocks[entry]) begin
+        if (list_opened || return_hit) begin
+          entry_has_blocks[entry] <= 1'b1;
+        end
+      end
+    end
+
+    // Head and tail have no reset, and a claim or free leaves them as they
+    // are, to keep those late decisions off the pointer enables. They are
+    // read only while the entry holds blocks.
+    always_ff @(posedge clock) begin
+
+      // head side: egress release, spill take, spill return
+      if (egress_hit && !egress_release_empties) begin
+        entry_head[entry] <= egress_new_head;
+      end
+      if (take_hit && !take_empties) begin
+        entry_head[entry] <= take_new_head;
+      end
+      if (return_hit && entry_has_blocks[entry]) begin
+        entry_head[entry] <= return_block;
+      end
+
+      // tail side: append and read-back link
+      if (append_hit && append_new_block) begin
+        entry_tail[entry] <= append_block;
+      end else if (link_hit && !append_hit) begin
+        entry_tail[entry] <= readback_link_block;
+      end
+
+      // list empty before, or emptied in this cycle
+      if (list_emptied || !entry_has_blocks[entry]) begin
+        if (append_hit && append_new_block) begin
+          entry_head[entry] <= append_block;
+        end else if (link_hit) begin
+          entry_head[entry] <= readback_link_block;
+        end else if (return_hit && !list_emptied) begin
+          entry_head[entry] <= return_block;
+          entry_tail[entry] <= return_block;
+        end
+      end
+    end
+
+    // The tail fill is cleared by a claim or free, since egress reads it
+    // when its stream starts.
+    always_ff @(posedge clock) begin
+      if (claim_hit || readmit_hit || drain_hit) begin
+        entry_tail_fill[entry] <= '0;
+      end else if (return_hit && !entry_has_blocks[entry] && !list_emptied && !list_opened) begin
+        entry_tail_fill[entry] <= 3'd4;
+      end else if (append_hit && append_new_block) begin
+        entry_tail_fill[entry] <= 3'd1;
+      end else if (append_hit) begin
+        entry_tail_fill[entry] <= entry_tail_fill[entry] + 3'd1;
+      end else if (link_hit) begin
+        entry_tail_fill[entry] <= readback_link_fill;
       end
     end
 
@@ -485,6 +519,16 @@ module rss_queue_table #(
         for (int entry = 0; entry < QUEUES; entry++) begin
           assert (entry_state[entry] == STATE_FREE || entry_treelet[entry] != readmit_treelet)
             else $error("treelet %0d readmitted while already in entry %0d", readmit_treelet, entry);
+        end
+      end
+      // A take's count arrives one cycle late. The entry stays SPILLING and
+      // is not ended in that cycle, so no free reads the stale count.
+      if (take_count_valid) begin
+        for (int entry = 0; entry < QUEUES; entry++) begin
+          if (take_select[entry]) begin
+            assert (entry_state[entry] == STATE_SPILLING && !(spill_end_valid && spill_end_select[entry]))
+              else $error("take count of entry %0d applied outside SPILLING or at its end", entry);
+          end
         end
       end
       if (drain_free) begin

@@ -1,8 +1,13 @@
-// Two-entry register slice; both ready and valid come straight from flops
+// Two-entry register slice; both ready and valid come straight from flops.
+// With LOAD_WHEN_FREE set, the main register also loads whenever it is free,
+// so input_valid reaches only the valid and ready flops. Use it where
+// input_valid is a port, never where output_data is one, because a free
+// main register then follows input_data.
 
 module rss_skid_buffer #(
-  parameter int WIDTH       = 8,
-  parameter int CLEAR_WIDTH = 8
+  parameter int WIDTH          = 8,
+  parameter int CLEAR_WIDTH    = 8,
+  parameter bit LOAD_WHEN_FREE = 1'b0
 ) (
   input  logic             clk,
   input  logic             clear,
@@ -36,9 +41,15 @@ module rss_skid_buffer #(
   // Main register empties when the consumer takes it
   assign main_free = ~main_valid | output_ready;
 
-  assign main_load = main_free & (skid_valid | input_take);
+  if (LOAD_WHEN_FREE) begin : g_load_when_free
+    assign main_load = main_free;
+  end else begin : g_load_on_take
+    assign main_load = main_free & (skid_valid | input_take);
+  end
 
-  assign skid_load = ~main_free & input_take;
+  // The skid register is read only once skid_valid is set, so it follows the
+  // input while empty and neither valid nor ready reaches its enables
+  assign skid_load = ~skid_valid;
 
   assign main_valid_next = main_free ? (skid_valid | input_take) : 1'b1;
 
@@ -75,5 +86,13 @@ module rss_skid_buffer #(
   assign input_ready  = ready_register;
   assign output_valid = main_valid;
   assign output_data  = main_data;
+
+  // The skid register is overwritten unless it holds an entry, so no input
+  // is taken while it does
+  always @(posedge clk) begin
+    if (!clear && input_take) begin
+      skid_empty_on_take : assert (!skid_valid);
+    end
+  end
 
 endmodule

@@ -45,7 +45,7 @@ module rss_spill #(
   input  logic [INDEX_WIDTH-1:0] free_high_entry,
   input  logic claim_valid,
   output logic readmit_valid,
-  output logic [INDEX_WIDTH-1:0] readmit_entry,
+  output logic [QUEUES-1:0] readmit_select,
   output logic [7:0] readmit_treelet,
   output logic load_valid,
   output logic [INDEX_WIDTH-1:0] load_entry,
@@ -53,12 +53,13 @@ module rss_spill #(
   output logic spill_claim_valid,
   output logic [INDEX_WIDTH-1:0] spill_claim_entry,
   output logic take_valid,
-  output logic [INDEX_WIDTH-1:0] take_entry,
-  output logic [2:0] take_count,
+  output logic [QUEUES-1:0] take_select,
   output logic take_empties,
   output logic [6:0] take_new_head,
+  output logic take_count_valid,
+  output logic [2:0] take_count,
   output logic return_valid,
-  output logic [INDEX_WIDTH-1:0] return_entry,
+  output logic [QUEUES-1:0] return_select,
   output logic [6:0] return_block,
   output logic [2:0] return_count,
   output logic commit_valid,
@@ -66,6 +67,8 @@ module rss_spill #(
   output logic [2:0] commit_beats,
   output logic spill_end_valid,
   output logic [INDEX_WIDTH-1:0] spill_end_entry,
+  output logic [QUEUES-1:0] spill_end_select,
+  output logic [7:0] spill_end_treelet,
   output logic spill_end_try_free,
   output logic spill_block_valid,
   output logic [INDEX_WIDTH-1:0] spill_block_entry,
@@ -92,6 +95,9 @@ module rss_spill #(
   // allocator
   input  logic [127:0][6:0] link_table,
   input  logic [127:0][3:0] slot_valid,
+  input  logic slot_set_valid,
+  input  logic [6:0] slot_set_block,
+  input  logic [1:0] slot_set_slot,
   output logic link_write_valid,
   output logic [6:0] link_write_block,
   output logic [6:0] link_write_value,
@@ -154,6 +160,7 @@ module rss_spill #(
 
   localparam logic [1:0] STATE_FREE = 2'd0;
   localparam logic [1:0] STATE_ACTIVE = 2'd1;
+  localparam logic [1:0] STATE_SPILLING = 2'd2;
   localparam logic [1:0] STATE_LOADING = 2'd3;
 
   // spill table operations
@@ -188,17 +195,17 @@ module rss_spill #(
     return 3'(slots[0]) + 3'(slots[1]) + 3'(slots[2]) + 3'(slots[3]);
   endfunction
 
-  // lowest `count` set bits of `slots`
-  function automatic logic [3:0] lowest_slots(input logic [3:0] slots, input logic [2:0] count);
+  // lowest set slots that fit before the line end
+  function automatic logic [3:0] first_slots(input logic [3:0] slots, input logic [1:0] offset);
     logic [3:0] result;
-    logic [2:0] taken;
+    logic [2:0] seen;
     result = '0;
-    taken = '0;
+    seen = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (slots[slot] && taken < count) begin
+      if (slots[slot] && seen < 3'd4 - 3'(offset)) begin
         result[slot] = 1'b1;
-        taken = taken + 3'd1;
       end
+      seen = seen + 3'(slots[slot]);
     end
     return result;
   endfunction
@@ -248,10 +255,22 @@ module rss_spill #(
   logic pool_low;
   logic pool_recovered;
   logic spill_limit;
+  logic spill_limit_valid;
+  logic prepare_stop;
+  logic prepare_take;
+  logic return_start;
+  logic return_continue;
+  logic block_held;
+  logic [INDEX_WIDTH-1:0] block_held_entry;
   logic spill_taking;
   logic [1:0] spill_context;
   logic [INDEX_WIDTH-1:0] spill_entry;
+  logic [QUEUES-1:0] spill_select;
   logic [7:0] spill_treelet;
+  logic [6:0] victim_head;
+  logic [6:0] victim_tail;
+  logic victim_has_blocks;
+  logic [9:0] victim_resident;
   logic [11:0] spill_read_index;
   logic [10:0] spill_write_index;
   logic [9:0] taken_rays;
@@ -259,10 +278,19 @@ module rss_spill #(
   // victim contexts
   logic [CONTEXTS-1:0] context_valid;
   logic [CONTEXTS-1:0][INDEX_WIDTH-1:0] context_entry;
+  logic [CONTEXTS-1:0][7:0] context_treelet;
+  logic [1:0] spill_end_context;
   logic context_free_found;
   logic [1:0] context_free_index;
   logic context_end_found;
   logic [1:0] context_end_index;
+  logic [QUEUES-1:0] entry_spilled_any;
+  logic [CONTEXTS-1:0] context_spilled_any;
+  logic pending_next_valid;
+  logic [INDEX_WIDTH-1:0] pending_next_entry;
+  logic [3:0] record_next_valid;
+  logic taking_next;
+  logic returning_next;
 
   // spill table write after a commit
   logic spill_pending_valid;
@@ -274,10 +302,19 @@ module rss_spill #(
   logic spill_error_stop;
   logic victim_claim;
   logic [6:0] take_block;
+  logic [3:0] take_stored_slots;
+  logic fill_valid;
+  logic [6:0] fill_block;
+  logic [1:0] fill_slot;
+  logic [3:0] take_fill_slots;
   logic [3:0] take_slots;
+  logic [2:0] take_rays;
   logic [2:0] take_first_beats;
   logic [1:0] take_offset;
   logic [3:0] take_first_slots;
+  logic [INDEX_WIDTH-1:0] return_next_entry;
+  logic [6:0] return_head;
+  logic return_has_blocks;
 
   // held blocks
   logic [3:0] record_valid;
@@ -339,6 +376,11 @@ module rss_spill #(
   logic readmit_candidate_valid;
   logic [7:0] readmit_candidate;
   logic [15:0] chunk_bits;
+  logic readmit_choose;
+  logic readmit_pending;
+  logic [QUEUES-1:0] readmit_pending_select;
+  logic readmit_pending_free;
+  logic [7:0] readmit_pending_treelet;
 
   // ---------------------------------------------------------------
   // spilled map
@@ -379,15 +421,49 @@ module rss_spill #(
     end
   end
 
+  // Readmission is chosen one cycle and made the next. The choice already
+  // drops a treelet that a claim takes from the map in the cycle of the
+  // choice. The second cycle checks the entry again, in parallel with the
+  // claim.
+  assign readmit_choose = run_enable
+                          && readmit_candidate_valid
+                          && spilled_map[readmit_candidate]
+                          && !(map_clear_valid && map_clear_treelet == readmit_candidate)
+                          && free_high_valid
+                          && !load_candidate_valid
+                          && !readmit_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      readmit_pending <= 1'b0;
+    end else begin
+      readmit_pending <= readmit_choose;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      readmit_pending_select[entry] <= free_high_entry == INDEX_WIDTH'(entry);
+    end
+    readmit_pending_treelet <= readmit_candidate;
+  end
+
+  always_comb begin
+    readmit_pending_free = 1'b0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      if (readmit_pending_select[entry] && entry_state[entry] == STATE_FREE) begin
+        readmit_pending_free = 1'b1;
+      end
+    end
+  end
+
   assign readmit_valid = run_enable
-                         && readmit_candidate_valid
-                         && spilled_map[readmit_candidate]
-                         && !(map_clear_valid && map_clear_treelet == readmit_candidate)
-                         && free_high_valid
+                         && readmit_pending
+                         && readmit_pending_free
                          && !claim_valid
                          && !load_candidate_valid;
-  assign readmit_entry = free_high_entry;
-  assign readmit_treelet = readmit_candidate;
+  assign readmit_select = readmit_pending_select;
+  assign readmit_treelet = readmit_pending_treelet;
 
   // ---------------------------------------------------------------
   // spill table sequencer
@@ -519,9 +595,20 @@ module rss_spill #(
 
   assign spill_wanted = spill_active || entry_pressure;
 
-  // rays of the victim in the pool, resident or taken since its claim
-  assign spill_limit = !spill_whole
-                       && 11'(entry_resident[spill_entry]) + 11'(taken_rays) >= {1'b0, spill_max};
+  // Rays of the victim in the pool, resident or taken since its claim. The
+  // check is registered, so the first one after a claim waits a cycle. A
+  // take moves rays from one term to the other, so the sum is only as old as
+  // the appends of the last two cycles.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      spill_limit <= 1'b0;
+      spill_limit_valid <= 1'b0;
+    end else begin
+      spill_limit <= !spill_whole
+                     && 11'(victim_resident) + 11'(taken_rays) >= {1'b0, spill_max};
+      spill_limit_valid <= spill_state != SPILL_IDLE;
+    end
+  end
 
   // free victim context
   always_comb begin
@@ -552,54 +639,150 @@ module rss_spill #(
   assign spill_claim_valid = victim_claim;
   assign spill_claim_entry = victim_entry;
 
-  // head block to take, registered in the cycle before the take
-  always_ff @(posedge clock) begin
-    if (spill_state == SPILL_PREPARE) begin
-      take_block <= entry_head[spill_entry];
+  // victim fields through its one-hot select
+  always_comb begin
+    victim_head = '0;
+    victim_tail = '0;
+    victim_has_blocks = 1'b0;
+    victim_resident = '0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      if (spill_select[entry]) begin
+        victim_head = victim_head | entry_head[entry];
+        victim_tail = victim_tail | entry_tail[entry];
+        victim_has_blocks = victim_has_blocks | entry_has_blocks[entry];
+        victim_resident = victim_resident | entry_resident[entry];
+      end
     end
   end
-  assign take_slots = slot_valid[take_block];
+
+  // The head block and its slot mask are registered in the cycle before the
+  // take. Only an ingress write can change that mask in that cycle, because
+  // the victim is neither the current stream nor a held block, so the last
+  // pool write is registered as it is and added in the take cycle.
+  always_ff @(posedge clock) begin
+    if (spill_state == SPILL_PREPARE) begin
+      take_block <= victim_head;
+      take_stored_slots <= slot_valid[victim_head];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= slot_set_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    fill_block <= slot_set_block;
+    fill_slot <= slot_set_slot;
+  end
+
+  assign take_fill_slots = (fill_valid && fill_block == take_block) ? (4'b0001 << fill_slot) : 4'b0000;
+  assign take_slots = take_stored_slots | take_fill_slots;
+  assign take_rays = count_slots(take_slots);
   assign take_offset = spill_write_index[1:0];
-  assign take_first_beats = (count_slots(take_slots) > 3'd4 - 3'(take_offset))
-                            ? 3'd4 - 3'(take_offset)
-                            : count_slots(take_slots);
-  assign take_first_slots = lowest_slots(take_slots, take_first_beats);
+  assign take_first_slots = first_slots(take_slots, take_offset);
+  assign take_first_beats = count_slots(take_first_slots);
 
   assign take_valid = spill_state == SPILL_TAKE;
-  assign take_entry = spill_entry;
-  assign take_count = count_slots(take_slots);
-  assign take_empties = take_block == entry_tail[spill_entry];
+  assign take_select = spill_select;
+  assign take_empties = take_block == victim_tail;
   assign take_new_head = link_table[take_block];
+
+  // The ray count of a take reaches the queue table, the write index and the
+  // engine's own taken count one cycle later, so that the spill limit sees
+  // both counts together. The next take is at least two cycles later.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      take_count_valid <= 1'b0;
+    end else begin
+      take_count_valid <= take_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    take_count <= take_rays;
+  end
 
   // blocks go back to their queue heads, newest first
   assign return_valid = spill_state == SPILL_RETURN && record_valid[return_pointer];
-  assign return_entry = record_entry[return_pointer];
   assign return_block = record_block[return_pointer];
   assign return_count = count_slots((record_slots[return_pointer][0] & ~{4{record_done[return_pointer][0]}})
                                     | (record_slots[return_pointer][1] & ~{4{record_done[return_pointer][1]}}));
-  assign link_write_valid = return_valid && entry_has_blocks[return_entry];
+  assign link_write_valid = return_valid && return_has_blocks;
   assign link_write_block = record_block[return_pointer];
-  assign link_write_value = entry_head[return_entry];
+  assign link_write_value = return_head;
 
-  assign spill_block_valid = spill_state == SPILL_TAKE || spill_state == SPILL_RETURN;
-  assign spill_block_entry = spill_state == SPILL_RETURN ? return_entry : spill_entry;
+  // next-state terms shared with the state machine
+  assign prepare_stop = (!spill_active && !spill_whole) || spill_limit || spill_error_stop || !spill_allowed
+                        || !victim_has_blocks;
+  assign prepare_take = spill_state == SPILL_PREPARE && spill_limit_valid && !prepare_stop && record_count != 3'd4;
+  assign return_start = spill_state == SPILL_IDLE
+                        && spill_error_stop
+                        && record_count != 3'd0
+                        && bursts_outstanding == 3'd0
+                        && issue_state == ISSUE_IDLE;
+  assign return_continue = spill_state == SPILL_RETURN && record_count != 3'd0;
+
+  // Ingress is told one cycle ahead which entry a take or return holds, so
+  // that it can register the match with its window.
+  assign spill_block_valid = prepare_take || return_start || return_continue;
+  assign return_next_entry = return_start ? record_entry[record_take_pointer - 2'd1]
+                                          : record_entry[return_pointer - 2'd1];
+  assign spill_block_entry = (return_start || return_continue) ? return_next_entry : spill_entry;
+
+  // entry of the next return as a one-hot select
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      return_select[entry] <= return_next_entry == INDEX_WIDTH'(entry);
+    end
+  end
+
+  always_comb begin
+    return_head = '0;
+    return_has_blocks = 1'b0;
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      if (return_select[entry]) begin
+        return_head = return_head | entry_head[entry];
+        return_has_blocks = return_has_blocks | entry_has_blocks[entry];
+      end
+    end
+  end
 
   // A victim ends once it is no longer taken from and its last burst is
-  // answered and written to the spill table.
+  // answered and written to the spill table. The end is registered, so it is
+  // found one cycle ahead from the held blocks, table write, take and return
+  // state that this cycle leaves behind. A take only adds blocks of the
+  // victim being taken from, which cannot end in the next cycle.
+  always_comb begin
+    pending_next_valid = response_okay || (spill_pending_valid && operation_issue != OPERATION_WRITE);
+    pending_next_entry = response_okay ? record_entry[response_record] : spill_pending_entry;
+    for (int record = 0; record < 4; record++) begin
+      record_next_valid[record] = record_valid[record]
+                                  && !(record_complete && response_record == 2'(record))
+                                  && !(return_valid && return_pointer == 2'(record));
+    end
+    taking_next = spill_taking && !(spill_state == SPILL_PREPARE && spill_limit_valid && prepare_stop);
+    returning_next = return_start || return_continue;
+  end
+
   always_comb begin
     context_end_found = 1'b0;
     context_end_index = '0;
     for (int context_index = CONTEXTS - 1; context_index >= 0; context_index--) begin
       logic held;
-      held = spill_pending_valid && spill_pending_entry == context_entry[context_index];
+      held = pending_next_valid && pending_next_entry == context_entry[context_index];
       for (int record = 0; record < 4; record++) begin
-        if (record_valid[record] && record_entry[record] == context_entry[context_index]) begin
+        if (record_next_valid[record] && record_entry[record] == context_entry[context_index]) begin
           held = 1'b1;
         end
       end
       if (context_valid[context_index]
-          && !(spill_taking && spill_context == 2'(context_index))
-          && spill_state != SPILL_RETURN
+          && !(spill_end_valid && spill_end_context == 2'(context_index))
+          && !(taking_next && spill_context == 2'(context_index))
+          && !returning_next
           && !held) begin
         context_end_found = 1'b1;
         context_end_index = 2'(context_index);
@@ -607,9 +790,32 @@ module rss_spill #(
     end
   end
 
-  assign spill_end_valid = context_end_found;
-  assign spill_end_entry = context_entry[context_end_index];
-  assign spill_end_try_free = entry_spilled[context_entry[context_end_index]] != 12'd0;
+  always_comb begin
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      entry_spilled_any[entry] = entry_spilled[entry] != 12'd0;
+    end
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      context_spilled_any[context_index] = entry_spilled_any[context_entry[context_index]];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      spill_end_valid <= 1'b0;
+    end else begin
+      spill_end_valid <= context_end_found;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    spill_end_context <= context_end_index;
+    spill_end_entry <= context_entry[context_end_index];
+    spill_end_treelet <= context_treelet[context_end_index];
+    spill_end_try_free <= context_spilled_any[context_end_index];
+    for (int entry = 0; entry < QUEUES; entry++) begin
+      spill_end_select[entry] <= context_entry[context_end_index] == INDEX_WIDTH'(entry);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -618,9 +824,10 @@ module rss_spill #(
       if (victim_claim) begin
         context_valid[context_free_index] <= 1'b1;
         context_entry[context_free_index] <= victim_entry;
+        context_treelet[context_free_index] <= victim_treelet;
       end
-      if (context_end_found) begin
-        context_valid[context_end_index] <= 1'b0;
+      if (spill_end_valid) begin
+        context_valid[spill_end_context] <= 1'b0;
       end
     end
   end
@@ -631,6 +838,7 @@ module rss_spill #(
       spill_taking <= 1'b0;
       spill_context <= '0;
       spill_entry <= '0;
+      spill_select <= '0;
       spill_treelet <= '0;
       spill_read_index <= '0;
       spill_write_index <= '0;
@@ -644,7 +852,7 @@ module rss_spill #(
           if (spill_error_stop) begin
             if (record_count == 3'd0) begin
               spill_error_stop <= 1'b0;
-            end else if (bursts_outstanding == 3'd0 && issue_state == ISSUE_IDLE) begin
+            end else if (return_start) begin
               spill_state <= SPILL_RETURN;
               return_pointer <= record_take_pointer - 2'd1;
             end
@@ -654,6 +862,9 @@ module rss_spill #(
             spill_whole <= entry_pressure;
             taken_rays <= '0;
             spill_entry <= victim_entry;
+            for (int entry = 0; entry < QUEUES; entry++) begin
+              spill_select[entry] <= victim_entry == INDEX_WIDTH'(entry);
+            end
             spill_treelet <= victim_treelet;
             if (entry_spilled[victim_entry] == 12'd0) begin
               spill_read_index <= '0;
@@ -672,21 +883,24 @@ module rss_spill #(
           end
         end
         SPILL_PREPARE: begin
-          if ((!spill_active && !spill_whole) || spill_limit || spill_error_stop || !spill_allowed
-              || !entry_has_blocks[spill_entry]) begin
+          if (take_count_valid) begin
+            spill_write_index <= spill_write_index + 11'(take_count);
+            taken_rays <= taken_rays + 10'(take_count);
+          end
+          if (!spill_limit_valid) begin
+            spill_state <= SPILL_PREPARE;
+          end else if (prepare_stop) begin
             spill_taking <= 1'b0;
             spill_state <= SPILL_IDLE;
-          end else if (record_count != 3'd4) begin
+          end else if (prepare_take) begin
             spill_state <= SPILL_TAKE;
           end
         end
         SPILL_TAKE: begin
-          spill_write_index <= spill_write_index + 11'(take_count);
-          taken_rays <= taken_rays + 10'(take_count);
           spill_state <= SPILL_PREPARE;
         end
         SPILL_RETURN: begin
-          if (record_count == 3'd0) begin
+          if (!return_continue) begin
             spill_state <= SPILL_IDLE;
           end else begin
             return_pointer <= return_pointer - 2'd1;
@@ -740,7 +954,7 @@ module rss_spill #(
         record_slots[record_take_pointer][0] <= take_first_slots;
         record_slots[record_take_pointer][1] <= take_slots & ~take_first_slots;
         record_beats[record_take_pointer][0] <= take_first_beats;
-        record_beats[record_take_pointer][1] <= take_count - take_first_beats;
+        record_beats[record_take_pointer][1] <= take_rays - take_first_beats;
         record_done[record_take_pointer] <= 2'b00;
         record_index[record_take_pointer] <= spill_write_index;
         record_take_pointer <= record_take_pointer + 2'd1;
@@ -1065,6 +1279,16 @@ module rss_spill #(
   // assertions
 
   always_ff @(posedge clock) begin
+    if (reset) begin
+      block_held <= 1'b0;
+      block_held_entry <= '0;
+    end else begin
+      block_held <= spill_block_valid;
+      block_held_entry <= spill_block_entry;
+    end
+  end
+
+  always_ff @(posedge clock) begin
     if (!reset) begin
       if (victim_claim) begin
         assert (!(current_valid && current_entry == victim_entry) && !(next_valid && next_entry == victim_entry))
@@ -1074,6 +1298,50 @@ module rss_spill #(
         assert (!(current_valid && current_entry == spill_entry) && !(next_valid && next_entry == spill_entry))
           else $error("spill took a block of the current or next stream");
       end
+      if (spill_state != SPILL_IDLE) begin
+        for (int entry = 0; entry < QUEUES; entry++) begin
+          assert (spill_select[entry] == (spill_entry == INDEX_WIDTH'(entry)))
+            else $error("victim select out of step with entry %0d", spill_entry);
+        end
+      end
+      if (take_valid) begin
+        assert (take_slots == slot_valid[take_block])
+          else $error("registered slot mask %b of block %0d differs from %b", take_slots, take_block,
+                      slot_valid[take_block]);
+      end
+      if (take_count_valid) begin
+        assert (spill_state == SPILL_PREPARE)
+          else $error("take count applied outside the prepare step");
+      end
+      if (return_valid) begin
+        for (int entry = 0; entry < QUEUES; entry++) begin
+          assert (return_select[entry] == (record_entry[return_pointer] == INDEX_WIDTH'(entry)))
+            else $error("return select out of step with entry %0d", record_entry[return_pointer]);
+        end
+      end
+      if (spill_end_valid) begin
+        assert (context_valid[spill_end_context]
+                && context_entry[spill_end_context] == spill_end_entry
+                && context_treelet[spill_end_context] == entry_treelet[spill_end_entry]
+                && entry_state[spill_end_entry] == STATE_SPILLING
+                && spill_end_try_free == (entry_spilled[spill_end_entry] != 12'd0))
+          else $error("spill end of entry %0d no longer holds", spill_end_entry);
+        for (int record = 0; record < 4; record++) begin
+          assert (!(record_valid[record] && record_entry[record] == spill_end_entry))
+            else $error("spill end of entry %0d while a block is held", spill_end_entry);
+        end
+        assert (!(spill_pending_valid && spill_pending_entry == spill_end_entry)
+                && !(spill_taking && spill_context == spill_end_context)
+                && spill_state != SPILL_RETURN)
+          else $error("spill end of entry %0d while its table write or take is open", spill_end_entry);
+      end
+      if (readmit_valid) begin
+        assert (spilled_map[readmit_treelet] && !(map_clear_valid && map_clear_treelet == readmit_treelet))
+          else $error("readmission of treelet %0d that is no longer in the spilled map", readmit_treelet);
+      end
+      assert (block_held == (spill_state == SPILL_TAKE || spill_state == SPILL_RETURN)
+              && (!block_held || block_held_entry == (spill_state == SPILL_RETURN ? record_entry[return_pointer] : spill_entry)))
+        else $error("spill take or return not announced to ingress");
       assert (spill_data_valid == flight_valid[1] || !link_up)
         else $error("spill read data out of step");
       if (readback_issue) begin
