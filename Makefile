@@ -21,7 +21,7 @@ mutants:
 # Sign-off: the flow to GDS, the whole sign-off command (both modes, both
 # corners), then the project's own checks. A failure of either fails the
 # target, once both have run.
-OWN_CHECKS ?= check_floorplan fourstate fourstate_selftest scan scan_selftest
+OWN_CHECKS ?= check_floorplan fourstate fourstate_selftest scan scan_selftest own_clocks own_selftest
 
 signoff: final
 	status=0; \
@@ -41,5 +41,6 @@ ci:
 -include flow/flow.mk
 -include signoff/fourstate.mk
 -include signoff/scan.mk
+-include signoff/own.mk
 
 .PHONY: help bench mutants ci signoff

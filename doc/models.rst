@@ -315,7 +315,7 @@ is taken as part of the retry. The rule is an integration rule, since the
 block cannot tell a stale beat from a new one; the bench's memory model drops
 every transfer on ``noc_rst_n``.
 
-We also checked whether read-back needs its own wait for the treelet's write
+The model also checked whether read-back needs its own wait for the treelet's write
 responses. With the next-stream rule above, a treelet with bursts in flight is
 never current or next, so read-back never meets its own writes. With the wait
 removed, the configurations of ``spill_out`` and ``spill_reset_out`` gave the

@@ -695,9 +695,9 @@ flops of FIFO storage. The queue table, scheduler and spill engine are the
 largest units after the AXI4 master, and no cell is added to reach a size.
 
 Fewer entries spill sooner, but they do not change the per-cycle rate. The
-throughput analysis was made with 64 entries. We ran its sustained workload
+throughput analysis was made with 64 entries. Its sustained workload was run
 again with 32 entries (``rss_model.py workload --set queues=32``, seeds 1
-to 3) and got 0.889 to 0.913 rays a cycle in and 0.844 to 0.869 out, so the
+to 3) and gave 0.889 to 0.913 rays a cycle in and 0.844 to 0.869 out, so the
 0.8 target holds at 32.
 
 Floorplan
@@ -858,9 +858,10 @@ uses 8 mW for each 256x256 macro, 4 mW for each 64x256 and 2 mW for the
 256x64, 34 mW in all at full rate, plus the cells at the sustained workload's
 activity. The macros alone put about 2.2 W/mm2 over the pool (16 mW over
 86.5 x 84 um) and 2.0 W/mm2 over the node cache, where a single feed point
-per bump gives about 3.5%. We plan the drop as 9 mV in the mesh and feed
+per bump gives about 3.5%. The plan puts the drop at 9 mV in the mesh and feed
 points, 5 mV in the straps and via stacks down to M5 and M6, and 4 mV in
-the rails and macro pins, and check it as soon as the grid is built.
+the rails and macro pins, to be checked once the grid carries the block's
+power.
 
 Clocking
 --------

@@ -110,13 +110,46 @@ only difference is that a victim claimed in that one cycle is spilled whole
 instead of to the SPILL_MAX limit. The specification fixes neither the cycle at
 which starvation ends relative to the claim of the entry nor any port event from
 which that cycle could be inferred, and the claim itself is not visible at the
-ports. We compared the AXI4 traces of all ten runs with and without the mutant.
-Nine are identical. In the spill run the pool overflow phase spills a slightly
+ports. The AXI4 traces of all ten runs with and without the mutant were
+compared: nine are identical. In the spill run the pool overflow phase spills a slightly
 different set of one-ray queues at different times, and every ray still comes
 back with consistent counters, which the specification allows.
 
-While building the second phase we saw that the design readmits a spilled
-treelet only while two entries are free, whereas the specification (Queue
+The second phase showed that the design readmits a spilled treelet only
+while two entries are free, whereas the specification (Queue
 entries) readmits when one entry is free and no ray claims it. The phase passes
 either way, since two entries free before the check. The RTL was not changed for
-it.
+it; the review table lists it as T7.
+
+After the timing rounds
+-----------------------
+
+``signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage`` on
+the RTL of ``90ffd1c`` (run on ``757bf81``, same RTL and bench) with the bench
+of ``198a56d``: all five groups pass. Workload 862 in and 821 out, peak 1000,
+100,230 workload cycles. Coverage passes its 90% bars on lines and branches
+with no exclusion. The mutant check passes with five survivors, each still to be
+answered by a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+   * - 7 (all)
+     - a bit of a counter's registered total plus one stuck at 1
+       (``rss_counters.sv``)
+   * - 28 (all)
+     - bit 0 of a slot-clear mask in the allocator stuck at 0
+   * - 104 (control)
+     - ``spill_limit <= !spill_whole`` with ``!spill_whole`` stuck at 1
+   * - 106 (control)
+     - ``record_count == 0`` stuck at 0 in the spill engine's return state,
+       in the logic of ``bursts_outstanding``
+   * - 110 (control)
+     - the entry-wait term of the spill engine's entry pressure stuck at 1
+       (mutant 103 above, renumbered)
+
+The workload figure moves with the seed: over seeds 1 to 8 the mean is 857 in
+and 816 out on this RTL and 858 and 816 on ``b0dae37``, while one
+intermediate version gave 799 and 761 on seed 7. The bench runs seed 1 only.

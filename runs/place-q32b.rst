@@ -3,7 +3,10 @@ Placement after the egress request was registered
 
 Second run from synthesis to detailed placement at 850 MHz, on the RTL of
 ``3ab8eb1`` with an intermediate version of the egress change that became
-``b0dae37`` (egress read request from flops). The flow now also builds a
+``b0dae37`` (egress read request from flops). A later run of ``make place``
+on a clean checkout of ``d2b6e41`` (RTL of ``b0dae37``) wrote a database
+byte for byte equal to this one's, so this run's RTL was in fact that of
+``b0dae37``. The flow now also builds a
 placed buffer tree for ``scan_enable`` after the chains are stitched; before
 that, the port drove all 18,424 scan-enable pins, because design repair leaves
 a net under case analysis alone.

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derate and the specification's
-uncertainty, ideal clocks, placement parasitics. The SRAM views are typical
+uncertainty and placement parasitics; ideal clocks before the clock tree,
+propagated after it. The SRAM views are typical
 only, so every figure that includes a macro path is an estimate.
 
 .. list-table::
@@ -52,6 +53,46 @@ only, so every figure that includes a macro path is an estimate.
    * - bench-b0dae37
      - ``b0dae37`` with bench ``f9d7525``
      - RTL simulation
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - :doc:`bench`
+   * - place-q32c
+     - ``885dec3`` (first timing round)
+     - detailed placement
+     - -209
+     - -424
+     - not run
+     - not run
+     - not run
+     - 16,927 (after synthesis, without macros)
+     - :doc:`place-q32c`
+   * - place-q32d
+     - ``90ffd1c`` (second timing round)
+     - detailed placement
+     - -131
+     - -130
+     - -17 (fast corner, before the tree)
+     - not run
+     - not run
+     - 16,909 (after synthesis, without macros; 141,635 cells)
+     - :doc:`place-q32d`
+   * - cts-b0dae37
+     - ``b0dae37`` (placement of a clean checkout of ``d2b6e41``)
+     - clock tree with timing repair
+     - -164
+     - -439
+     - +14.6 (fast corner, 7,192 hold buffers)
+     - global route started
+     - not run
+     - see record
+     - :doc:`cts-b0dae37`
+   * - bench-90ffd1c
+     - ``90ffd1c`` with bench ``198a56d``
+     - RTL simulation, mutants, coverage
      - not applicable
      - not applicable
      - not applicable

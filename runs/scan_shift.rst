@@ -12,7 +12,7 @@ full to the end of the run. The standard cells are simulated from models
 written at run time from the kit's Liberty functions, and the SRAMs from
 ``tb/models``.
 
-We ran it on the placed database of place-q32b, because no routed database
+It ran on the placed database of place-q32b, because no routed database
 exists yet. The run used a copy of ``build/flow/results/3_place.odb`` in the
 scan build folder, with the console output of the placement run as the
 stitch report, since the flow folder was being rebuilt meanwhile::
@@ -141,7 +141,7 @@ Two threads (cores 11 and 12), Verilator 5.046 with ``-O2`` for the model.
 of ``timeout`` (124), and a missing database stops the netlist step.
 
 Icarus 13.0 compiles the same netlist in 45 s but runs at about 0.2 s a
-cycle, so ``make scan SCAN_SIMULATOR=icarus`` took 28 minutes. We ran it
+cycle, so ``make scan SCAN_SIMULATOR=icarus`` took 28 minutes. It ran
 once on the same database, because it is the only one of the two that sees
 X, and it passed with the same lengths and no unknown bit. Verilator
 is two-state, so there a bit that does not shift through shows up as a

@@ -1,0 +1,103 @@
+First clock tree
+================
+
+The first pass past placement. ``make place`` on a clean checkout of
+``d2b6e41`` (RTL of ``b0dae37``) gave a database byte for byte equal to that
+of place-q32b, and the clock tree stage ran on it. The RTL is the one before
+the timing rounds, so setup is far from closed; the run is there to build and
+measure the clock trees and to carry the layout on to routing.
+
+The stage was run five times; each run changed one thing that the one before
+showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - core_clk register arrival, slow corner, min / mean / max (ps)
+     - what the report showed
+   * - 1
+     - tree of BUFx12 in LVT, clusters of the stock size
+     - mean 410.6
+     - 1,458 tree buffers, 8 in every path
+   * - 2
+     - BUFx12 in SLVT, clusters of up to 30 sinks and 60 um
+     - 341.7 / 359.5 / 381.2
+     - the port's driver took 56 ps and the clock mux 57 ps: the placer had
+       put the mux 80 um from its pin
+   * - 3
+     - clock muxes moved to their pins
+     - 333.5 / 351.6 / 378.6
+     - the mux now drove the 14 fF wire to the tree's first buffer: 77 ps
+   * - 4
+     - a BUFx16f beside each mux drives that wire
+     - 306.9 / 324.9 / 352.0
+     - the mux in RVT still took 40 ps
+   * - 5
+     - the muxes in SLVT; setup repair stopped at the worst 5% of endpoints
+       (run 4's repair had spent 40 minutes moving WNS from -209 to -166 ps),
+       later capped at 150 iterations and run from the stage's saved database
+     - mean 312.7
+     - kept
+
+Run 5's clock figures, from ``make own_clocks`` on its database with
+placement parasitics and clock wires on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+     - target
+   * - core_clk skew / insertion delay
+     - 45.1 / 340.0 ps
+     - 43.0 / 236.9 ps
+     - 80 / 350 ps
+   * - noc_clk skew / insertion delay
+     - 52.8 / 316.3 ps
+     - 47.5 / 226.7 ps
+     - 80 / 350 ps
+   * - cfg_clk mean against core_clk mean
+     - -2.1 ps (two delay stages after its mux)
+     - -1.6 ps
+     - balanced
+   * - pool and node cache SRAM clocks ahead of the registers
+     - 63.3 to 91.6 ps
+     - 14.7 to 57.2 ps
+     - 80 ps in the offset table, at most 120 ps
+   * - spill table SRAM clock ahead of the registers
+     - 7.0 ps
+     -
+     - no offset
+   * - hold buffers
+     - 7,192 BUFx2, 2.72% of standard-cell area
+     -
+     - under 10%
+   * - SLVT share
+     - 11.0% of 147,064 standard cells
+     -
+     - at most 35%
+
+The offset check fails: each SRAM hangs on a tap buffer that drives a wire of
+19 to 123 um from a higher tree net, so the early arrival is mostly wire
+delay, which shrinks less than the tree's cell delay at the fast corner.
+The clock schedule now builds the early branch as a chain of buffers no more
+than 40 um apart; that version has not yet been through this stage.
+
+Timing after the tree, slow corner for setup and fast for hold, propagated
+clocks, placement parasitics::
+
+    before repair   tns max -614459.25   worst slack max -209.28   worst slack min -56.47
+    after repair    tns max -439361.50   worst slack max -164.06   worst slack min 14.64
+
+Setup repair (150 iterations, 17 minutes) resized 913 cells, 779 of them by
+threshold voltage; hold repair found 6,338 endpoints and inserted 7,192 hold
+buffers in 5.5 minutes.
+
+.. image:: cts-b0dae37.png
+   :width: 600
+
+Global routing of this database was started after the record was written;
+detailed routing, GDS and the whole sign-off run have not been reached.

@@ -9,57 +9,81 @@ queues are spilled over an AXI4 master and read back when their treelet is
 scheduled. The block is built flat in ASAP7 at 850 MHz with seven SRAM macros,
 four clocks and two modes (func, shift).
 
-![Placed block, QUEUES 32: cell density in grey, macros in blue, pins in red](runs/place-q32b.png)
+![Placed block at QUEUES 32 after the second timing round: cell density in grey, macros in blue, pins in red](runs/place-q32d.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst) (the specification, with
 floorplan and clocking), [doc/interface.rst](doc/interface.rst) (ports and
 registers), [doc/integration.rst](doc/integration.rst),
 [doc/throughput.rst](doc/throughput.rst) (budgets from the reference model),
-[doc/models.rst](doc/models.rst) (protocol models) and
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+[doc/models.rst](doc/models.rst) (protocol models),
+[doc/design_review.rst](doc/design_review.rst) and
+[doc/clock_offsets.rst](doc/clock_offsets.rst) (the intentional clock offsets).
+Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is not signed off. No clock tree, routing or GDS exists yet, so the
-sign-off command has not been run whole.
+The design is not signed off. The clock trees are built and measured on the
+RTL before the timing rounds; routing, GDS and the whole sign-off run have not
+been reached. RTL freeze is not declared: placed timing still misses its
+target.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 860 | bench, `b0dae37` RTL, `f9d7525` bench |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 819 | bench, same |
-| peak rate | 1000 | 1000 | bench, same |
-| bench runs passing | all | 16 of 16 items | bench, same |
-| mutants | 26 of 30, 14 of 20 in control | pass, three survivors listed in runs/bench.rst | bench, same |
-| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -203 ps (TNS -432 ns): missed | place-q32b, `3ab8eb1` with an intermediate egress change |
-| cells | about 50,000 planned, at most 150,000 synthesised | 132,176 at QUEUES 32 | place-q32 |
-| starting utilisation, outline | 53%, 2:1 | 53.2%, 336.96 x 168.48 um | place-q32 |
-| pin order and sides, macro orientation and keep-outs | as specified | all pass (own check) | place-q32 |
-| constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32 database, `bb4c32d` constraints |
-| SLVT share | at most 35% of cells | 14.1% after synthesis | place-q32 |
-| skew, insertion delay, offsets, hold buffers, IR drop, DRC, LVS | as specified | not reached: no clock tree or routing yet | |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 862 | bench-90ffd1c |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench-90ffd1c |
+| peak rate | 1000 | 1000 | bench-90ffd1c |
+| bench runs passing | all | 16 of 16 items | bench-90ffd1c |
+| mutants | 26 of 30, 14 of 20 in control | pass, five survivors listed in runs/bench.rst | bench-90ffd1c |
+| line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench-90ffd1c |
+| no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `2d6a939` |
+| scan chains flush | every chain | 8 of 8, 18,424 flops | runs/scan_shift.rst, place-q32b database |
+| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -131 ps (TNS -130 ns): missed | place-q32d, `90ffd1c` |
+| setup at SS, placed, noc_clk | met | -41 ps on 8 endpoints: missed | place-q32d |
+| core/noc crossings | within the 1,000 ps bound | met | place-q32d |
+| cells | about 50,000 planned, at most 150,000 synthesised | 141,635 at QUEUES 32 | place-q32d |
+| starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32d (own check passes) |
+| pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32d |
+| constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32d global placement |
+| SLVT share | at most 35% of cells | 9.4% placed, 11.0% after the tree | place-q32d, cts-b0dae37 |
+| skew, core_clk and noc_clk | at most 80 ps | 45 and 53 ps (slow corner) | cts-b0dae37, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps | 340 and 316 ps (slow corner) | cts-b0dae37, own check |
+| scheduled SRAM offsets | 60 to 100 ps, at most 120 ps, as tabled | 63 to 92 ps slow, 15 to 57 ps fast: missed at the fast corner | cts-b0dae37, own check |
+| hold buffers | under 10% of cell area | 2.72% | cts-b0dae37, own check |
+| hold at FF after the tree | met | +14.6 ps | cts-b0dae37 |
+| routing overflow, DRC, LVS, antennas, IR drop, sign-off in both modes | as specified | not reached | |
 
-Figures that include an SRAM path rest on the kit's typical-only SRAM views
-and are estimates.
+Clock figures come from placement parasitics with clock wires estimated on M5;
+none is extracted yet. Figures that include an SRAM path rest on the kit's
+typical-only SRAM views and are estimates.
+
+The block is flat, so there is no timing across a hierarchy to check with a
+script of its own.
 
 ## What is closed and open
 
 Closed: the specification and interface, the review table, the reference model
 and its throughput budget, the two protocol models (`make model`), the RTL of
-every unit at QUEUES 32, the testbench with all runs passing, the constraints of
-both modes, and the flow through detailed placement with the floorplan, pin
-order, power grid, scan flop replacement and chain stitching by script.
+every unit at QUEUES 32 with two rounds of timing cuts, the testbench with all
+runs passing, coverage and mutants in CI, the constraints of both modes, the
+flow through detailed placement with the floorplan, pin order, power grid, scan
+flop replacement and chain stitching by script, the clock tree stage (SRAM
+clocks on the register tree with scheduled offsets, cfg_clk balanced to
+core_clk, clock muxes at their pins), the four-state reset check, the scan
+shift simulation and the own clock check.
 
 Open:
 
-- placed timing misses by about 145 ps on core_clk and 64 ps on noc_clk; the
-  worst paths and their RTL fixes are in runs/place-q32b.rst;
-- the cell count is about 2.6 times the plan, and the outline is sized from it;
-- the output rate margin on the sustained workload is 1 to 2.5%;
-- clock trees, routing, GDS, the whole sign-off run, the scan shift and
-  four-state simulations, and the own checks of skew, insertion delay, offsets,
-  hold buffers and clock slew are not done;
-- open items of the sign-off command are listed in signoff/pending.
+- placed core_clk WNS is -131 ps against -59 ps; the next RTL cut (a one-hot
+  grant from the pool to ingress) is in runs/place-q32d.rst;
+- the SRAM clock offsets shrink to 15 to 57 ps at the fast corner; the clock
+  schedule now builds the early branch as a buffer chain, not yet run through
+  the stage;
+- the cell count is about 2.8 times the plan, and the outline is sized from it;
+- five mutants survive the bench (runs/bench.rst), and review row T7 (the
+  readmission rule) is undecided;
+- routing, GDS, the whole sign-off run in both modes at both corners and
+  `make signoff` from a clean checkout have not been run; no signoff/pending
+  list exists yet, since the only sign-off runs so far are partial.
 
 ## Building and testing
 
@@ -72,7 +96,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rss.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage`, the
 flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), the
 early sign-off on the placed database, and the floorplan and scan target check
@@ -84,5 +108,13 @@ with chain stitching about 40, early sign-off 6, target check 10). Every step
 passed except the start-utilisation check, whose tolerance was then widened
 to one point for the outline's 2.16 um grid (53.6% on that run).
 
-Other targets: `make bench`, `make synth`, `make floorplan`, `make place`.
-Build products go under `build/`.
+Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make final` (GDS), and `make signoff`, which builds
+the design to GDS, runs the whole sign-off command in both modes at both
+corners and then the project's own checks: the floorplan and scan targets
+(`signoff/check_floorplan.tcl`), the four-state reset simulation (`make
+fourstate`), the scan shift simulation (`make scan`) and the clock check
+(`make own_clocks`: skew, insertion delay, offsets against the table, cfg_clk
+balance, hold-buffer area, SLVT share, clock-pin slew), each with a self-test
+that is seen to fail on a bad input. Each flow stage is made again only when
+the content of its inputs changes. Build products go under `build/`.
