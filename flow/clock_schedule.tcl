@@ -5,12 +5,11 @@
 source /opt/signoff/sdc.tcl
 source $::env(RSS_FLOW_DIR)/clock_offsets.tcl
 
-# SRAM taps drive a long wire from the tree; the cfg_clk delay chain drives
-# only the next stage
-set ::rss_tap_buffer BUFx12_ASAP7_75t_SL
+# The cfg_clk delay chain drives only the next stage
 set ::rss_delay_buffer BUFx4_ASAP7_75t_R
-set ::rss_tap_fixed 25.0
-set ::rss_tap_per_um 0.25
+set ::rss_chain_buffer BUFx6f_ASAP7_75t_SL
+set ::rss_chain_pitch 40.0
+set ::rss_stage_delay 28.0
 
 proc rss_block {} {
   return [ord::get_db_block]
@@ -109,19 +108,70 @@ proc rss_loose_srams {} {
   return $found
 }
 
-# A tap buffer next to a tree buffer drives the wire to the SRAM clock pin.
-# The tree buffer is chosen by estimated arrival (tree arrival + fixed +
-# per-um delay), the estimate corrected from each measured try.
+# A chain of buffers, one every 40 um or less, from a tree net to the SRAM
+# clock pin. A single tap buffer driving the whole wire gave offsets that
+# were wire delay, which shrinks less than cell delay at the fast corner:
+# 63 to 92 ps at the slow corner became 15 to 57 ps at the fast one.
+proc rss_chain_points {bx by px py stages} {
+  set dx [expr {$px - $bx}]
+  set dy [expr {$py - $by}]
+  set total [expr {abs($dx) + abs($dy)}]
+  set points {}
+  for {set i 0} {$i < $stages} {incr i} {
+    set along [expr {$total * $i / double($stages)}]
+    if {$along <= abs($dx)} {
+      lappend points [list [expr {$bx + ($dx < 0 ? -$along : $along)}] $by]
+    } else {
+      set rest [expr {$along - abs($dx)}]
+      lappend points [list $px [expr {$by + ($dy < 0 ? -$rest : $rest)}]]
+    }
+  }
+  return $points
+}
+
+proc rss_build_chain {name source points sink_net} {
+  set block [rss_block]
+  set master [[ord::get_db] findMaster $::rss_chain_buffer]
+  set input $source
+  set count [llength $points]
+  set cells {}
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block $master "${name}_$i"]
+    if {$i == $count - 1} {
+      set output $sink_net
+    } else {
+      set output [odb::dbNet_create $block "${name}_${i}_net"]
+      $output setSigType CLOCK
+    }
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
+    rss_place_near $cell {*}[lindex $points $i]
+    lappend cells $cell
+    set input $output
+  }
+  return $cells
+}
+
+proc rss_remove_chain {cells sink_net} {
+  foreach cell $cells {
+    set out [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$out ne $sink_net} {
+      odb::dbNet_destroy $out
+    }
+  }
+}
+
+# The tree net is chosen by estimated arrival: its own arrival plus one
+# stage delay a buffer, the stage delay corrected from each measured try
 proc rss_hang_sram {sram target corner} {
   set block [rss_block]
   set dbu [rss_dbu]
   set clock_pin [$sram findITerm clk]
   lassign [rss_xy $clock_pin] px py
   set name "rss_sram_clock_[string map {. _} [$sram getName]]"
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::rss_tap_buffer] $name]
   set wire [odb::dbNet_create $block "${name}_net"]
   $wire setSigType CLOCK
-  [$tap findITerm Y] connect $wire
   $clock_pin connect $wire
 
   set candidates {}
@@ -129,19 +179,19 @@ proc rss_hang_sram {sram target corner} {
     set out [rss_output_pin [lindex $entry 0]]
     lassign [rss_xy $out] bx by
     set distance [expr {(abs($bx - $px) + abs($by - $py)) / double($dbu)}]
-    if {$distance <= 150} {
-      set arrival [rss_arrival "[[lindex $entry 0] getName]/[[$out getMTerm] getName]" core_clk $corner]
+    set arrival [rss_arrival "[[lindex $entry 0] getName]/[[$out getMTerm] getName]" core_clk $corner]
+    if {$arrival < $target - 10} {
       lappend candidates [list [$out getNet] $arrival $distance $bx $by]
     }
   }
   if {![llength $candidates]} {
-    error "no core_clk tree buffer within 150 um of [$sram getName]"
+    error "no core_clk tree net early enough for [$sram getName]"
   }
 
-  # The estimate learnt on one SRAM starts the next
-  upvar #0 ::rss_tap_fixed fixed ::rss_tap_per_um per_um
+  upvar #0 ::rss_stage_delay stage
   set tried {}
   set best {}
+  set cells {}
   for {set try 0} {$try < 4} {incr try} {
     set ranked {}
     foreach candidate $candidates {
@@ -149,42 +199,37 @@ proc rss_hang_sram {sram target corner} {
       if {[$net getName] in $tried} {
         continue
       }
-      set estimate [expr {$arrival + $fixed + $per_um * $distance}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $candidate]
+      set stages [expr {max(1, int(ceil($distance / $::rss_chain_pitch)))}]
+      set estimate [expr {$arrival + $stages * $stage}]
+      lappend ranked [list [expr {abs($estimate - $target) + 0.01 * $distance}] $candidate $stages]
     }
     if {![llength $ranked]} {
       break
     }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] miss candidate
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss candidate stages
     lassign $candidate net arrival distance bx by
     lappend tried [$net getName]
-    [$tap findITerm A] connect $net
-    rss_place_near $tap $bx $by
+    set cells [rss_build_chain $name $net [rss_chain_points $bx $by $px $py $stages] $wire]
     estimate_parasitics -placement
     set measured [rss_arrival "[$sram getName]/clk" core_clk $corner]
     set error [expr {$measured - $target}]
-    puts [format "  try %s (%.0f um): %.1f ps, target %.1f ps" [$net getName] $distance $measured $target]
+    puts [format "  try %s (%.0f um, %d stages): %.1f ps, target %.1f ps" [$net getName] $distance $stages $measured $target]
+    set stage [expr {($measured - $arrival) / $stages}]
     if {![llength $best] || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $net $bx $by $measured $distance]
+      set best [list $error $candidate $stages $measured]
     }
     if {abs($error) <= 10} {
       break
     }
-    # The fixed part holds the tap buffer, the rest goes with the wire
-    if {$distance > 20} {
-      set per_um [expr {max(0.05, ($measured - $arrival - $fixed) / $distance)}]
-    } else {
-      set fixed [expr {$measured - $arrival - $per_um * $distance}]
-    }
-    [$tap findITerm A] disconnect
+    rss_remove_chain $cells $wire
+    set cells {}
   }
-  lassign $best error net bx by measured distance
-  if {[[$tap findITerm A] getNet] ne $net} {
-    catch {[$tap findITerm A] disconnect}
-    [$tap findITerm A] connect $net
-    rss_place_near $tap $bx $by
+  if {![llength $cells]} {
+    lassign $best error candidate stages measured
+    lassign $candidate net arrival distance bx by
+    set cells [rss_build_chain $name $net [rss_chain_points $bx $by $px $py $stages] $wire]
   }
-  puts [format "SRAM clock %s from %s (%.0f um): %.1f ps, target %.1f ps" [$sram getName] [$net getName] $distance $measured $target]
+  puts [format "SRAM clock %s from %s through %d buffers: %.1f ps, target %.1f ps" [$sram getName] [[lindex $best 1 0] getName] [llength $cells] [lindex $best 3] $target]
 }
 
 proc rss_hang_srams {corner} {
@@ -206,9 +251,12 @@ proc rss_hang_srams {corner} {
   global_connect
   estimate_parasitics -placement
   set mean [rss_mean_arrival core_clk $corner]
-  foreach sram $srams {
-    set arrival [rss_arrival "[$sram getName]/clk" core_clk $corner]
-    puts [format "SRAM clock %s arrival %.1f ps, %.1f ps ahead of the registers" [$sram getName] $arrival [expr {$mean - $arrival}]]
+  foreach other {slow fast} {
+    set mean [rss_mean_arrival core_clk $other]
+    foreach sram $srams {
+      set arrival [rss_arrival "[$sram getName]/clk" core_clk $other]
+      puts [format "SRAM clock %s at the %s corner: %.1f ps, %.1f ps ahead of the registers" [$sram getName] $other $arrival [expr {$mean - $arrival}]]
+    }
   }
 }
 

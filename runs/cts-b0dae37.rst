@@ -84,7 +84,12 @@ The offset check fails: each SRAM hangs on a tap buffer that drives a wire of
 19 to 123 um from a higher tree net, so the early arrival is mostly wire
 delay, which shrinks less than the tree's cell delay at the fast corner.
 The clock schedule now builds the early branch as a chain of buffers no more
-than 40 um apart; that version has not yet been through this stage.
+than 40 um apart. Tried on this stage's saved database before repair (the
+SRAM step alone, not the whole stage), it gave 69.1 to 89.0 ps at the slow
+corner and 44.9 to 56.6 ps at the fast one, against 63.3 to 91.6 and 14.7 to
+57.2 ps with single taps; the offset table now gives 80 ps at the slow
+corner and 50 ps at the fast one. That version has not been through the
+whole stage.
 
 Timing after the tree, slow corner for setup and fast for hold, propagated
 clocks, placement parasitics::
