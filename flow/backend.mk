@@ -13,6 +13,7 @@ export CTS_CLUSTER_DIAMETER = 60
 # after the tree moved WNS by 10 ps in 60 iterations of several seconds each.
 # Hold is repaired in full.
 export TNS_END_PERCENT = 5
+# repair_timing -max_iterations for setup, after the tree and global route
 export RSS_SETUP_REPAIR_ITERATIONS = 150
 
 # Global route

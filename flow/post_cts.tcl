@@ -20,8 +20,10 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup repair is bounded: on the old RTL 600 iterations (40 minutes) moved
-# WNS from -209 to -166 ps and no further. Hold is repaired in full.
+# Setup repair is bounded: on the old RTL 600 printed rows (40 minutes) moved
+# WNS from -209 to -166 ps and no further. With -max_iterations 150 the same
+# repair stopped after 453 printed rows and 17 minutes (the option counts
+# the tool's own passes, not the rows). Hold is repaired in full.
 repair_timing_helper -setup -max_iterations $::env(RSS_SETUP_REPAIR_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

@@ -1,5 +1,5 @@
-# The stock repair helper passes no iteration cap, so setup repair after
-# global route gets the cap that it has after the tree
+# The stock repair helper passes no -max_iterations, so repair after global
+# route gets the bound that setup repair has after the tree
 if {[info commands rss_stock_repair_timing_helper] eq ""} {
   rename repair_timing_helper rss_stock_repair_timing_helper
 }

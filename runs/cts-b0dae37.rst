@@ -37,7 +37,7 @@ showed.
    * - 5
      - the muxes in SLVT; setup repair stopped at the worst 5% of endpoints
        (run 4's repair had spent 40 minutes moving WNS from -209 to -166 ps),
-       later capped at 150 iterations and run from the stage's saved database
+       later bounded by repair_timing -max_iterations 150 and run from the stage's saved database
      - mean 312.7
      - kept
 
@@ -97,7 +97,7 @@ clocks, placement parasitics::
     before repair   tns max -614459.25   worst slack max -209.28   worst slack min -56.47
     after repair    tns max -439361.50   worst slack max -164.06   worst slack min 14.64
 
-Setup repair (150 iterations, 17 minutes) resized 913 cells, 779 of them by
+Setup repair (-max_iterations 150: 453 printed rows, 17 minutes) resized 913 cells, 779 of them by
 threshold voltage; hold repair found 6,338 endpoints and inserted 7,192 hold
 buffers in 5.5 minutes.
 
