@@ -230,3 +230,11 @@ shift-mode timing check. Capture is not simulated. The routed database does
 not exist yet, so the run on ``build/flow/results/6_final.odb`` (the
 default) is still to be made; clock-tree and hold buffers added after
 placement are traced like any other buffer.
+
+After the clock tree
+--------------------
+
+``make scan SCAN_ODB=build/flow_b/results/4_cts.odb`` on the database of
+cts-b0dae37 (clock trees built, 7,192 hold buffers inserted): all eight
+chains flush with the same lengths and inversions as on the placed database,
+7,820 cycles, 4,422 to 7,622 bits compared a chain. SCAN PASS.
