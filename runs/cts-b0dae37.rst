@@ -104,5 +104,26 @@ buffers in 5.5 minutes.
 .. image:: cts-b0dae37.png
    :width: 600
 
-Global routing of this database was started after the record was written;
-detailed routing, GDS and the whole sign-off run have not been reached.
+Global route
+------------
+
+The global route stage (``do-5_1_grt``, 8 threads, 55 minutes, 4.8 GB) on
+this database routed 149,173 nets with no overflow::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2      1225162    522187     42.62%         0
+    M3      1654249    617375     37.32%         0
+    M4      1274348    370783     29.10%         0
+    M5      1342082    202753     15.11%         0
+    M6      1048630    289300     27.59%         0
+    M7      1051127     47803      4.55%         0
+    Total   7595598   2050201     26.99%         0
+    Total wirelength: 1454789 um
+
+Its repair fixed 27 slew violations, then setup on the worst 5% of 6,362
+endpoints (final WNS -155.9 ps, TNS -351 ns over 5,694 endpoints, global
+route parasitics) and hold with 606 more buffers, but left hold at -29.4 ps on
+``u_node_cache.node_rsp_data[493]`` scan input (RSZ-0064, "unable to repair
+all hold checks within margin"); that path is not yet diagnosed. The
+antenna check found no violation. Detailed routing, GDS and the whole
+sign-off run have not been reached.

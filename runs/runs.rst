@@ -82,11 +82,11 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`place-q32d`
    * - cts-b0dae37
      - ``b0dae37`` (placement of a clean checkout of ``d2b6e41``)
-     - clock tree with timing repair
-     - -164
-     - -439
-     - +14.6 (fast corner, 7,192 hold buffers)
-     - global route started
+     - global route
+     - -156 (global route parasitics)
+     - -351
+     - -29.4 after global route repair (+14.6 after the tree)
+     - 0
      - not run
      - see record
      - :doc:`cts-b0dae37`

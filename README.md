@@ -22,9 +22,9 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is not signed off. The clock trees are built and measured on the
-RTL before the timing rounds; routing, GDS and the whole sign-off run have not
-been reached. RTL freeze is not declared: placed timing still misses its
+The design is not signed off. The clock trees are built, measured and
+globally routed on the RTL before the timing rounds; detailed routing, GDS and
+the whole sign-off run have not been reached. RTL freeze is not declared: placed timing still misses its
 target.
 
 | target | specification | result | run, commit |
@@ -49,8 +49,9 @@ target.
 | insertion delay, core_clk and noc_clk | at most 350 ps | 340 and 316 ps (slow corner) | cts-b0dae37, own check |
 | scheduled SRAM offsets | 60 to 100 ps, at most 120 ps, as tabled | 63 to 92 ps slow, 15 to 57 ps fast: missed at the fast corner | cts-b0dae37, own check |
 | hold buffers | under 10% of cell area | 2.72% | cts-b0dae37, own check |
-| hold at FF after the tree | met | +14.6 ps | cts-b0dae37 |
-| routing overflow, DRC, LVS, antennas, IR drop, sign-off in both modes | as specified | not reached | |
+| hold at FF after the tree | met | +14.6 ps after the tree, -29.4 ps on one scan input after global route: missed | cts-b0dae37 |
+| global route overflow | none | none (27% usage) | cts-b0dae37 |
+| DRC, LVS, antennas, IR drop, sign-off in both modes | as specified | not reached | |
 
 Clock figures come from placement parasitics with clock wires estimated on M5;
 none is extracted yet. Figures that include an SRAM path rest on the kit's
@@ -81,7 +82,8 @@ Open:
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
 - five mutants survive the bench (runs/bench.rst), and review row T7 (the
   readmission rule) is undecided;
-- routing, GDS, the whole sign-off run in both modes at both corners and
+- hold after global route misses by 29 ps on one node-cache scan input;
+- detailed routing, GDS, the whole sign-off run in both modes at both corners and
   `make signoff` from a clean checkout have not been run; no signoff/pending
   list exists yet, since the only sign-off runs so far are partial.
 
