@@ -124,6 +124,10 @@ Its repair fixed 27 slew violations, then setup on the worst 5% of 6,362
 endpoints (final WNS -155.9 ps, TNS -351 ns over 5,694 endpoints, global
 route parasitics) and hold with 606 more buffers, but left hold at -29.4 ps on
 ``u_node_cache.node_rsp_data[493]`` scan input (RSZ-0064, "unable to repair
-all hold checks within margin"); that path is not yet diagnosed. The
+all hold checks within margin"). Its path starts at a write-pointer
+synchroniser output of the read-data FIFO, the flop before it on the chain,
+through one hold buffer. Timed on the routed-stage database with placement
+parasitics it meets by 25.4 ps at the fast corner, so the miss rests on the
+global-route estimate; extraction after detailed routing decides it. The
 antenna check found no violation. Detailed routing, GDS and the whole
 sign-off run have not been reached.
