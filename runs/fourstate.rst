@@ -203,3 +203,6 @@ Only a quiet environment was run, with resets at the minimum length from time
 0. No reset was applied in mid-traffic or in the middle of a crossing
 transfer, and scan shift (scan_mode 1) was not run. The RTL's own ``if``
 semantics were not simulated in four states, only the Yosys conversion.
+
+On the RTL of ``90ffd1c`` (after the timing rounds), ``make fourstate``
+passes again in all four cases.

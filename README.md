@@ -35,7 +35,7 @@ target.
 | bench runs passing | all | 16 of 16 items | bench-90ffd1c |
 | mutants | 26 of 30, 14 of 20 in control | pass, five survivors listed in runs/bench.rst | bench-90ffd1c |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench-90ffd1c |
-| no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `2d6a939` |
+| no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `90ffd1c` RTL |
 | scan chains flush | every chain | 8 of 8, 18,424 flops, before and after the clock tree | runs/scan_shift.rst, place-q32b and cts-b0dae37 databases |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -131 ps (TNS -130 ns): missed | place-q32d, `90ffd1c` |
 | setup at SS, placed, noc_clk | met | -41 ps on 8 endpoints: missed | place-q32d |
