@@ -125,7 +125,7 @@ After the timing rounds
 -----------------------
 
 ``signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage`` on
-the RTL of ``90ffd1c`` (run on ``757bf81``, same RTL and bench) with the bench
+the RTL of ``90ffd1c`` (run on a working branch with the same RTL and bench) with the bench
 of ``198a56d``: all five groups pass. Workload 862 in and 821 out, peak 1000,
 100,230 workload cycles. Coverage passes its 90% bars on lines and branches
 with no exclusion. The mutant check passes with five survivors, each still to be

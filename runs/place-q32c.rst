@@ -1,11 +1,12 @@
 Placement after the first timing round
 ======================================
 
-Synthesis to detailed placement at 850 MHz of the RTL of ``885dec3``: the
+Synthesis to detailed placement at 850 MHz of the first-round RTL, a working
+state on the way to ``90ffd1c``: the
 registered egress outputs, the ingress tail copies and registered lookup, and
 the registered counter events, read-data FIFO output and AXI input slices
 (the paths of place-q32b). The bench on this RTL failed the workload goal
-(830 in, 790 out); ``177bbf2`` recovered it (862 in, 821 out) and is not in
+(830 in, 790 out); the egress fix in ``90ffd1c`` recovered it (862 in, 821 out) and is not in
 this run.
 
 .. list-table::

@@ -2,7 +2,8 @@ Placement after the second timing round
 =======================================
 
 Synthesis to detailed placement at 850 MHz of the RTL of ``90ffd1c`` (run
-from ``757bf81``, whose RTL and placement scripts are the same): the first
+from a working branch whose RTL and placement scripts equal those of
+``90ffd1c``): the first
 round of place-q32c, the egress fix that recovered the workload, and the
 allocator, pool, spill-engine and queue-table cuts.
 

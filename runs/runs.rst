@@ -61,7 +61,7 @@ only, so every figure that includes a macro path is an estimate.
      - not applicable
      - :doc:`bench`
    * - place-q32c
-     - ``885dec3`` (first timing round)
+     - first timing round (working state before ``90ffd1c``)
      - detailed placement
      - -209
      - -424
