@@ -31,6 +31,16 @@ this run.
      - -30 ps, 20 endpoints
      - none violating
 
+Timing summary of the detailed placement (slow corner for setup, fast for
+hold, placement parasitics)::
+
+    SUMMARY core_clk wns -209.0 ps tns -423768.5 ps violating 3729
+    SUMMARY noc_clk wns 0.0 ps tns 0.0 ps violating 0
+    SUMMARY cfg_clk wns 0.0 ps tns 0.0 ps violating 0
+    crossing violations 0 worst 0
+    HOLD fast violating 682 worst -17.023687
+    VT L 41049 R 100046 SL 8375 of 149470 (SLVT 5.6%)
+
 .. image:: place-q32c.png
    :width: 600
 

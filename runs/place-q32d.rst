@@ -52,6 +52,24 @@ PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing;
 ``make check_floorplan`` passes (19,241 scan flops in 8 chains: 6 of 2,589 to
 2,590 on core_clk, 3,506 on noc_clk, 198 on cfg_clk).
 
+Timing summary of the detailed placement (slow corner for setup, fast for
+hold, placement parasitics), and the worst path's tail::
+
+    SUMMARY core_clk wns -130.8 ps tns -130194.1 ps violating 2176
+    SUMMARY noc_clk wns -41.0 ps tns -320.8 ps violating 8
+    SUMMARY cfg_clk wns 0.0 ps tns 0.0 ps violating 0
+    crossing violations 0 worst 0
+    HOLD fast violating 177 worst -17.058764
+    VT L 39984 R 92573 SL 13795 of 146352 (SLVT 9.4%)
+
+    Startpoint: u_alloc.ingress_ready_valid[0]$_SDFFE_PN0P_
+    Endpoint: u_ingress.slot_tail[9]$_DFF_P_
+         36   85.8  976.2 ^ place24204/Y (BUFx3_ASAP7_75t_L)
+          2   77.9 1054.1 ^ _141630_/Y (AO21x2_ASAP7_75t_R)
+                  1243.9   data arrival time
+                  1113.0   data required time
+                  -130.8   slack (VIOLATED)
+
 .. image:: place-q32d.png
    :width: 600
 
