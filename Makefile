@@ -19,13 +19,15 @@ mutants:
 	signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # Sign-off: the flow to GDS, the whole sign-off command (both modes, both
-# corners), then the project's own checks. A failure of either fails the
-# target, once both have run.
+# corners, its figures added to runs/signoff.csv), then the project's own
+# checks. A failure of either fails the target, once both have run.
+SIGNOFF_JOBS ?= 4
+
 OWN_CHECKS ?= check_floorplan fourstate fourstate_selftest scan scan_selftest own_clocks own_selftest
 
 signoff: final
 	status=0; \
-	signoff run signoff/rss.toml --out build/signoff/rss -j 4 || status=1; \
+	signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff/own_checks.sh $(OWN_CHECKS) || status=1; \
 	exit $$status
 
