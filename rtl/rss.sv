@@ -261,6 +261,8 @@ module rss #(
   logic [11:0] load_spilled;
   logic append_valid;
   logic [INDEX_WIDTH-1:0] append_entry;
+  logic [QUEUES-1:0] append_select;
+  logic append_current;
   logic append_new_block;
   logic [6:0] append_block;
   logic readback_consume_valid;
@@ -346,7 +348,8 @@ module rss #(
   logic lane_write_bank;
   logic [3:0][1:0] window_banks;
   logic window_grant_valid;
-  logic [1:0] window_grant_slot;
+  logic [3:0] window_grant_hot;
+  logic [3:0] window_grant_upto;
   logic window_grant_bank;
   logic pool_write_valid;
   logic pool_write_bank;
@@ -739,6 +742,7 @@ module rss #(
     .load_spilled             (load_spilled),
     .append_valid             (append_valid),
     .append_entry             (append_entry),
+    .append_select            (append_select),
     .append_new_block         (append_new_block),
     .append_block             (append_block),
     .readback_consume_valid   (readback_consume_valid),
@@ -832,6 +836,8 @@ module rss #(
     .claim_loading             (claim_loading),
     .append_valid              (append_valid),
     .append_entry              (append_entry),
+    .append_select             (append_select),
+    .append_current            (append_current),
     .append_new_block          (append_new_block),
     .append_block              (append_block),
     .hold_valid                (hold_valid),
@@ -879,7 +885,8 @@ module rss #(
     .lane_write_bank           (lane_write_bank),
     .window_banks              (window_banks),
     .window_grant_valid        (window_grant_valid),
-    .window_grant_slot         (window_grant_slot),
+    .window_grant_hot          (window_grant_hot),
+    .window_grant_upto         (window_grant_upto),
     .window_grant_bank         (window_grant_bank),
     .pool_write_valid          (pool_write_valid),
     .pool_write_bank           (pool_write_bank),
@@ -904,7 +911,8 @@ module rss #(
     .spill_read_address (spill_read_address),
     .spill_urgent       (spill_urgent),
     .window_grant_valid (window_grant_valid),
-    .window_grant_slot  (window_grant_slot),
+    .window_grant_hot   (window_grant_hot),
+    .window_grant_upto  (window_grant_upto),
     .window_grant_bank  (window_grant_bank),
     .egress_grant       (egress_grant),
     .spill_grant        (spill_grant),
@@ -957,8 +965,7 @@ module rss #(
     .entry_head          (entry_head),
     .entry_tail          (entry_tail),
     .entry_tail_fill     (entry_tail_fill),
-    .append_valid        (append_valid),
-    .append_entry        (append_entry),
+    .append_current      (append_current),
     .append_new_block    (append_new_block),
     .append_block        (append_block),
     .readback_link_valid (readback_link_valid),

@@ -155,7 +155,10 @@ module rss_alloc #(
 
     // Ready registers. The copy on the output port drives only the window
     // bank requests, and the held copy drives the refill here, so that each
-    // can be placed next to its own loads.
+    // can be placed next to its own loads. The window copy is loaded with
+    // may-take, or valid and not taken, which gives the held copy's value in
+    // every cycle. It must not use the refill as a select, because synthesis
+    // then finds the held copy's enable form and merges the two flops.
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -168,10 +171,11 @@ module rss_alloc #(
           readback_ready_block[bank] <= {high_row[bank], 1'(bank)};
         end
         if (ingress_refill[bank]) begin
-          ingress_ready_valid[bank] <= ingress_may_take[bank];
           ingress_held[bank] <= ingress_may_take[bank];
           ingress_ready_block[bank] <= {low_row[bank], 1'(bank)};
         end
+        ingress_ready_valid[bank] <= ingress_may_take[bank]
+                                     || (ingress_ready_valid[bank] && !ingress_take[bank]);
       end
     end
 

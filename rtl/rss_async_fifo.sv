@@ -39,6 +39,7 @@ module rss_async_fifo #(
   logic [POINTER_WIDTH-1:0] write_gray;
   logic [POINTER_WIDTH-1:0] write_binary_next;
   logic [POINTER_WIDTH-1:0] write_gray_next;
+  logic [DEPTH-1:0]         write_select;
   logic [POINTER_WIDTH-1:0] read_gray_in_write;
   logic                     write_full;
   logic                     write_push;
@@ -74,9 +75,25 @@ module rss_async_fifo #(
     write_full   <= (write_gray_next == (read_gray_in_write ^ FULL_MASK));
   end
 
+  // Each entry enable drives every data bit of its entry. It is decoded from
+  // a one-hot copy of the write pointer in flops of its own, which keeps the
+  // pointer adder and its decoder off that path.
   always_ff @(posedge write_clk) begin
+    write_select <= DEPTH'(1) << write_binary_next[DEPTH_LOG2-1:0];
+  end
+
+  always_ff @(posedge write_clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (write_push && write_select[entry]) begin
+        storage[entry] <= write_data;
+      end
+    end
+  end
+
+  // One-hot pointer copy
+  always @(posedge write_clk) begin
     if (write_push) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+      write_select_matches : assert (write_select == DEPTH'(1) << write_binary[DEPTH_LOG2-1:0]);
     end
   end
 

@@ -113,7 +113,9 @@ module rss_axi_master (
   logic [1:0] noc_phase;
   logic       core_run;
   logic       core_clear;
+  logic       core_running;
   logic       noc_run;
+  logic       noc_running;
   logic       noc_clear;
   logic       noc_closing;
   logic       noc_drained;
@@ -125,7 +127,8 @@ module rss_axi_master (
     .reset_n      (core_reset_n),
     .remote_phase (noc_phase),
     .drained      (1'b1),
-    .phase        (core_phase)
+    .phase        (core_phase),
+    .running      (core_running)
   );
 
   rss_crossing_phase u_noc_phase (
@@ -133,7 +136,8 @@ module rss_axi_master (
     .reset_n      (noc_reset_n),
     .remote_phase (core_phase),
     .drained      (noc_drained),
-    .phase        (noc_phase)
+    .phase        (noc_phase),
+    .running      (noc_running)
   );
 
   assign core_run    = (core_phase == PHASE_RUN);
@@ -452,7 +456,9 @@ module rss_axi_master (
     .output_data  ({r_data, r_id, r_response, r_last})
   );
 
-  assign r_ready = noc_run ? read_data_space : 1'b1;
+  // The read data FIFO and this ready take the RUN flop of the phase, which
+  // loads nothing else, because the FIFO entry enables reach 263 bits each.
+  assign r_ready = noc_running ? read_data_space : 1'b1;
 
   assign read_finish = r_valid & r_ready & r_last;
 
@@ -462,13 +468,13 @@ module rss_axi_master (
     .READ_REGISTER (1'b1)
   ) u_read_data_fifo (
     .write_clk    (noc_clk),
-    .write_enable (noc_run),
+    .write_enable (noc_running),
     .write_clear  (noc_clear),
     .write_valid  (r_valid),
     .write_ready  (read_data_space),
     .write_data   ({r_data, r_id, r_response, r_last}),
     .read_clk     (core_clk),
-    .read_enable  (core_run),
+    .read_enable  (core_running),
     .read_clear   (core_clear),
     .read_valid   (read_data_valid),
     .read_ready   (read_data_ready),

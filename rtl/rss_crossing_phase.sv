@@ -10,7 +10,8 @@ module rss_crossing_phase (
   input  logic       reset_n,
   input  logic [1:0] remote_phase,
   input  logic       drained,
-  output logic [1:0] phase
+  output logic [1:0] phase,
+  output logic       running
 );
 
   logic       reset_late_n;
@@ -61,6 +62,20 @@ module rss_crossing_phase (
 
   always_ff @(posedge clk) begin
     phase <= {clear_bit_next, stop_bit_next};
+  end
+
+  // RUN decode in a flop of its own. The read data path takes it for enables
+  // that reach hundreds of data bits, to keep the load of the phase flops and
+  // their decode off those paths.
+  always_ff @(posedge clk) begin
+    running <= ~clear_bit_next & ~stop_bit_next;
+  end
+
+  // RUN copy
+  always @(posedge clk) begin
+    if (!reset_late) begin
+      running_matches : assert (running == (phase == 2'b00));
+    end
   end
 
 endmodule

@@ -26,8 +26,7 @@ module rss_egress #(
   input  logic [QUEUES-1:0][6:0] entry_head,
   input  logic [QUEUES-1:0][6:0] entry_tail,
   input  logic [QUEUES-1:0][2:0] entry_tail_fill,
-  input  logic append_valid,
-  input  logic [INDEX_WIDTH-1:0] append_entry,
+  input  logic append_current,
   input  logic append_new_block,
   input  logic [6:0] append_block,
   input  logic readback_link_valid,
@@ -87,7 +86,6 @@ module rss_egress #(
   logic head_tail;
   logic next_tail;
   logic tail_full;
-  logic append_current;
   logic link_current;
   logic tail_grows;
   logic [6:0] grown_block;
@@ -319,7 +317,6 @@ module rss_egress #(
   // Block release. The full tail is released only in a cycle in which no new
   // block joins the current queue, because the release reaches the queue
   // table one cycle later and would then drop the new block.
-  assign append_current = append_valid && append_entry == current_entry;
   assign link_current = readback_link_valid && readback_link_entry == current_entry;
   assign tail_grows = append_current ? append_new_block : link_current;
   assign grown_block = append_current ? append_block : readback_link_block;

@@ -44,6 +44,8 @@ module rss_ingress #(
   output logic claim_loading,
   output logic append_valid,
   output logic [INDEX_WIDTH-1:0] append_entry,
+  output logic [QUEUES-1:0] append_select,
+  output logic append_current,
   output logic append_new_block,
   output logic [6:0] append_block,
   output logic [4:0] hold_valid,
@@ -101,7 +103,8 @@ module rss_ingress #(
   output logic lane_write_bank,
   output logic [3:0][1:0] window_banks,
   input  logic window_grant_valid,
-  input  logic [1:0] window_grant_slot,
+  input  logic [3:0] window_grant_hot,
+  input  logic [3:0] window_grant_upto,
   input  logic window_grant_bank,
 
   // pool write
@@ -193,10 +196,19 @@ module rss_ingress #(
   logic lane_link;
 
   // chosen window ray
+  logic [3:0][2:0] slot_fill_next;
+  logic granted_needs_block;
+  logic granted_has_blocks;
+  logic [6:0] granted_tail;
+  logic [2:0] granted_fill_next;
+  logic [1:0] granted_fill_slot;
+  logic granted_fill_three;
+  logic [INDEX_WIDTH-1:0] granted_entry;
+  logic [255:0] granted_data;
   logic chosen_needs_block;
   logic [6:0] chosen_block;
   logic [1:0] chosen_slot;
-  logic [3:0] window_remove;
+  logic [1:0] grant_slot;
 
   // input skid buffer
   assign accept = ray_in_valid && ray_in_ready;
@@ -483,7 +495,7 @@ module rss_ingress #(
         same_entry[slot][other] = window_entry[slot] == window_entry[other];
       end
       same_lookup[slot] = lookup_treelet == window_treelet[slot];
-      appended[slot] = window_grant_valid && same_entry[slot][window_grant_slot];
+      appended[slot] = |(window_grant_hot & same_entry[slot]);
       base_has_blocks[slot] = entry_has_blocks[window_entry[slot]];
       base_tail[slot] = entry_tail[window_entry[slot]];
       base_fill[slot] = entry_tail_fill[window_entry[slot]];
@@ -496,7 +508,7 @@ module rss_ingress #(
     // link or spill hold on any queue counts against it, as does any spill
     // hold announced for the next cycle, to keep the entry compares off this
     // path.
-    appended[4] = window_grant_valid && same_lookup[window_grant_slot];
+    appended[4] = |(window_grant_hot & same_lookup);
     base_has_blocks[4] = 1'b0;
     base_tail[4] = '0;
     base_fill[4] = '0;
@@ -515,8 +527,8 @@ module rss_ingress #(
       if (appended[source]) begin
         view_has_blocks[source] = 1'b1;
         view_tail[source] = chosen_block;
-        view_fill[source] = chosen_needs_block ? 3'd1 : slot_fill[window_grant_slot] + 3'd1;
-        view_needs_block[source] = !chosen_needs_block && slot_fill_three[window_grant_slot];
+        view_fill[source] = chosen_needs_block ? 3'd1 : granted_fill_next;
+        view_needs_block[source] = !chosen_needs_block && granted_fill_three;
       end else begin
         view_has_blocks[source] = base_has_blocks[source];
         view_tail[source] = base_tail[source];
@@ -526,15 +538,41 @@ module rss_ingress #(
     end
   end
 
+  // Granted slot state, AND-OR selected with the one-hot grant. Every
+  // selected value is zero while nothing is granted.
+  always_comb begin
+    granted_needs_block = 1'b0;
+    granted_has_blocks = 1'b0;
+    granted_tail = '0;
+    granted_fill_next = '0;
+    granted_fill_slot = '0;
+    granted_fill_three = 1'b0;
+    granted_entry = '0;
+    granted_data = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_fill_next[slot] = slot_fill[slot] + 3'd1;
+      if (window_grant_hot[slot]) begin
+        granted_needs_block = granted_needs_block | slot_needs_block[slot];
+        granted_has_blocks = granted_has_blocks | slot_has_blocks[slot];
+        granted_tail = granted_tail | slot_tail[slot];
+        granted_fill_next = granted_fill_next | slot_fill_next[slot];
+        granted_fill_slot = granted_fill_slot | slot_fill[slot][1:0];
+        granted_fill_three = granted_fill_three | slot_fill_three[slot];
+        granted_entry = granted_entry | window_entry[slot];
+        granted_data = granted_data | window_data[slot];
+      end
+    end
+  end
+
   // chosen window ray
   always_comb begin
-    chosen_needs_block = slot_needs_block[window_grant_slot];
+    chosen_needs_block = granted_needs_block;
     if (chosen_needs_block) begin
       chosen_block = ingress_ready_block[window_grant_bank];
       chosen_slot = 2'd0;
     end else begin
-      chosen_block = slot_tail[window_grant_slot];
-      chosen_slot = slot_fill[window_grant_slot][1:0];
+      chosen_block = granted_tail;
+      chosen_slot = granted_fill_slot;
     end
   end
 
@@ -542,12 +580,29 @@ module rss_ingress #(
   assign ingress_take[1] = window_grant_valid && chosen_needs_block && window_grant_bank;
 
   assign append_valid = window_grant_valid;
-  assign append_entry = window_entry[window_grant_slot];
+  assign append_entry = granted_entry;
+
+  // The granted queue also goes out as a one-hot entry select and as a match
+  // with the current stream. Each slot's entry is decoded and compared from
+  // flops, so only the AND-OR with the grant is late.
+  assign append_current = |(window_grant_hot & view_current[3:0]);
+
+  always_comb begin
+    append_select = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int entry = 0; entry < QUEUES; entry++) begin
+        if (window_grant_hot[slot] && window_entry[slot] == INDEX_WIDTH'(entry)) begin
+          append_select[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
   assign append_new_block = chosen_needs_block;
   assign append_block = chosen_block;
 
-  assign link_write_valid = window_grant_valid && chosen_needs_block && slot_has_blocks[window_grant_slot];
-  assign link_write_block = slot_tail[window_grant_slot];
+  assign link_write_valid = window_grant_valid && chosen_needs_block && granted_has_blocks;
+  assign link_write_block = granted_tail;
   assign link_write_value = chosen_block;
 
   // one pool write a cycle
@@ -561,7 +616,7 @@ module rss_ingress #(
       pool_write_valid = window_grant_valid;
       pool_write_bank = window_grant_bank;
       pool_write_address = {chosen_block[6:1], chosen_slot};
-      pool_write_data = window_data[window_grant_slot];
+      pool_write_data = granted_data;
     end
   end
 
@@ -569,14 +624,8 @@ module rss_ingress #(
   assign slot_set_block = lane_write ? lane_target_block : chosen_block;
   assign slot_set_slot = lane_write ? lane_beat : chosen_slot;
 
-  // window: remove the granted ray, compact, append the looked-up ray
-  always_comb begin
-    window_remove = '0;
-    if (window_grant_valid) begin
-      window_remove[window_grant_slot] = 1'b1;
-    end
-  end
-
+  // Window: remove the granted ray, compact, append the looked-up ray. A slot
+  // at or after the granted one takes the next slot's contents.
   always_ff @(posedge clock) begin
     if (reset) begin
       window_valid <= '0;
@@ -591,7 +640,6 @@ module rss_ingress #(
       logic [4:0] candidate_current;
       logic [4:0][1:0] candidate_tail_banks;
       logic [4:0][1:0] candidate_new_banks;
-      logic removed_before;
       for (int source = 0; source < 5; source++) begin
         candidate_ready[source] = view_exact[source] && !view_blocked[source];
         candidate_tail_banks[source][0] = !view_needs_block[source] && !view_tail[source][0];
@@ -612,14 +660,12 @@ module rss_ingress #(
         candidate_tail_banks[source] = candidate_ready[source] ? candidate_tail_banks[source] : 2'b00;
         candidate_new_banks[source] = candidate_ready[source] ? candidate_new_banks[source] : 2'b00;
       end
-      removed_before = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
-        removed_before = removed_before | window_remove[slot];
-        window_valid[slot] <= removed_before ? candidate_valid[slot + 1] : candidate_valid[slot];
-        slot_ready[slot] <= removed_before ? candidate_ready[slot + 1] : candidate_ready[slot];
-        slot_current[slot] <= removed_before ? candidate_current[slot + 1] : candidate_current[slot];
-        slot_tail_banks[slot] <= removed_before ? candidate_tail_banks[slot + 1] : candidate_tail_banks[slot];
-        slot_new_banks[slot] <= removed_before ? candidate_new_banks[slot + 1] : candidate_new_banks[slot];
+        window_valid[slot] <= window_grant_upto[slot] ? candidate_valid[slot + 1] : candidate_valid[slot];
+        slot_ready[slot] <= window_grant_upto[slot] ? candidate_ready[slot + 1] : candidate_ready[slot];
+        slot_current[slot] <= window_grant_upto[slot] ? candidate_current[slot + 1] : candidate_current[slot];
+        slot_tail_banks[slot] <= window_grant_upto[slot] ? candidate_tail_banks[slot + 1] : candidate_tail_banks[slot];
+        slot_new_banks[slot] <= window_grant_upto[slot] ? candidate_new_banks[slot + 1] : candidate_new_banks[slot];
       end
       window_count <= window_count + 3'(lookup_advance) - 3'(window_grant_valid);
     end
@@ -633,7 +679,6 @@ module rss_ingress #(
     logic [4:0][6:0] candidate_tail;
     logic [4:0][2:0] candidate_fill;
     logic [4:0] candidate_blocked;
-    logic removed_before;
     candidate_treelet = {8'd0, window_treelet};
     candidate_entry = {INDEX_WIDTH'(0), window_entry};
     candidate_data = {256'd0, window_data};
@@ -648,19 +693,20 @@ module rss_ingress #(
     candidate_tail[window_count] = view_tail[4];
     candidate_fill[window_count] = view_fill[4];
     candidate_blocked[window_count] = view_blocked[4];
-    removed_before = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
-      removed_before = removed_before | window_remove[slot];
-      window_treelet[slot] <= removed_before ? candidate_treelet[slot + 1] : candidate_treelet[slot];
-      window_entry[slot] <= removed_before ? candidate_entry[slot + 1] : candidate_entry[slot];
-      window_data[slot] <= removed_before ? candidate_data[slot + 1] : candidate_data[slot];
-      slot_has_blocks[slot] <= removed_before ? candidate_has_blocks[slot + 1] : candidate_has_blocks[slot];
-      slot_tail[slot] <= removed_before ? candidate_tail[slot + 1] : candidate_tail[slot];
-      slot_fill[slot] <= removed_before ? candidate_fill[slot + 1] : candidate_fill[slot];
-      slot_fill_three[slot] <= removed_before ? candidate_fill[slot + 1] == 3'd3 : candidate_fill[slot] == 3'd3;
-      slot_blocked[slot] <= removed_before ? candidate_blocked[slot + 1] : candidate_blocked[slot];
+      window_treelet[slot] <= window_grant_upto[slot] ? candidate_treelet[slot + 1] : candidate_treelet[slot];
+      window_entry[slot] <= window_grant_upto[slot] ? candidate_entry[slot + 1] : candidate_entry[slot];
+      window_data[slot] <= window_grant_upto[slot] ? candidate_data[slot + 1] : candidate_data[slot];
+      slot_has_blocks[slot] <= window_grant_upto[slot] ? candidate_has_blocks[slot + 1] : candidate_has_blocks[slot];
+      slot_tail[slot] <= window_grant_upto[slot] ? candidate_tail[slot + 1] : candidate_tail[slot];
+      slot_fill[slot] <= window_grant_upto[slot] ? candidate_fill[slot + 1] : candidate_fill[slot];
+      slot_fill_three[slot] <= window_grant_upto[slot] ? candidate_fill[slot + 1] == 3'd3 : candidate_fill[slot] == 3'd3;
+      slot_blocked[slot] <= window_grant_upto[slot] ? candidate_blocked[slot + 1] : candidate_blocked[slot];
     end
   end
+
+  // binary grant slot for the assertions
+  assign grant_slot = {window_grant_hot[3] | window_grant_hot[2], window_grant_hot[3] | window_grant_hot[1]};
 
   // assertions
   always_ff @(posedge clock) begin
@@ -677,14 +723,16 @@ module rss_ingress #(
         assert (entry_treelet[lookup_hit_entry] == lookup_treelet)
           else $error("registered lookup compare names an entry of another treelet");
       end
+      assert (append_current == (append_valid && append_entry == current_entry))
+        else $error("append current-stream match differs from the append entry");
       if (window_grant_valid) begin
-        assert (window_valid[window_grant_slot] && slot_ready[window_grant_slot] && !lane_busy)
+        assert (window_valid[grant_slot] && slot_ready[grant_slot] && !lane_busy)
           else $error("window grant to an empty slot or beside a lane write");
-        assert ((slot_has_blocks[window_grant_slot] == entry_has_blocks[append_entry]
-                 && (!slot_has_blocks[window_grant_slot]
-                     || (slot_tail[window_grant_slot] == entry_tail[append_entry]
-                         && slot_fill[window_grant_slot] == entry_tail_fill[append_entry])))
-                || (slot_has_blocks[window_grant_slot] && slot_fill[window_grant_slot] == 3'd4
+        assert ((slot_has_blocks[grant_slot] == entry_has_blocks[append_entry]
+                 && (!slot_has_blocks[grant_slot]
+                     || (slot_tail[grant_slot] == entry_tail[append_entry]
+                         && slot_fill[grant_slot] == entry_tail_fill[append_entry])))
+                || (slot_has_blocks[grant_slot] && slot_fill[grant_slot] == 3'd4
                     && !entry_has_blocks[append_entry]))
           else $error("window tail view differs from the queue table");
       end

@@ -25,7 +25,8 @@ module rss_pool (
 
   // grants
   output logic window_grant_valid,
-  output logic [1:0] window_grant_slot,
+  output logic [3:0] window_grant_hot,
+  output logic [3:0] window_grant_upto,
   output logic window_grant_bank,
   output logic [1:0] egress_grant,
   output logic spill_grant,
@@ -64,11 +65,11 @@ module rss_pool (
   logic [1:0] spill_first_if_low;
   logic [1:0] spill_first_if_not;
   logic [2:0][3:0] case_possible;
+  logic [2:0][3:0] case_upto;
+  logic [2:0][3:0] case_hot;
   logic [2:0] case_valid;
-  logic [2:0][1:0] case_slot;
   logic [2:0] case_bank;
   logic [2:0] case_spill_clash;
-  logic [3:0] first_any;
   logic write_data_load;
   logic [1:0] read_egress_q;
   logic [1:0] read_spill_q;
@@ -99,7 +100,9 @@ module rss_pool (
 
   // Ingress takes the oldest ray whose bank is open. The choice is made for
   // each of the three sets of open banks (bank 0, bank 1, both) straight
-  // from the window requests, and the open banks select one at the end.
+  // from the window requests, and the open banks select one at the end. The
+  // slot goes out as a one-hot word and as its prefix (this slot or an older
+  // one), which ingress uses as selects without decoding an index.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       case_possible[0][slot] = window_banks[slot][0];
@@ -107,29 +110,23 @@ module rss_pool (
       case_possible[2][slot] = window_banks[slot] != 2'b00;
     end
     for (int open = 0; open < 3; open++) begin
-      case_valid[open] = |case_possible[open];
-      case_slot[open] = 2'd0;
-      for (int slot = 3; slot >= 0; slot--) begin
-        if (case_possible[open][slot]) begin
-          case_slot[open] = 2'(slot);
-        end
+      case_upto[open][0] = case_possible[open][0];
+      case_hot[open][0] = case_possible[open][0];
+      for (int slot = 1; slot < 4; slot++) begin
+        case_upto[open][slot] = case_upto[open][slot - 1] | case_possible[open][slot];
+        case_hot[open][slot] = case_possible[open][slot] && !case_upto[open][slot - 1];
       end
+      case_valid[open] = case_upto[open][3];
     end
   end
 
   // a new queue takes its first block from the fuller bank
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
-      first_any[slot] = case_possible[2][slot] && !seen;
-      seen = seen | case_possible[2][slot];
-    end
     case_bank[0] = 1'b0;
     case_bank[1] = 1'b1;
     case_bank[2] = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (first_any[slot] && window_banks[slot][1] && (!window_banks[slot][0] || new_block_bank)) begin
+      if (case_hot[2][slot] && window_banks[slot][1] && (!window_banks[slot][0] || new_block_bank)) begin
         case_bank[2] = 1'b1;
       end
     end
@@ -142,22 +139,26 @@ module rss_pool (
     case (ingress_allowed)
       2'b01: begin
         window_grant_valid = case_valid[0];
-        window_grant_slot = case_slot[0];
+        window_grant_hot = case_hot[0];
+        window_grant_upto = case_upto[0];
         window_grant_bank = case_bank[0];
       end
       2'b10: begin
         window_grant_valid = case_valid[1];
-        window_grant_slot = case_slot[1];
+        window_grant_hot = case_hot[1];
+        window_grant_upto = case_upto[1];
         window_grant_bank = case_bank[1];
       end
       2'b11: begin
         window_grant_valid = case_valid[2];
-        window_grant_slot = case_slot[2];
+        window_grant_hot = case_hot[2];
+        window_grant_upto = case_upto[2];
         window_grant_bank = case_bank[2];
       end
       default: begin
         window_grant_valid = 1'b0;
-        window_grant_slot = 2'd0;
+        window_grant_hot = 4'b0000;
+        window_grant_upto = 4'b0000;
         window_grant_bank = 1'b0;
       end
     endcase
@@ -260,6 +261,15 @@ module rss_pool (
         else $error("pool write without its data loaded");
       assert (read_egress_data_q != 2'b11 && read_spill_data_q != 2'b11)
         else $error("two reads for one requester");
+      assert ($onehot0(window_grant_hot) && window_grant_upto[3] == window_grant_valid)
+        else $error("window grant is not one slot");
+      for (int slot = 0; slot < 4; slot++) begin
+        assert (window_grant_upto[slot] == ((window_banks[slot] & ingress_allowed) != 2'b00
+                                            || (slot > 0 && window_grant_upto[slot > 0 ? slot - 1 : 0])))
+          else $error("window grant prefix differs from the open requests");
+        assert (window_grant_hot[slot] == (window_grant_upto[slot] && !(slot > 0 && window_grant_upto[slot > 0 ? slot - 1 : 0])))
+          else $error("window grant slot differs from its prefix");
+      end
     end
   end
 

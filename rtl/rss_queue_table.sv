@@ -30,6 +30,7 @@ module rss_queue_table #(
   // ingress append
   input  logic append_valid,
   input  logic [INDEX_WIDTH-1:0] append_entry,
+  input  logic [QUEUES-1:0] append_select,
   input  logic append_new_block,
   input  logic [6:0] append_block,
 
@@ -273,7 +274,7 @@ module rss_queue_table #(
     assign claim_hit = claim_valid && claim_entry == INDEX_WIDTH'(entry);
     assign readmit_hit = readmit_valid && readmit_select[entry];
     assign load_hit = load_valid && load_entry == INDEX_WIDTH'(entry);
-    assign append_hit = append_valid && append_entry == INDEX_WIDTH'(entry);
+    assign append_hit = append_select[entry];
     assign consume_hit = readback_consume_valid && readback_consume_entry == INDEX_WIDTH'(entry);
     assign link_hit = readback_link_valid && readback_link_entry == INDEX_WIDTH'(entry);
     assign egress_hit = egress_release_valid && egress_release_entry == INDEX_WIDTH'(entry);
@@ -534,6 +535,10 @@ module rss_queue_table #(
       if (drain_free) begin
         assert (!entry_has_blocks[drain_candidate] || entry_head[drain_candidate] == entry_tail[drain_candidate])
           else $error("drained entry holds more than one block");
+      end
+      for (int entry = 0; entry < QUEUES; entry++) begin
+        assert (append_select[entry] == (append_valid && append_entry == INDEX_WIDTH'(entry)))
+          else $error("append select differs from the append entry");
       end
     end
   end
