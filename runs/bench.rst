@@ -153,3 +153,17 @@ answered by a better test:
 The workload figure moves with the seed: over seeds 1 to 8 the mean is 857 in
 and 816 out on this RTL and 858 and 816 on ``b0dae37``, while one
 intermediate version gave 799 and 761 on seed 7. The bench runs seed 1 only.
+
+After the third timing round
+----------------------------
+
+The same command on the RTL of ``d6d4fa8`` (run in a working copy whose RTL
+equals that commit's): all five groups pass. Workload 862 in and 821 out,
+peak 1000. Coverage passes with no exclusion. The mutant check passes with four
+survivors, the same faults as above under new numbers: 7 (a counter's total
+plus one), 28 (the allocator's slot-clear mask), 105 (``spill_limit``, was
+104) and 107 (``record_count`` in the return state, was 106). The entry-wait
+mutant was not drawn in this run. Each new assertion of the round (window
+ready copy, one-hot grant and its prefix, append select and current-stream
+match, FIFO write select, RUN copy) was seen to fail on a broken copy of the
+RTL built outside the repository.
