@@ -206,3 +206,6 @@ semantics were not simulated in four states, only the Yosys conversion.
 
 On the RTL of ``90ffd1c`` (after the timing rounds), ``make fourstate``
 passes again in all four cases.
+
+On the RTL of ``d6d4fa8`` (the third timing round, RTL freeze), ``make fourstate``
+passes in all four cases.

@@ -80,6 +80,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - 16,909 (after synthesis, without macros; 141,635 cells)
      - :doc:`place-q32d`
+   * - place-q32e
+     - ``d6d4fa8`` (third timing round)
+     - detailed placement
+     - -50.6
+     - -4.5
+     - -17 (fast corner, before the tree)
+     - not run
+     - not run
+     - 16,907 (after synthesis, without macros; 140,798 cells)
+     - :doc:`place-q32e`
    * - cts-b0dae37
      - ``b0dae37`` (placement of a clean checkout of ``d2b6e41``)
      - global route

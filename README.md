@@ -9,7 +9,7 @@ queues are spilled over an AXI4 master and read back when their treelet is
 scheduled. The block is built flat in ASAP7 at 850 MHz with seven SRAM macros,
 four clocks and two modes (func, shift).
 
-![Placed block at QUEUES 32 after the second timing round: cell density in grey, macros in blue, pins in red](runs/place-q32d.png)
+![Placed block at QUEUES 32 after the third timing round: cell density in grey, macros in blue, pins in red](runs/place-q32e.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst) (the specification, with
 floorplan and clocking), [doc/interface.rst](doc/interface.rst) (ports and
@@ -24,26 +24,30 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 The design is not signed off. The clock trees are built, measured and
 globally routed on the RTL before the timing rounds; detailed routing, GDS and
-the whole sign-off run have not been reached. RTL freeze is not declared: placed timing still misses its
-target.
+the whole sign-off run have not been reached.
+
+RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
+(-50.6 ps) is within its target. From there on, every change to `rtl/` names
+in its commit message the report, review finding or failing test that calls
+for it.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 862 | bench-90ffd1c |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench-90ffd1c |
-| peak rate | 1000 | 1000 | bench-90ffd1c |
-| bench runs passing | all | 16 of 16 items | bench-90ffd1c |
-| mutants | 26 of 30, 14 of 20 in control | pass, five survivors listed in runs/bench.rst | bench-90ffd1c |
-| line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench-90ffd1c |
-| no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `90ffd1c` RTL |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 862 | bench on `d6d4fa8` (runs/bench.rst) |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench on `d6d4fa8` |
+| peak rate | 1000 | 1000 | bench on `d6d4fa8` |
+| bench runs passing | all | 16 of 16 items | bench on `d6d4fa8` |
+| mutants | 26 of 30, 14 of 20 in control | pass, four survivors listed in runs/bench.rst | bench on `d6d4fa8` |
+| line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
+| no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
 | scan chains flush | every chain | 8 of 8, 18,424 flops, before and after the clock tree | runs/scan_shift.rst, place-q32b and cts-b0dae37 databases |
-| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -131 ps (TNS -130 ns): missed | place-q32d, `90ffd1c` |
-| setup at SS, placed, noc_clk | met | -41 ps on 8 endpoints: missed | place-q32d |
+| setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
+| setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
 | core/noc crossings | within the 1,000 ps bound | met | place-q32d |
-| cells | about 50,000 planned, at most 150,000 synthesised | 141,635 at QUEUES 32 | place-q32d |
-| starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32d (own check passes) |
-| pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32d |
-| constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32d global placement |
+| cells | about 50,000 planned, at most 150,000 synthesised | 140,798 at QUEUES 32 | place-q32e |
+| starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32e (own check passes) |
+| pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32e |
+| constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32e global placement |
 | SLVT share | at most 35% of cells | 9.4% placed, 11.0% after the tree | place-q32d, cts-b0dae37 |
 | skew, core_clk and noc_clk | at most 80 ps | 45 and 53 ps (slow corner) | cts-b0dae37, own check |
 | insertion delay, core_clk and noc_clk | at most 350 ps | 340 and 316 ps (slow corner) | cts-b0dae37, own check |
@@ -74,13 +78,11 @@ shift simulation and the own clock check.
 
 Open:
 
-- placed core_clk WNS is -131 ps against -59 ps; the next RTL cut (a one-hot
-  grant from the pool to ingress) is in runs/place-q32d.rst;
 - the SRAM clock offsets shrink to 15 to 57 ps at the fast corner; the clock
   schedule now builds the early branch as a buffer chain, not yet run through
   the stage;
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
-- five mutants survive the bench (runs/bench.rst), and review row T7 (the
+- four mutants survive the bench (runs/bench.rst), and review row T7 (the
   readmission rule) is undecided;
 - hold after global route misses by 29 ps on one node-cache scan input;
 - detailed routing, GDS, the whole sign-off run in both modes at both corners and
