@@ -33,7 +33,7 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts route final check_floorplan flow_ci flow_target FORCE
+.PHONY: synth floorplan place place_gp cts grt route final check_floorplan flow_ci flow_target FORCE
 
 # A stage is made again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds its inputs' checksums and is
@@ -117,10 +117,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
 	$(ORFS) do-cts
 	$(call sdc_matches,$(FLOW_LOGS)/4_1_cts.log,$@)
 
+# Global route and detailed route are saved apart, so that a stopped run
+# starts again at detailed routing
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
+	$(ORFS) do-5_1_grt
+
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.gds
 

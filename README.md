@@ -113,7 +113,7 @@ passed except the start-utilisation check, whose tolerance was then widened
 to one point for the outline's 2.16 um grid (53.6% on that run).
 
 Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final` (GDS), and `make signoff`, which builds
+`make cts`, `make grt` (global route), `make route`, `make final` (GDS), and `make signoff`, which builds
 the design to GDS, runs the whole sign-off command in both modes at both
 corners and then the project's own checks: the floorplan and scan targets
 (`signoff/check_floorplan.tcl`), the four-state reset simulation (`make
