@@ -167,3 +167,89 @@ mutant was not drawn in this run. Each new assertion of the round (window
 ready copy, one-hot grant and its prefix, append select and current-stream
 match, FIFO write select, RUN copy) was seen to fail on a broken copy of the
 RTL built outside the repository.
+
+Tests for the four survivors
+----------------------------
+
+We took the four survivors of the run above one at a time, worked out from
+the specification what each changes at the ports, and added checks to the
+spill and errors runs. Each fault was then applied by hand to a copy of the
+RTL of ``d6d4fa8`` outside the repository, built with Verilator without
+assertions (as the mutant check builds it), and the affected run was repeated
+with seed 1. The same runs pass on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run
+     - first failure with the fault
+   * - 7 (all)
+     - bit 1 of the low byte of WRITE_ERRORS' total plus one read as 1 by
+       its adder
+     - errors
+     - ``register 058 reads 00000004, expected 00000002``
+   * - 28 (all)
+     - bit 0 of the egress slot clear of block 38 lost where the spill clear
+       of the same block joins it
+     - none
+     - not visible at the ports, see below
+   * - 105 (control)
+     - ``spill_limit <= !spill_whole`` with ``!spill_whole`` stuck at 1
+     - spill
+     - ``treelet 240 has 0 rays committed to memory after 2000 cycles, 4
+       expected``
+   * - 107 (control)
+     - issue pointer and outstanding count of the write path not restarted
+       when the held blocks have gone back after a write error
+     - errors
+     - ``ray 663 of treelet 103 spilled into the region of treelet 68``
+
+Mutant 7 leaves the first event right, since the count reads the total of 1,
+but the total plus one becomes 4 instead of 2, so only a second event shows
+it. The errors run had one write error per core reset. It now clears
+ERROR.SPILL_WRITE, waits for four more spill bursts, fails a second burst and
+reads WRITE_ERRORS, which must be 2.
+
+Mutant 107 keeps the burst issue pointer where it stood when spilling
+stopped, while the take and response pointers restart at record 0. The next
+victim's first block is then not the first one issued, and the responses are
+matched to the wrong blocks. The same change to the errors run catches it,
+because spilling now starts again after each error is cleared (the run waits
+for eight spill bursts after the second one).
+
+Mutant 105 limits a whole-queue spill under entry pressure to SPILL_MAX. The
+spill run has a third phase for it. After a core reset, which frees the entry
+that the last stream keeps, the output is held and 31 queues of 8 rays and one
+of 4 fill all 32 entries with SPILL_MAX at 4 and the pool never low. No burst
+may go out while they fill. One ray of a new treelet then needs an entry. The
+specification (Queue entries) has the smallest spillable queue spilled whole,
+and the first spill burst must be for that treelet, with all its 4 rays
+committed within 2,000 cycles. The design then spills two more queues whole
+before the first write response frees the entry, which the specification
+allows, since spilling runs while ingress is starved. With the mutant the
+victim is claimed over and over, but no block is taken, and nothing reaches
+memory. The phase ends by streaming every queue out and checking the counters.
+The spill run grew from 43,601 to 52,259 core cycles. The first-burst check was
+seen to fail once, with the expected treelet set to the wrong one.
+
+Mutant 28 cannot be caught at the ports. The faulty OR gate is the one that
+adds the spill engine's slot clear of block 38 to the egress clear of the same
+block, and its output is used only when both name block 38 in one cycle. Egress
+clears a slot one cycle after it reads it from the head or next block of the
+current stream, so the block is on the current queue. The spill engine clears
+slots only of a block on its held list, after the OKAY response to the first
+of its two bursts, and a held block is on no queue from its take until its
+release or its return after a write error. One block therefore never gets
+both clears in one cycle, and the lost bit never reaches ``slot_state``. The
+mutant check's proof starts from zeros with latches and instances cut out, so
+it cannot use this invariant and leaves the mutant undecided.
+
+With these changes, ``signoff run signoff/rss.toml --only lock,design,bench``
+on the RTL of ``d6d4fa8`` passes all 16 bench items. The workload gives 862 in
+and 821 out, peak 1000, 100,230 workload cycles, and the runs take 16.1 s of
+simulation together against 40 s allowed. ``signoff run signoff/rss.toml
+--only lock,design,bench,mutants,coverage`` on the new bench then passed all
+five groups with one survivor, mutant 28, argued above. Each new check was run
+with seed 1 only.

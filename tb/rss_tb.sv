@@ -980,6 +980,7 @@ module rss_tb;
     enable_block();
     spill_only_set = 1;
     spill_only_treelet = grown;
+    spill_only_reason = "it alone has fewer than SPILL_MAX rays in the pool and no ray waits for an entry (Specification, Spill-out)";
     target = 4;
     wait_spilled(grown, target, 3000);
     while (target < 1100 && !stopping()) begin
@@ -1034,6 +1035,7 @@ module rss_tb;
     enable_block();
     spill_only_set = 1;
     spill_only_treelet = waiting;
+    spill_only_reason = "it alone has fewer than SPILL_MAX rays in the pool and no ray waits for an entry (Specification, Spill-out)";
     target = spilled_per_treelet[waiting];
     for (int batch = 0; batch < 2; batch++) begin
       send_list(waiting, 11);
@@ -1064,12 +1066,71 @@ module rss_tb;
     memory_write_latency = 32;
   endtask
 
+  // Every entry holds a queue of at least SPILL_MAX rays and the output is held, so no queue is spillable by size. A ray
+  // of a new treelet must still get an entry, after the smallest queue is spilled whole.
+  task automatic whole_spill_phase();
+    logic [7:0] smallest;
+    logic [7:0] newcomer;
+    longint mark;
+    smallest = 8'hF0;
+    newcomer = 8'hF1;
+    memory_write_latency = 8;
+
+    // The last stream keeps its entry after a drain, so a core reset frees every entry first
+    core_reset_on();
+    #(reset_minimum_ns());
+    core_reset_off();
+    core_cycles(100);
+
+    // 31 queues of 8 rays and one of 4, with SPILL_MAX at 4; the pool never counts as low and no stream starts
+    configure(1000, 255, 64, 0);
+    write_register(REG_SPILL_MAX, 4);
+    enable_block();
+    mark = aw_handshakes;
+    sink_hold = 1;
+    source_mode = SOURCE_LIST;
+    source_offer_permille = 1000;
+    for (int i = 0; i < 31; i++) begin
+      if (i == 9) begin
+        send_list(smallest, 4);
+      end
+      send_list(8'(8'hD0 + i), 8);
+    end
+    wait_list_sent(4000);
+    core_cycles(100);
+    if (aw_handshakes != mark) begin
+      fail("spill burst while every queue holds at least SPILL_MAX rays and no ray waits for an entry");
+    end
+
+    // The newcomer waits for an entry. More queues may go to memory while it waits, but the smallest goes first.
+    spill_only_set = 1;
+    spill_only_first = 1;
+    spill_only_treelet = smallest;
+    spill_only_reason = "a ray that needs an entry gets the smallest spillable entry first, spilled whole (Specification, Queue entries)";
+    send_list(newcomer, 1);
+    wait_list_sent(2000);
+    wait_spilled(smallest, 4, 2000);
+    spill_only_set = 0;
+    spill_only_first = 0;
+
+    // Every queue streams out, the spilled one after readmission
+    disable_block();
+    configure(1, 1, 16, 16);
+    write_register(REG_SPILL_MAX, 16);
+    enable_block();
+    drain(40000);
+    check_counters();
+    disable_block();
+    memory_write_latency = 32;
+  endtask
+
   task automatic test_spill();
     int unsigned waited;
     longint mark;
     setup_bases();
     grown_treelet_phase();
     readmission_phase();
+    whole_spill_phase();
 
     // Spill start: with the output held, queues fill until the emptier bank runs low
     configure(1000, 255, 32, 16);
@@ -1234,6 +1295,16 @@ module rss_tb;
     write_register(REG_ERROR, 32'h1);
     expect_register(REG_ERROR);
 
+    // Spilling starts again, and a second write error adds to the count
+    wait_event(EVENT_AW, aw_handshakes + 4, 8000, "four spill bursts after the error bit was cleared");
+    inject_write_errors = 1;
+    wait_event(EVENT_WRITE_ERRORS, 2, 8000, "a second spill write error");
+    noc_cycles(600);
+    expect_register(REG_ERROR);
+    expect_register(REG_WRITE_ERRORS);
+    write_register(REG_ERROR, 32'h1);
+    wait_event(EVENT_AW, aw_handshakes + 8, 8000, "eight spill bursts after the second error bit was cleared");
+
     // Read-back and node fetch errors while the pool drains
     inject_read_back_errors = 2;
     inject_read_back_beat = -1;
@@ -1247,8 +1318,8 @@ module rss_tb;
     drain(60000);
     check_counters();
     expect_register(REG_ERROR);
-    if (expect_rays_lost != 2 || expect_write_errors != 1 || expect_fetch_errors != 1) begin
-      fail("error injection did not give one write error, two lost rays and one fetch error");
+    if (expect_rays_lost != 2 || expect_write_errors != 2 || expect_fetch_errors != 1) begin
+      fail("error injection did not give two write errors, two lost rays and one fetch error");
     end
 
     // Clear one bit at a time; zeros and a write without strobes change nothing

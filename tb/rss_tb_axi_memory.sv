@@ -250,8 +250,12 @@ module rss_tb_axi_memory
       fail("AW while the block is disabled");
     end
     if (spill_only_set && treelet != spill_only_treelet && core_rst_n) begin
-      fail($sformatf("spill burst for treelet %0d while only treelet %0d has fewer than SPILL_MAX rays in the pool and no ray waits for an entry (Specification, Spill-out)",
-                     treelet, spill_only_treelet));
+      fail($sformatf("spill burst for treelet %0d while only treelet %0d may be spilled: %s", treelet, spill_only_treelet,
+                     spill_only_reason));
+    end
+    if (spill_only_first) begin
+      spill_only_set = 0;
+      spill_only_first = 0;
     end
     if (spill_stopped && $realtime - spill_stopped_time > 200.0 * noc_period) begin
       fail("spill burst issued after a write error, before the error bit was cleared");

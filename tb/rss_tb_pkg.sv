@@ -360,9 +360,11 @@ package rss_tb_pkg;
   // Rays committed to each treelet's spill region since the last core reset
   longint spilled_per_treelet[256];
 
-  // While set, a spill burst for any other treelet's region is an error
+  // While set, a spill burst for any other treelet's region is an error; with spill_only_first, for the next burst only
   bit spill_only_set = 0;
+  bit spill_only_first = 0;
   logic [7:0] spill_only_treelet = 0;
+  string spill_only_reason = "";
 
   // Error bits that the bench expects set
   bit expect_error_write = 0;
