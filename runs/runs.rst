@@ -90,6 +90,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - 16,907 (after synthesis, without macros; 140,798 cells)
      - :doc:`place-q32e`
+   * - full-3614cf8
+     - ``3614cf8`` (clean checkout, RTL before the third round)
+     - GDS, sign-off command partly run
+     - -63.4 (extracted)
+     - -3.0
+     - func met; shift -50.0 (FF)
+     - 0
+     - 0 (router); kit deck passes
+     - see record
+     - :doc:`full-3614cf8`
    * - cts-b0dae37
      - ``b0dae37`` (placement of a clean checkout of ``d2b6e41``)
      - global route

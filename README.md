@@ -22,9 +22,13 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is not signed off. The clock trees are built, measured and
-globally routed on the RTL before the timing rounds; detailed routing, GDS and
-the whole sign-off run have not been reached.
+The design is not signed off. One `make signoff` run from a clean checkout of
+`3614cf8` (the RTL before the third timing round) has gone through detailed
+routing (no violation left), fill and GDS, and into the whole sign-off command
+in both modes at both corners (runs/full-3614cf8.rst). The sign-off command had
+not finished when the session ended, and the project's own checks after it
+had not started; the own clock check ran beside it on the final database and
+passed. The misses found so far stand in signoff/pending with their figures.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -37,7 +41,7 @@ for it.
 | sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench on `d6d4fa8` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
 | bench runs passing | all | 16 of 16 items | bench on `d6d4fa8` |
-| mutants | 26 of 30, 14 of 20 in control | pass, four survivors listed in runs/bench.rst | bench on `d6d4fa8` |
+| mutants | 26 of 30, 14 of 20 in control | pass, one survivor, argued in runs/bench.rst | bench on `d6d4fa8` |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
 | scan chains flush | every chain | 8 of 8, 18,424 flops, before and after the clock tree | runs/scan_shift.rst, place-q32b and cts-b0dae37 databases |
@@ -48,17 +52,23 @@ for it.
 | starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32e (own check passes) |
 | pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32e |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32e global placement |
-| SLVT share | at most 35% of cells | 9.4% placed, 11.0% after the tree | place-q32d, cts-b0dae37 |
-| skew, core_clk and noc_clk | at most 80 ps | 45 and 53 ps (slow corner) | cts-b0dae37, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps | 340 and 316 ps (slow corner) | cts-b0dae37, own check |
-| scheduled SRAM offsets | 60 to 100 ps, at most 120 ps, as tabled | 63 to 92 ps slow, 15 to 57 ps fast: missed at the fast corner | cts-b0dae37, own check |
-| hold buffers | under 10% of cell area | 2.72% | cts-b0dae37, own check |
-| hold at FF after the tree | met | +14.6 ps after the tree, -29.4 ps on one scan input after global route: missed | cts-b0dae37 |
-| global route overflow | none | none (27% usage) | cts-b0dae37 |
-| DRC, LVS, antennas, IR drop, sign-off in both modes | as specified | not reached | |
+| SLVT share | at most 35% of cells | 10.7% of 148,848 cells in the final database | full-3614cf8, own check |
+| skew, core_clk and noc_clk | at most 80 ps | 51.5 and 76.6 ps (slow corner), 47.1 and 69.6 ps (fast) | full-3614cf8, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps | 332.0 and 334.9 ps (slow corner) | full-3614cf8, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 87.8 ps, within 15.9 ps of the table at both corners | full-3614cf8, own check |
+| hold buffers | under 10% of cell area | 3.20% (8,540 buffers) | full-3614cf8, own check |
+| global route overflow | none | none (26.6% usage) | full-3614cf8 |
+| DRC (kit deck), LVS, macros, grid, placement | pass | pass | full-3614cf8 |
+| detailed route | no violation | 0 after 5 iterations (56,101 after the first), no antenna violation | full-3614cf8 |
+| setup at SS after extraction, func | met | -63.4 ps, 183 endpoints (RTL before the third round): missed | full-3614cf8 |
+| hold after extraction | met | func met at all corners; shift -42.5 to -50.0 ps into the plain synchroniser stages: missed | full-3614cf8 |
+| slew, port buffers | within Liberty and SDC limits | 278 to 313 pins over 320 ps on the scan-enable tree; 4 scan ports unbuffered: missed | full-3614cf8 |
+| gate-level simulation | bench passes on both netlists | synthesised: pass; final: scan_out follows the chain in functional mode: missed | full-3614cf8 |
+| crossings, structure | listed schemes and allowances | no crossing or allowance listed yet: missed | full-3614cf8 |
+| IR drop, power, remaining timing audits | as specified | not finished in the session | full-3614cf8 |
 
-Clock figures come from placement parasitics with clock wires estimated on M5;
-none is extracted yet. Figures that include an SRAM path rest on the kit's
+Clock figures of full-3614cf8 come from the flow's extraction of the routed
+block. Figures that include an SRAM path rest on the kit's
 typical-only SRAM views and are estimates.
 
 The block is flat, so there is no timing across a hierarchy to check with a
@@ -73,21 +83,23 @@ runs passing, coverage and mutants in CI, the constraints of both modes, the
 flow through detailed placement with the floorplan, pin order, power grid, scan
 flop replacement and chain stitching by script, the clock tree stage (SRAM
 clocks on the register tree with scheduled offsets, cfg_clk balanced to
-core_clk, clock muxes at their pins), the four-state reset check, the scan
-shift simulation and the own clock check.
+core_clk, clock muxes at their pins), global and detailed routing, fill and
+GDS of the full block with DRC and LVS clean, the four-state reset check, the
+scan shift simulation and the own clock check.
 
 Open:
 
-- the SRAM clock offsets shrink to 15 to 57 ps at the fast corner; the clock
-  schedule now builds the early branch as a buffer chain, not yet run through
-  the stage;
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
-- four mutants survive the bench (runs/bench.rst), and review row T7 (the
-  readmission rule) is undecided;
-- hold after global route misses by 29 ps on one node-cache scan input;
-- detailed routing, GDS, the whole sign-off run in both modes at both corners and
-  `make signoff` from a clean checkout have not been run; no signoff/pending
-  list exists yet, since the only sign-off runs so far are partial.
+- one mutant survives the bench, argued unreachable at the ports
+  (runs/bench.rst), and review row T7 (the readmission rule) is undecided;
+- the first whole sign-off run (full-3614cf8) did not finish, and was on the
+  RTL before freeze; its misses so far are in signoff/pending: setup -63 ps,
+  shift-mode hold into the synchroniser stages, scan-enable slew and scan port
+  buffers, scan_out in functional mode in the laid-out netlist, and no
+  crossing schemes or structure allowances listed yet;
+- `make signoff` on the frozen RTL: a clean checkout has been built through
+  global route, not yet routed;
+- detailed routing needs about 47 GB on this block, the machine's whole memory.
 
 ## Building and testing
 
