@@ -101,6 +101,12 @@ run; report.json and runs/signoff.csv are written only at its end)::
           -0.042512 ns (TT -0.046326, FF -0.050025) into
           u_axi_master.u_write_rsp_fifo.u_read_pointer_sync.value_sync_stage1[0]
 
+The crossings were then listed in signoff/rss.toml (core_clk and cfg_clk
+declared related, as the specification has them; Gray pointers and phase bits
+as synchronisers; the four resets; FIFO words as qualified), and
+``signoff run --only crossings`` of that configuration on this run's final
+netlist passed 12 of 12 items.
+
 Not finished: the timing audits (clocks, sdc, constrained, exceptions),
 power, ir, rtl, routing, goals, faults, levels and record; the own checks
 that ``make signoff`` runs after the command (floorplan, four-state, scan
@@ -124,6 +130,6 @@ grey, macros in blue).
 What the run calls for: the stitch gates each scan_out with scan_mode and
 buffers the scan ports; the scan-enable tree is repaired after it is built;
 shift-mode hold into the synchroniser stages is repaired or given a reasoned
-exception; the crossings and structure allowances are listed; the third timing
+exception; the structure allowances are listed; the third timing
 round (placed WNS -131 to -50.6 ps) is expected to take most of the setup
 miss, and an ECO stage on the routed database the rest.

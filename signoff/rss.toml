@@ -1,5 +1,9 @@
 include = "signoff/rss.limits.toml"
 design = "design.json"
+# core_clk and cfg_clk come from one PLL, 2:1 and edge-aligned, and are timed
+# together in both directions
+related_clocks = [["cfg_clk", "core_clk"]]
+
 patience = 4
 
 [files]
@@ -66,3 +70,62 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_master.u_core_phase.phase", "u_axi_master.u_fetch_fifo.read_binary[1]", "u_axi_master.u_fetch_fifo.read_gray[0]", "u_axi_master.u_fetch_fifo.write_binary[1]", "u_axi_master.u_fetch_fifo.write_gray[0]", "u_axi_master.u_noc_phase.phase", "u_axi_master.u_read_data_fifo.g_read_register.taken_binary[3]", "u_axi_master.u_read_data_fifo.g_read_register.taken_gray", "u_axi_master.u_read_data_fifo.write_binary[3]", "u_axi_master.u_read_data_fifo.write_gray", "u_axi_master.u_read_req_fifo.read_binary[2]", "u_axi_master.u_read_req_fifo.read_gray", "u_axi_master.u_read_req_fifo.write_binary[2]", "u_axi_master.u_read_req_fifo.write_gray", "u_axi_master.u_write_data_fifo.read_binary[3]", "u_axi_master.u_write_data_fifo.read_gray", "u_axi_master.u_write_data_fifo.write_binary[3]", "u_axi_master.u_write_data_fifo.write_gray", "u_axi_master.u_write_req_fifo.read_binary[2]", "u_axi_master.u_write_req_fifo.read_gray", "u_axi_master.u_write_req_fifo.write_binary[2]", "u_axi_master.u_write_req_fifo.write_gray", "u_axi_master.u_write_rsp_fifo.g_read_register.taken_binary[2]", "u_axi_master.u_write_rsp_fifo.g_read_register.taken_gray", "u_axi_master.u_write_rsp_fifo.write_binary[2]", "u_axi_master.u_write_rsp_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the crossing phase bits between core_clk and noc_clk, each taken through a two-stage synchroniser in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.reset_out_n", "u_core_reset_sync.reset_sync_stage1"]
+reason = "asynchronous reset input, asserted at once and released through its domain's two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.reset_out_n", "u_cfg_reset_sync.reset_sync_stage1"]
+reason = "asynchronous reset input, asserted at once and released through its domain's two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_reset_sync.reset_out_n", "u_noc_reset_sync.reset_sync_stage1"]
+reason = "asynchronous reset input, asserted at once and released through its domain's two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_noc_reset_sync.reset_out_n"]
+reason = "the noc_clk domain's reset, taken into core_clk through a synchroniser of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_master.u_write_rsp_fifo.storage"]
+to = ["u_axi_master.u_write_rsp_fifo.read_data"]
+reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_master.u_write_data_fifo.storage"]
+to = ["u_axi_master.u_w_slice.output_data", "u_axi_master.u_w_slice.skid_data"]
+reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_master.u_read_data_fifo.storage"]
+to = ["u_axi_master.u_read_data_fifo.read_data"]
+reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_master.u_fetch_fifo.storage", "u_axi_master.u_read_req_fifo.storage"]
+to = ["u_axi_master.u_ar_slice.output_data", "u_axi_master.u_ar_slice.skid_data"]
+reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_master.u_write_req_fifo.storage"]
+to = ["u_axi_master.burst_length", "u_axi_master.u_aw_slice.output_data", "u_axi_master.u_aw_slice.skid_data"]
+reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
