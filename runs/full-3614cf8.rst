@@ -105,7 +105,10 @@ The crossings were then listed in signoff/rss.toml (core_clk and cfg_clk
 declared related, as the specification has them; Gray pointers and phase bits
 as synchronisers; the four resets; FIFO words as qualified), and
 ``signoff run --only crossings`` of that configuration on this run's final
-netlist passed 12 of 12 items.
+netlist passed 12 of 12 items. The constant outputs and unread inputs, each
+fixed or ignored by the interface specification, were listed under
+[[allow]] with their reasons, and ``--only structure`` on the same netlist
+then passed 7 of 7 items (42 outputs and 18 inputs listed).
 
 Not finished: the timing audits (clocks, sdc, constrained, exceptions),
 power, ir, rtl, routing, goals, faults, levels and record; the own checks
@@ -130,6 +133,6 @@ grey, macros in blue).
 What the run calls for: the stitch gates each scan_out with scan_mode and
 buffers the scan ports; the scan-enable tree is repaired after it is built;
 shift-mode hold into the synchroniser stages is repaired or given a reasoned
-exception; the structure allowances are listed; the third timing
+exception; the third timing
 round (placed WNS -131 to -50.6 ps) is expected to take most of the setup
 miss, and an ECO stage on the routed database the rest.

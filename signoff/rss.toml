@@ -129,3 +129,29 @@ scheme = "qualified"
 from = ["u_axi_master.u_write_req_fifo.storage"]
 to = ["u_axi_master.burst_length", "u_axi_master.u_aw_slice.output_data", "u_axi_master.u_aw_slice.skid_data"]
 reason = "FIFO words between core_clk and noc_clk, read only behind the synchronised write pointer"
+
+# Ports that the interface specification fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arcache", "m_axi_arlock", "m_axi_arprot", "m_axi_arqos", "m_axi_arsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awlock", "m_axi_awprot", "m_axi_awqos", "m_axi_awsize", "m_axi_awid"]
+reason = "fixed fields of the AXI4 master: every transfer is 32 bytes INCR with the port table's cache, lock, protection and QoS values, and spill writes use one ID"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access completes with OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "writes use one ID, so the B channel's ID carries nothing; bit 1 of a response alone tells SLVERR and DECERR from OKAY and EXOKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot"]
+reason = "register address bits [1:0] and the protection fields are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]"]
+reason = "no writable register field holds bits 11:10"

@@ -65,7 +65,7 @@ for it.
 | slew, port buffers | within Liberty and SDC limits | 278 to 313 pins over 320 ps on the scan-enable tree; 4 scan ports unbuffered: missed | full-3614cf8 |
 | gate-level simulation | bench passes on both netlists | synthesised: pass; final: scan_out follows the chain in functional mode: missed | full-3614cf8 |
 | crossings | every crossing a listed scheme | pass with the schemes listed after the run (12 of 12 items, --only crossings on its netlist) | full-3614cf8 |
-| structure | allowances listed | 42 constant outputs and 18 unread inputs not yet listed: missed | full-3614cf8 |
+| structure | no latch, loop or unlisted constant output or unread input | pass once the 42 fixed outputs and 18 ignored inputs were listed (--only structure on its netlist) | full-3614cf8 |
 | IR drop, power, remaining timing audits | as specified | not finished in the session | full-3614cf8 |
 
 Clock figures of full-3614cf8 come from the flow's extraction of the routed
@@ -96,8 +96,7 @@ Open:
 - the first whole sign-off run (full-3614cf8) did not finish, and was on the
   RTL before freeze; its misses so far are in signoff/pending: setup -63 ps,
   shift-mode hold into the synchroniser stages, scan-enable slew and scan port
-  buffers, scan_out in functional mode in the laid-out netlist, and the
-  structure allowances not yet listed;
+  buffers, and scan_out in functional mode in the laid-out netlist;
 - `make signoff` on the frozen RTL: a clean checkout has been built through
   global route, not yet routed;
 - detailed routing needs about 47 GB on this block, the machine's whole memory.
