@@ -90,6 +90,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - 16,907 (after synthesis, without macros; 140,798 cells)
      - :doc:`place-q32e`
+   * - grt-a2f2137
+     - ``a2f2137`` (clean checkout, frozen RTL ``d6d4fa8``)
+     - global route
+     - +1.96 (global route parasitics)
+     - 0
+     - +5.5 after global route repair
+     - 0
+     - not run
+     - see record
+     - :doc:`grt-a2f2137`
    * - full-3614cf8
      - ``3614cf8`` (clean checkout, RTL before the third round)
      - GDS, sign-off command partly run

@@ -61,6 +61,7 @@ for it.
 | DRC (kit deck), LVS, macros, grid, placement | pass | pass | full-3614cf8 |
 | detailed route | no violation | 0 after 5 iterations (56,101 after the first), no antenna violation | full-3614cf8 |
 | setup at SS after extraction, func | met | -63.4 ps, 183 endpoints (RTL before the third round): missed | full-3614cf8 |
+| setup at SS after global route, frozen RTL | met | +1.96 ps (hold +5.5 ps), not yet routed | grt-a2f2137 |
 | hold after extraction | met | func met at all corners; shift -42.5 to -50.0 ps into the plain synchroniser stages: missed | full-3614cf8 |
 | slew, port buffers | within Liberty and SDC limits | 278 to 313 pins over 320 ps on the scan-enable tree; 4 scan ports unbuffered: missed | full-3614cf8 |
 | gate-level simulation | bench passes on both netlists | synthesised: pass; final: scan_out follows the chain in functional mode: missed | full-3614cf8 |
@@ -98,7 +99,7 @@ Open:
   shift-mode hold into the synchroniser stages, scan-enable slew and scan port
   buffers, and scan_out in functional mode in the laid-out netlist;
 - `make signoff` on the frozen RTL: a clean checkout has been built through
-  global route, not yet routed;
+  global route with setup and hold met there (grt-a2f2137), not yet routed;
 - detailed routing needs about 47 GB on this block, the machine's whole memory.
 
 ## Building and testing
