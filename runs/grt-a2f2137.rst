@@ -34,3 +34,9 @@ route moved from -10.1 ps on 31 endpoints to +1.96 ps. Detailed routing,
 extraction and the sign-off command are not run on it yet; the build folder
 keeps the stage databases, so ``make signoff`` in the same clone starts at
 detailed routing.
+
+.. image:: grt-a2f2137.png
+   :width: 600
+
+The picture is the placement of the global-route database (cell density in
+grey, macros in blue).
