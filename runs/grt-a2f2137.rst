@@ -29,6 +29,16 @@ global route).
      - no overflow, 26.6% usage; setup WNS +1.96 ps, no violating endpoint;
        hold +5.5 ps with 451 more buffers
 
+Excerpts of the logs (repair tables' final rows: setup columns Removed,
+Resized, Inserted, Cloned, Pin swaps, Area, WNS (ps), StTNS, EnTNS, violating
+endpoints; hold columns Resized, Buffers, Cloned, Area, WNS (ps), TNS)::
+
+    4_1_cts setup  final | 1 | 268 | 2 | 0 | 1 | +0.0% |  0.025 | -23931.5 | 0.0 | 0 | u_axi_master.u_read_data_fifo.storage[6][157]/D
+    4_1_cts hold   final | 0 | 8681 | 0 | +2.0% | 15.001 | 0.000 | u_spill.staging_data[505]/SI
+    5_1_grt        Total  7590484  2016602  26.57%  0 / 0 / 0
+    5_1_grt setup  final | 3 | 581 | 3 | 0 | 0 | +0.0% |  1.961 | -24285.9 | 0.0 | 0 | u_egress.next[4]/D
+    5_1_grt hold   final | 0 | 451 | 0 | +0.1% |  5.498 | 0.000 | u_axi_master.u_read_data_fifo.storage[2][64]/SI
+
 Against full-3614cf8 (the RTL before the third round), setup after global
 route moved from -10.1 ps on 31 endpoints to +1.96 ps. Detailed routing,
 extraction and the sign-off command are not run on it yet; the build folder
