@@ -95,8 +95,9 @@ Clocks, resets and scan
      - 8
      - ``scan_clk``
      - One output for each scan chain. Tied to 0 in the RTL. In the laid-out
-       netlist each bit follows the last flop of its chain and is meaningful
-       in shift mode only.
+       netlist each bit is the last flop of its chain ANDed with
+       ``scan_mode``: 0 in functional mode, the chain's output in shift
+       mode.
 
 Ray input (core_clk)
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,9 @@
 FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
+# FLOW_ECO=0 takes the routed database as it is, as the stock flow does,
+# without the ECO stage
+FLOW_ECO ?= 1
 RTL_FILES ?= $(wildcard rtl/*.sv)
 
 FLOW_RESULTS := $(FLOW_BUILD)/results
@@ -33,17 +36,17 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts grt route final check_floorplan flow_ci flow_target FORCE
+.PHONY: synth floorplan place place_gp cts grt route eco final check_floorplan flow_ci flow_target FORCE
 
 # A stage is made again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds its inputs' checksums and is
-# rewritten only when they differ
+# rewritten only when they differ; a third argument adds settings to it
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 
 define content_stamp
 $(FLOW_STAMPS)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
+	@(md5sum $(2)$(if $(3),; echo "$(3)")) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -52,6 +55,7 @@ FORCE:
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_rules.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_schedule.tcl flow/clock_offsets.tcl flow/backend.mk
+ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_procs.tcl flow/backend.mk
 FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))
@@ -61,6 +65,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,place_gp,$(PLACE_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(FLOW_SDC)))
 $(eval $(call content_stamp,route,flow/backend.mk flow/pre_global_route.tcl))
+$(eval $(call content_stamp,eco,$(ECO_SCRIPTS) $(FLOW_SDC) flow/rss_shift.sdc,FLOW_ECO=$(FLOW_ECO)))
 $(eval $(call content_stamp,final,$(FINAL_SCRIPTS)))
 
 # Synthesis. The netlist depends on the RTL and the settings; the constraints
@@ -129,10 +134,27 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database (flow/eco_shift.tcl, flow/eco.tcl): it writes
+# the database that the final report reads in place of the stock copy. The
+# flow's run target pipes into tee, so success is the result file.
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
+	rm -f $(FLOW_RESULTS)/5_4_eco_shift.odb $@
+ifeq ($(FLOW_ECO),1)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
+	test -f $(FLOW_RESULTS)/5_4_eco_shift.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco
+	test -f $@
+else
+	cp $(FLOW_RESULTS)/5_route.odb $@
+endif
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
-	$(ORFS) do-finish
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_STAMPS)/final.md5
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
 # Any other target of the underlying flow, such as FLOW_TARGET=gui_3_place

@@ -1,5 +1,6 @@
 # Scan chains traced on a flat netlist from scan_in[c] through SI and QN to
-# scan_out[c], across buffers and inverters
+# scan_out[c], across buffers, inverters and the AND with scan_mode before each
+# scan_out
 # Usage: tclsh trace_chains.tcl NETLIST CHAIN_COUNT OUT_PREFIX [STITCH_LOG]
 
 lassign $argv netlist_path chain_count out_prefix stitch_log
@@ -23,6 +24,7 @@ close $handle
 # that a chain may pass (SI of a scan flop, A of a buffer or inverter)
 set net_pattern {\\\S+|[^\s(){},]+}
 set flop_count 0
+set gates {}
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
   if {[regexp {^(module|endmodule|input|output|wire|inout)\M} $statement]} {
@@ -47,6 +49,9 @@ foreach statement [split $text ";"] {
     if {$pin eq "SI" || ($pin eq "A" && [regexp {^(BUF|HB|INV)} $master])} {
       lappend loads($net) [list $instance $pin]
     }
+    if {$pin eq "A" && [regexp {^AND2} $master]} {
+      lappend gates $instance
+    }
     if {$pin eq "Y"} {
       set driver($net) $instance
     }
@@ -54,6 +59,29 @@ foreach statement [split $text ";"] {
 }
 unset text
 puts "netlist: [array size master_of] instances, $flop_count scan flops"
+
+# A chain may also pass the A input of an AND whose B is scan_mode, through
+# buffers: the gate that holds scan_out low in functional mode
+proc from_scan_mode {net} {
+  global driver master_of net_of
+  for {set step 0} {$step < 20} {incr step} {
+    set names [net_names $net]
+    if {"scan_mode" in $names} {
+      return 1
+    }
+    set cell ""
+    foreach name $names {
+      if {[info exists driver($name)]} {
+        set cell $driver($name)
+      }
+    }
+    if {$cell eq "" || ![regexp {^(BUF|HB)} $master_of($cell)] || ![info exists net_of($cell,A)]} {
+      return 0
+    }
+    set net $net_of($cell,A)
+  }
+  return 0
+}
 
 # Every name of a net, through assign statements
 proc net_names {net} {
@@ -70,6 +98,12 @@ proc net_names {net} {
     }
   }
   return $names
+}
+
+foreach gate $gates {
+  if {[info exists net_of($gate,B)] && [from_scan_mode $net_of($gate,B)]} {
+    lappend loads($net_of($gate,A)) [list $gate A]
+  }
 }
 
 # Scan inputs and output ports reached from one net through buffers and
