@@ -60,7 +60,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-rss_extract $::env(RESULTS_DIR)/5_5_eco_after.spef
-rss_report "functional mode, after routing"
+# The final report extracts the patched wires again, and the sign-off
+# command times them; a third extraction here would add about ten minutes
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
