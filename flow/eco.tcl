@@ -2,7 +2,8 @@
 # functional mode once flow/eco_shift.tcl has repaired hold in shift mode.
 # It mends what the routed design still misses, with parasitics extracted
 # from its own wires, places only what it adds or changes, routes only the
-# nets that it touched, and writes 6_1_fill.odb for the final report.
+# nets that it touched (flow/eco_route.tcl), and so gives 6_1_fill.odb to
+# the final report.
 #
 # - scan_out: the chain tail reaches the port through an AND with
 #   scan_mode, so that the port is low in functional mode, and a port
@@ -50,17 +51,7 @@ foreach net $dirty {
 }
 puts "ECO: $moved cells placed, [llength $dirty] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 40 "ECO: unrouted nets remain"
-}
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# The final report extracts the patched wires again, and the sign-off
-# command times them; a third extraction here would add about ten minutes
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Detailed routing runs in a session of its own (flow/eco_route.tcl): beside
+# this session's timing data and parasitics it outgrew the machine's memory
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb

@@ -55,7 +55,7 @@ FORCE:
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_rules.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_schedule.tcl flow/clock_offsets.tcl flow/backend.mk
-ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_procs.tcl flow/backend.mk
+ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/backend.mk
 FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))
@@ -134,17 +134,20 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database (flow/eco_shift.tcl, flow/eco.tcl): it writes
+# ECO on the routed database (flow/eco_shift.tcl, flow/eco.tcl,
+# flow/eco_route.tcl): it writes
 # the database that the final report reads in place of the stock copy. The
 # flow's run target pipes into tee, so success is the result file.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
-	rm -f $(FLOW_RESULTS)/5_4_eco_shift.odb $@
+	rm -f $(FLOW_RESULTS)/5_4_eco_shift.odb $(FLOW_RESULTS)/5_5_eco_placed.odb $@
 ifeq ($(FLOW_ECO),1)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
 	test -f $(FLOW_RESULTS)/5_4_eco_shift.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(FLOW_RESULTS)/5_5_eco_placed.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $@
 else
 	cp $(FLOW_RESULTS)/5_route.odb $@
