@@ -5,9 +5,12 @@
 FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
-# FLOW_ECO=0 takes the routed database as it is, as the stock flow does,
-# without the ECO stage
-FLOW_ECO ?= 1
+# FLOW_ECO=1 runs the ECO stage on the routed database (flow/eco.tcl). It
+# is off by default: on the frozen RTL its timing and placement sessions
+# ran, but detailed routing of the patch on the fully routed block needed
+# about 60 GB on a 47 GB machine and swapped (run full-a2f2137). With
+# FLOW_ECO=0 the routed database goes to the final report as it is.
+FLOW_ECO ?= 0
 RTL_FILES ?= $(wildcard rtl/*.sv)
 
 FLOW_RESULTS := $(FLOW_BUILD)/results
