@@ -100,6 +100,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - see record
      - :doc:`grt-a2f2137`
+   * - full-a2f2137
+     - ``d6d4fa8`` (frozen; clean checkout of ``a2f2137``, sign-off at ``b0643dd``)
+     - GDS, whole sign-off command, own checks
+     - -83.4 (extracted, SS)
+     - -3.05
+     - func met (FF +0.4 ps); shift -51.4 (SS) to -35.8 (FF)
+     - 0
+     - 0 (router); kit deck passes
+     - see record
+     - :doc:`full-a2f2137`
    * - full-3614cf8
      - ``3614cf8`` (clean checkout, RTL before the third round)
      - GDS, sign-off command partly run

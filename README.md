@@ -22,13 +22,22 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is not signed off. One `make signoff` run from a clean checkout of
-`3614cf8` (the RTL before the third timing round) has gone through detailed
-routing (no violation left), fill and GDS, and into the whole sign-off command
-in both modes at both corners (runs/full-3614cf8.rst). The sign-off command had
-not finished when the session ended, and the project's own checks after it
-had not started; the own clock check ran beside it on the final database and
-passed. The misses found so far stand in signoff/pending with their figures.
+The design is not signed off. One `make signoff` run on the frozen RTL has
+gone from a clean checkout to GDS and into the whole sign-off command in
+both modes at all three corners (runs/full-a2f2137.rst), built in three
+`make` calls in one clean clone, each later one finding the earlier stages
+current. Every check of the command had reported except routing (still
+checking marked tiles), goals, faults, levels and record when this was
+written, so the run has no verdict line and runs/signoff.csv is not written;
+the project's own checks ran on the same database beside it. Its misses stand in
+signoff/pending with their figures: setup at SS in functional mode, hold in
+shift mode into the synchronisers' first stages, slew on the scan-enable
+tree and the nets it feeds, clock-pin slew, the rtl comparison, the bench
+on the final netlist (scan_out follows the chain in functional mode), which
+also leaves power and IR drop without a workload, and the own clock check
+(core_clk skew, one SRAM offset). The ECO stage that mends these (`make eco`,
+`FLOW_ECO=1`) ran its timing sessions on that database, but detailed
+routing of the patch outgrew the machine's memory, so it is off by default.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -44,7 +53,7 @@ for it.
 | mutants | 26 of 30, 14 of 20 in control | pass, one survivor, argued in runs/bench.rst | bench on `d6d4fa8` |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
-| scan chains flush | every chain | 8 of 8, 18,424 flops, before and after the clock tree | runs/scan_shift.rst, place-q32b and cts-b0dae37 databases |
+| scan chains flush | every chain | 8 of 8, 19,274 flops (chains of 2,592 to 3,519 flops and one of 198), on the final database | full-a2f2137 (own check); earlier place-q32b and cts-b0dae37 (runs/scan_shift.rst) |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
 | setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
 | core/noc crossings | within the 1,000 ps bound | met | place-q32d |
@@ -52,24 +61,24 @@ for it.
 | starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32e (own check passes) |
 | pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32e |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the place-q32e global placement |
-| SLVT share | at most 35% of cells | 10.7% of 148,848 cells in the final database | full-3614cf8, own check |
-| skew, core_clk and noc_clk | at most 80 ps | 51.5 and 76.6 ps (slow corner), 47.1 and 69.6 ps (fast) | full-3614cf8, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps | 332.0 and 334.9 ps (slow corner) | full-3614cf8, own check |
-| scheduled SRAM offsets | at most 120 ps, as tabled | largest 87.8 ps, within 15.9 ps of the table at both corners | full-3614cf8, own check |
-| hold buffers | under 10% of cell area | 3.20% (8,540 buffers) | full-3614cf8, own check |
-| global route overflow | none | none (26.6% usage) | full-3614cf8 |
-| DRC (kit deck), LVS, macros, grid, placement | pass | pass | full-3614cf8 |
-| detailed route | no violation | 0 after 5 iterations (56,101 after the first), no antenna violation | full-3614cf8 |
-| setup at SS after extraction, func | met | -63.4 ps, 183 endpoints (RTL before the third round): missed | full-3614cf8 |
-| setup at SS after global route, frozen RTL | met | +1.96 ps (hold +5.5 ps), not yet routed | grt-a2f2137 |
-| hold after extraction | met | func met at all corners; shift -42.5 to -50.0 ps into the plain synchroniser stages: missed | full-3614cf8 |
-| slew, port buffers | within Liberty and SDC limits | 278 to 313 pins over 320 ps on the scan-enable tree; 4 scan ports unbuffered: missed | full-3614cf8 |
-| gate-level simulation | bench passes on both netlists | synthesised: pass; final: scan_out follows the chain in functional mode: missed | full-3614cf8 |
-| crossings | every crossing a listed scheme | pass with the schemes listed after the run (12 of 12 items, --only crossings on its netlist) | full-3614cf8 |
-| structure | no latch, loop or unlisted constant output or unread input | pass once the 42 fixed outputs and 18 ignored inputs were listed (--only structure on its netlist) | full-3614cf8 |
-| IR drop, power, remaining timing audits | as specified | not finished in the session | full-3614cf8 |
+| SLVT share | at most 35% of cells | 10.3% of 147,602 cells in the final database | full-a2f2137, own check |
+| skew, core_clk and noc_clk | at most 80 ps | core_clk 92.0 ps (slow), 74.7 ps (fast): missed; noc_clk 54.1 and 50.1 ps | full-a2f2137, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps | 344.4 and 302.4 ps (slow corner) | full-a2f2137, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 94.6 ps; u_pool_bank1.u_macro 59.0 ps against 80 ps in the table, 1 ps past the 20 ps tolerance: missed | full-a2f2137, own check |
+| cfg_clk balanced to core_clk | within 30 ps | 0.9 ps (slow), -3.0 ps (fast) | full-a2f2137, own check |
+| hold buffers | under 10% of cell area | 3.43% (9,132 buffers) | full-a2f2137, own check |
+| global route overflow | none | none (26.6% usage) | grt-a2f2137 |
+| detailed route | no violation | 0 after 6 iterations (58,735 after the first), 2 h 16 min, 48.6 GB peak | full-a2f2137 |
+| DRC (kit deck), LVS, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions | pass | pass | full-a2f2137 |
+| final netlist against the RTL (sign-off rtl check) | match | 1,485 of 22,139 registers' next states differ, 133 RTL registers unpartnered: missed, cause not yet found | full-a2f2137 |
+| setup after extraction, func | met | SS -83.4 ps on 146 endpoints, TNS -3.05 ns: missed; TT +167.0 ps, FF +246.3 ps | full-a2f2137 |
+| hold after extraction | met | func met (FF +0.4 ps); shift -51.4 (SS) to -35.8 ps (FF) into the plain synchroniser stages: missed | full-a2f2137 |
+| slew, port buffers | within Liberty and SDC limits, a buffer at each port | 148 pins over 320 ps at SS, 59 at TT, 71 at FF, worst 635 ps on the scan-enable tree; scan_out[1] and [2] unbuffered: missed | full-a2f2137 |
+| clock-pin slew at TT | at most 60 ps | 55 of 19,325 pins over, worst 131.6 ps: missed | full-a2f2137 |
+| gate-level simulation | bench passes on both netlists | synthesised: pass; final: scan_out follows the chain in functional mode: missed | full-a2f2137 |
+| power, IR drop | as specified | no result: the workload simulation of the final netlist ends where the bench stops on scan_out | full-a2f2137 |
 
-Clock figures of full-3614cf8 come from the flow's extraction of the routed
+Clock figures of full-a2f2137 come from the flow's extraction of the routed
 block. Figures that include an SRAM path rest on the kit's
 typical-only SRAM views and are estimates.
 
@@ -87,20 +96,31 @@ flop replacement and chain stitching by script, the clock tree stage (SRAM
 clocks on the register tree with scheduled offsets, cfg_clk balanced to
 core_clk, clock muxes at their pins), global and detailed routing, fill and
 GDS of the full block with DRC and LVS clean, the four-state reset check, the
-scan shift simulation and the own clock check.
+scan shift simulation and the own clock check, and one `make signoff` run on
+the frozen RTL to GDS and through most of the sign-off command
+(full-a2f2137).
 
 Open:
 
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
 - one mutant survives the bench, argued unreachable at the ports
   (runs/bench.rst), and review row T7 (the readmission rule) is undecided;
-- the first whole sign-off run (full-3614cf8) did not finish, and was on the
-  RTL before freeze; its misses so far are in signoff/pending: setup -63 ps,
-  shift-mode hold into the synchroniser stages, scan-enable slew and scan port
-  buffers, and scan_out in functional mode in the laid-out netlist;
-- `make signoff` on the frozen RTL: a clean checkout has been built through
-  global route with setup and hold met there (grt-a2f2137), not yet routed;
-- detailed routing needs about 47 GB on this block, the machine's whole memory.
+- the misses of full-a2f2137 in signoff/pending: setup at SS -83.4 ps
+  (u_egress.head[1] to new_head[5], through two buffers of 38 loads each), shift-mode
+  hold into the synchroniser stages, slew on the scan-enable tree and the
+  nets it feeds, scan_out active in functional mode in the laid-out netlist
+  (which fails the bench there and leaves power and IR drop without a
+  workload), clock-pin slew at TT on 55 pins, core_clk skew 92 ps, one SRAM
+  offset 1 ps outside its tolerance, and the sign-off rtl check, which finds
+  1,485 registers whose next state differs from the RTL although the final
+  netlist is proved equal to the synthesised one;
+- the ECO stage (`make eco FLOW_ECO=1`: flow/eco_shift.tcl, flow/eco.tcl,
+  flow/eco_route.tcl) mends the first four by forecast but its detailed
+  routing of the patch needs more memory than the machine has; the scan_out
+  gate and the scan-enable tree could move into the stitch at placement,
+  which needs a new run from placement;
+- detailed routing needs 47 to 49 GB on this block, the machine's whole
+  memory with a swap file added by hand.
 
 ## Building and testing
 
@@ -126,7 +146,9 @@ passed except the start-utilisation check, whose tolerance was then widened
 to one point for the outline's 2.16 um grid (53.6% on that run).
 
 Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt` (global route), `make route`, `make final` (GDS), and `make signoff`, which builds
+`make cts`, `make grt` (global route), `make route`, `make eco` (the ECO on
+the routed database, with `FLOW_ECO=1`; off by default, see above), `make
+final` (GDS), and `make signoff`, which builds
 the design to GDS, runs the whole sign-off command in both modes at both
 corners and then the project's own checks: the floorplan and scan targets
 (`signoff/check_floorplan.tcl`), the four-state reset simulation (`make
