@@ -60,7 +60,7 @@ Stages
      -
      - extraction of 149,769 nets
    * - sign-off command (``-j 15``)
-     - over 80 (not finished at the time of this record)
+     - 84
      -
      - see below
 
@@ -136,14 +136,17 @@ committed)::
                                (note: 133 registers of the RTL have no partner)
     FAIL  clocks 14/16       slew/func/TT: 131.55 ps (at most 60), u_alloc.link_state[842]/CLK;
                                55 of 19325 pins over (the same in shift mode)
+    PASS  routing 6/6 (OpenROAD's rule check marked tiles 17 and 21 and passed them in smaller tiles)
+    PASS  goals 3/3
+    N/A   levels (no hardened block), faults (none listed), record (first run: 18 figures
+          written to runs/signoff.csv, not compared)
+    SIGNOFF FAIL rss (not signed off): 21 passed; failed: rtl, power, ir, clocks;
+          open: gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    (running at the time of this record) routing: its OpenROAD rule check found markers in
-      tiles 17 and 21 (min width, end-of-line keep-out and corner spacing on M2 and M3) and was
-      checking them in smaller tiles; goals, faults, levels and record had not run
-
-The verdict line, report.json and the figures that ``--record`` adds to
-runs/signoff.csv come only at the end of the command, which had not come
-when this record was written: runs/signoff.csv is not written by this run.
+runs/signoff.csv holds the 18 figures that ``--record`` wrote (among them
+setup_slack_ns -0.083355, hold_slack_ns -0.051434, cell_area_um2 19415.2,
+die_area_um2 60466.2, wire_length_um 1.18e6), copied from the run's
+checkout.
 
 The pending list in that checkout was the one of full-3614cf8, so the new
 misses (rtl, clocks, power, ir) were reported as FAIL and ERROR there; the
@@ -188,7 +191,7 @@ same final database::
     OWN own_selftest PASS
 
 ``make signoff`` runs the same list again after the sign-off command; that
-pass had not started when this record was written.
+pass was running when this record was written.
 
 Layout
 ------

@@ -23,13 +23,13 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 ## Targets and results
 
 The design is not signed off. One `make signoff` run on the frozen RTL has
-gone from a clean checkout to GDS and into the whole sign-off command in
+gone from a clean checkout to GDS and through the whole sign-off command in
 both modes at all three corners (runs/full-a2f2137.rst), built in three
 `make` calls in one clean clone, each later one finding the earlier stages
-current. Every check of the command had reported except routing (still
-checking marked tiles), goals, faults, levels and record when this was
-written, so the run has no verdict line and runs/signoff.csv is not written;
-the project's own checks ran on the same database beside it. Its misses stand in
+current. Its verdict is SIGNOFF FAIL: 21 checks pass, and the misses below
+were not all on the pending list of that checkout (rtl, power, ir and clocks
+were new); its figures are in runs/signoff.csv. The project's own checks ran
+on the same database beside it. Its misses stand in
 signoff/pending with their figures: setup at SS in functional mode, hold in
 shift mode into the synchronisers' first stages, slew on the scan-enable
 tree and the nets it feeds, clock-pin slew, the rtl comparison, the bench
@@ -69,7 +69,7 @@ for it.
 | hold buffers | under 10% of cell area | 3.43% (9,132 buffers) | full-a2f2137, own check |
 | global route overflow | none | none (26.6% usage) | grt-a2f2137 |
 | detailed route | no violation | 0 after 6 iterations (58,735 after the first), 2 h 16 min, 48.6 GB peak | full-a2f2137 |
-| DRC (kit deck), LVS, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions | pass | pass | full-a2f2137 |
+| DRC (kit deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | full-a2f2137 |
 | final netlist against the RTL (sign-off rtl check) | match | 1,485 of 22,139 registers' next states differ, 133 RTL registers unpartnered: missed, cause not yet found | full-a2f2137 |
 | setup after extraction, func | met | SS -83.4 ps on 146 endpoints, TNS -3.05 ns: missed; TT +167.0 ps, FF +246.3 ps | full-a2f2137 |
 | hold after extraction | met | func met (FF +0.4 ps); shift -51.4 (SS) to -35.8 ps (FF) into the plain synchroniser stages: missed | full-a2f2137 |
@@ -97,7 +97,7 @@ clocks on the register tree with scheduled offsets, cfg_clk balanced to
 core_clk, clock muxes at their pins), global and detailed routing, fill and
 GDS of the full block with DRC and LVS clean, the four-state reset check, the
 scan shift simulation and the own clock check, and one `make signoff` run on
-the frozen RTL to GDS and through most of the sign-off command
+the frozen RTL to GDS and through the whole sign-off command
 (full-a2f2137).
 
 Open:
