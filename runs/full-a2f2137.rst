@@ -190,8 +190,10 @@ same final database::
       CHECK clock_slew PASS not applicable: no clock-path slew limit in either SDC
     OWN own_selftest PASS
 
-``make signoff`` runs the same list again after the sign-off command; that
-pass was running when this record was written.
+``make signoff`` ran the same list again after the sign-off command, from
+21:45: check_floorplan, fourstate, fourstate_selftest and scan passed again;
+scan_selftest, own_clocks and own_selftest were still running when the
+session had to stop, so their results above are those of the run by hand.
 
 Layout
 ------
