@@ -27,14 +27,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids: dense M5 straps over each macro reach its M4 supply pins, and
-# the M8 and M9 mesh is doubled over the macro columns, where the macros draw
-# most of the block's current
+# SRAM grids: dense M5 straps over each macro reach its M4 supply pins; the
+# core grid's M6 to M9 run on over the macros. The M8 and M9 mesh is the core
+# grid's alone, so that it stays whole over the channels between the macros
+# (a second mesh over the macros cut the core's M8 from the channels, whose
+# cells were then fed through M7 from the channel ends). The halo of 1.08 um
+# lets the core's M5 straps reach the rail of the last row under each macro.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeram7_64x256 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
+  -cells {fakeram7_256x256 fakeram7_64x256 fakeram_256x64} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 7.4
-add_pdn_stripe -grid sram -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 7.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
