@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 source [file join [file dirname [info script]] scan_ports.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+rss_port_buffers_to_pins
 if {[rss_gate_scan_outputs] != 8} {
   utl::error FLW 35 "expected 8 scan outputs"
 }
