@@ -163,9 +163,12 @@ module rss_axi_master (
   logic        fetch_ready;
   logic        fetch_buffer;
   logic [39:0] fetch_address;
+  logic [39:12] fetch_address_high;
 
+  // Request addresses are burst-aligned (node fetches to 4 KiB, spill bursts
+  // to 32 bytes), so the FIFOs carry only the bits above the alignment
   rss_async_fifo #(
-    .WIDTH      (41),
+    .WIDTH      (29),
     .DEPTH_LOG2 (1)
   ) u_fetch_fifo (
     .write_clk    (core_clk),
@@ -173,23 +176,26 @@ module rss_axi_master (
     .write_clear  (core_clear),
     .write_valid  (fetch_req_valid),
     .write_ready  (fetch_req_ready),
-    .write_data   ({fetch_req_buffer, fetch_req_address}),
+    .write_data   ({fetch_req_buffer, fetch_req_address[39:12]}),
     .read_clk     (noc_clk),
     .read_enable  (noc_run),
     .read_clear   (noc_clear),
     .read_valid   (fetch_valid),
     .read_ready   (fetch_ready),
-    .read_data    ({fetch_buffer, fetch_address})
+    .read_data    ({fetch_buffer, fetch_address_high})
   );
+
+  assign fetch_address = {fetch_address_high, 12'd0};
 
   // Read-back request FIFO
   logic        read_back_valid;
   logic        read_back_ready;
   logic [1:0]  read_back_length;
   logic [39:0] read_back_address;
+  logic [39:5] read_back_address_high;
 
   rss_async_fifo #(
-    .WIDTH      (42),
+    .WIDTH      (37),
     .DEPTH_LOG2 (2)
   ) u_read_req_fifo (
     .write_clk    (core_clk),
@@ -197,23 +203,26 @@ module rss_axi_master (
     .write_clear  (core_clear),
     .write_valid  (read_req_valid),
     .write_ready  (read_req_ready),
-    .write_data   ({read_req_length, read_req_address}),
+    .write_data   ({read_req_length, read_req_address[39:5]}),
     .read_clk     (noc_clk),
     .read_enable  (noc_run),
     .read_clear   (noc_clear),
     .read_valid   (read_back_valid),
     .read_ready   (read_back_ready),
-    .read_data    ({read_back_length, read_back_address})
+    .read_data    ({read_back_length, read_back_address_high})
   );
+
+  assign read_back_address = {read_back_address_high, 5'd0};
 
   // Spill write request FIFO
   logic        spill_valid;
   logic        spill_ready;
   logic [1:0]  spill_length;
   logic [39:0] spill_address;
+  logic [39:5] spill_address_high;
 
   rss_async_fifo #(
-    .WIDTH      (42),
+    .WIDTH      (37),
     .DEPTH_LOG2 (2)
   ) u_write_req_fifo (
     .write_clk    (core_clk),
@@ -221,14 +230,29 @@ module rss_axi_master (
     .write_clear  (core_clear),
     .write_valid  (write_req_valid),
     .write_ready  (write_req_ready),
-    .write_data   ({write_req_length, write_req_address}),
+    .write_data   ({write_req_length, write_req_address[39:5]}),
     .read_clk     (noc_clk),
     .read_enable  (noc_run),
     .read_clear   (noc_clear),
     .read_valid   (spill_valid),
     .read_ready   (spill_ready),
-    .read_data    ({spill_length, spill_address})
+    .read_data    ({spill_length, spill_address_high})
   );
+
+  assign spill_address = {spill_address_high, 5'd0};
+
+  // The FIFOs drop the aligned address bits, which must be zero
+  always @(posedge core_clk) begin
+    if (fetch_req_valid) begin
+      fetch_address_aligned : assert (fetch_req_address[11:0] == '0);
+    end
+    if (read_req_valid) begin
+      read_address_aligned : assert (read_req_address[4:0] == '0);
+    end
+    if (write_req_valid) begin
+      write_address_aligned : assert (write_req_address[4:0] == '0);
+    end
+  end
 
   // Spill write beat FIFO
   logic         beat_valid;

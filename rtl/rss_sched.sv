@@ -52,6 +52,11 @@ module rss_sched #(
   localparam int GROUP_WIDTH = (GROUP_SIZE <= 4) ? 4 : 8;
   localparam int PADDED = GROUPS * GROUP_WIDTH;
   localparam int BEST_KEY_WIDTH = 18;
+  // Stage registers keep an entry's treelet and its place in the stage's
+  // group; the group part of the index follows from the register's position
+  localparam int MEMBER_BITS = $clog2(GROUP_WIDTH);
+  localparam int STAGE1_WIDTH = 8 + MEMBER_BITS;
+  localparam int STAGE2_WIDTH = 8 + 2 + MEMBER_BITS;
 
   // scores
   logic [PADDED-1:0] score_eligible;
@@ -63,16 +68,16 @@ module rss_sched #(
   // stage outputs
   logic [15:0] stage1_best_valid;
   logic [15:0][BEST_KEY_WIDTH-1:0] stage1_best_key;
-  logic [15:0][14:0] stage1_best_index;
+  logic [15:0][STAGE1_WIDTH-1:0] stage1_best_index;
   logic [15:0] stage1_worst_valid;
   logic [15:0][9:0] stage1_worst_key;
-  logic [15:0][14:0] stage1_worst_index;
+  logic [15:0][STAGE1_WIDTH-1:0] stage1_worst_index;
   logic [3:0] stage2_best_valid;
   logic [3:0][BEST_KEY_WIDTH-1:0] stage2_best_key;
-  logic [3:0][14:0] stage2_best_index;
+  logic [3:0][STAGE2_WIDTH-1:0] stage2_best_index;
   logic [3:0] stage2_worst_valid;
   logic [3:0][9:0] stage2_worst_key;
-  logic [3:0][14:0] stage2_worst_index;
+  logic [3:0][STAGE2_WIDTH-1:0] stage2_worst_index;
 
   // score register
   // Keys, indices and treelets carry no reset; only the valid bits do.
@@ -160,10 +165,10 @@ module rss_sched #(
         end
         stage1_best_valid[group] <= best_valid_level[0];
         stage1_best_key[group] <= best_key_level[0];
-        stage1_best_index[group] <= best_index_level[0];
+        stage1_best_index[group] <= {best_index_level[0][14:7], best_index_level[0][MEMBER_BITS-1:0]};
         stage1_worst_valid[group] <= worst_valid_level[0];
         stage1_worst_key[group] <= worst_key_level[0];
-        stage1_worst_index[group] <= worst_index_level[0];
+        stage1_worst_index[group] <= {worst_index_level[0][14:7], worst_index_level[0][MEMBER_BITS-1:0]};
       end
     end
   end
@@ -184,10 +189,14 @@ module rss_sched #(
         for (int member = 0; member < 4; member++) begin
           best_valid_level[member] = stage1_best_valid[group * 4 + member];
           best_key_level[member] = stage1_best_key[group * 4 + member];
-          best_index_level[member] = stage1_best_index[group * 4 + member];
+          best_index_level[member] = {stage1_best_index[group * 4 + member][STAGE1_WIDTH-1:MEMBER_BITS],
+                                      7'((group * 4 + member) * GROUP_WIDTH)
+                                      | 7'(stage1_best_index[group * 4 + member][MEMBER_BITS-1:0])};
           worst_valid_level[member] = stage1_worst_valid[group * 4 + member];
           worst_key_level[member] = stage1_worst_key[group * 4 + member];
-          worst_index_level[member] = stage1_worst_index[group * 4 + member];
+          worst_index_level[member] = {stage1_worst_index[group * 4 + member][STAGE1_WIDTH-1:MEMBER_BITS],
+                                       7'((group * 4 + member) * GROUP_WIDTH)
+                                       | 7'(stage1_worst_index[group * 4 + member][MEMBER_BITS-1:0])};
         end
         for (int width = 2; width >= 1; width = width / 2) begin
           for (int pair = 0; pair < width; pair++) begin
@@ -208,10 +217,10 @@ module rss_sched #(
         end
         stage2_best_valid[group] <= best_valid_level[0];
         stage2_best_key[group] <= best_key_level[0];
-        stage2_best_index[group] <= best_index_level[0];
+        stage2_best_index[group] <= {best_index_level[0][14:7], best_index_level[0][MEMBER_BITS+1:0]};
         stage2_worst_valid[group] <= worst_valid_level[0];
         stage2_worst_key[group] <= worst_key_level[0];
-        stage2_worst_index[group] <= worst_index_level[0];
+        stage2_worst_index[group] <= {worst_index_level[0][14:7], worst_index_level[0][MEMBER_BITS+1:0]};
       end
     end
   end
@@ -230,10 +239,16 @@ module rss_sched #(
       logic [3:0][14:0] worst_index_level;
       best_valid_level = stage2_best_valid;
       best_key_level = stage2_best_key;
-      best_index_level = stage2_best_index;
+      for (int member = 0; member < 4; member++) begin
+        best_index_level[member] = {stage2_best_index[member][STAGE2_WIDTH-1:MEMBER_BITS+2],
+                                    7'(member * 4 * GROUP_WIDTH)
+                                    | 7'(stage2_best_index[member][MEMBER_BITS+1:0])};
+        worst_index_level[member] = {stage2_worst_index[member][STAGE2_WIDTH-1:MEMBER_BITS+2],
+                                     7'(member * 4 * GROUP_WIDTH)
+                                     | 7'(stage2_worst_index[member][MEMBER_BITS+1:0])};
+      end
       worst_valid_level = stage2_worst_valid;
       worst_key_level = stage2_worst_key;
-      worst_index_level = stage2_worst_index;
       for (int width = 2; width >= 1; width = width / 2) begin
         for (int pair = 0; pair < width; pair++) begin
           logic take_low;
