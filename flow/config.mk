@@ -29,6 +29,8 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
+# Registers keep their RTL names and are not merged (flow/synth_keep.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)synth_keep.tcl
 
 # The crossing FIFOs (16 x 263 and 16 x 257 bits) are flop arrays by design
 export SYNTH_MEMORY_MAX_BITS = 8192

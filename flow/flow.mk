@@ -55,7 +55,7 @@ CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaf_split.tcl flow
 ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk
 FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth_keep.tcl))
 $(eval $(call content_stamp,sdc,$(FLOW_SDC)))
 $(eval $(call content_stamp,outline,flow/outline.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) flow/layout.mk))
