@@ -110,6 +110,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - see record
      - :doc:`grt-a56331d`
+   * - full-a56331d
+     - ``d6d4fa8`` (frozen; clean checkout of ``a56331d``, sign-off at ``7fc6412``)
+     - GDS, whole sign-off command, own checks
+     - +3.2 (extracted, SS, after the Vt ECO); met at every corner in sign-off
+     - 0
+     - +5.5 (FF) in both modes
+     - 0
+     - 0 (router); deck passes; routing check clean
+     - 19,428 (147,582 cells)
+     - :doc:`full-a56331d`
    * - full-7fecadb
      - ``d6d4fa8`` (frozen; working checkout, flow of ``cc97c3b`` to ``7fecadb``)
      - GDS, whole sign-off command, own checks

@@ -23,29 +23,28 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 ## Targets and results
 
 The design is not signed off. The latest `make signoff` run on the frozen
-RTL (runs/full-7fecadb.rst) went to GDS and through the whole sign-off
-command in both modes at all three corners, with the own checks beside it.
-It was built in the working checkout, the last steps (the ECO, GDS, the
-command and the own checks) in a second work tree at `1d64ac5`, with
-stamps set by hand for changes that leave the built result unchanged (the
-record says which), so a build from a clean checkout has not been run on
-this flow. Its verdict is SIGNOFF FAIL: 20 checks pass, gatesim and power
-fail only on pending rows that nothing fails under any more (removed
-since), and rtl is open. Against the earlier clean-checkout run
-(runs/full-a2f2137.rst), setup in every mode and corner, shift-mode hold
-into the synchronisers, the port buffers, the bench on the final netlist
-and the power workload are now met. Its misses stand in signoff/pending
-with their figures: hold (-22.3 ps on five endpoints), port skew,
-clock-pin slew and noc_clk skew, all from wide clock leaf nets; signal
-slew on 100 pins at SS; IR drop of 4.9% and 6.3% against 3%; one
-corner-spacing fault that the router missed; and the rtl comparison,
-which fails the same way on the synthesised netlist. Its figures are in
+RTL (runs/full-a56331d.rst) went from a clean checkout to GDS and through
+the whole sign-off command in both modes at all three corners, with the own
+checks beside it. Its verdict is SIGNOFF FAIL: 22 checks pass, and the
+three that fail (slack, clocks, routing) fail only on pending rows of the
+run before whose misses are gone (removed since): setup and hold are met
+in every mode and corner, the clock-pin slew and port skew pass, the
+routing check is clean, and every own check passes. Three checks stay
+open: one slew pin at an input port buffer (324 ps against 320), the
+static IR drop (4.6% and 5.9% against 3%) and the rtl comparison. Their
+fixes are committed after that run and not yet run to GDS together: port
+buffers at their pins (`0c83f76`), one M8/M9 mesh over the SRAMs
+(`eb1877f`, 1.4% and 1.2% in a trial on the tree database), and an RTL
+change with registers kept from merging (`443c9f6`, `e26a2ca`), with
+which the rtl check passes on the synthesised netlist. Its figures are in
 runs/signoff.csv.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
 in its commit message the report, review finding or failing test that calls
-for it.
+for it. One such change since: `443c9f6` (the request FIFOs carry no
+aligned address bits, and the scheduler's stage registers hold no index
+bits that their position fixes), for the sign-off rtl check.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -56,7 +55,7 @@ for it.
 | mutants | 26 of 30, 14 of 20 in control | pass, one survivor, argued in runs/bench.rst | bench on `d6d4fa8` |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
-| scan chains flush | every chain | 8 of 8, 19,274 flops (chains of 2,592 to 3,519 flops and one of 198), on the final database | full-7fecadb (own check); earlier full-a2f2137, place-q32b and cts-b0dae37 (runs/scan_shift.rst) |
+| scan chains flush | every chain | 8 of 8, 19,274 flops (chains of 2,592 to 3,519 flops and one of 198), on the final database | full-a56331d (own check); earlier full-7fecadb, full-a2f2137, place-q32b and cts-b0dae37 (runs/scan_shift.rst) |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
 | setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
 | core/noc crossings | within the 1,000 ps bound | met | place-q32d |
@@ -64,25 +63,25 @@ for it.
 | starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32e (own check passes) |
 | pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32e |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the full-7fecadb global placement, with the scan port cells |
-| SLVT share | at most 35% of cells | 11.0% of 147,949 cells in the final database | full-7fecadb, own check |
-| skew, core_clk and noc_clk | at most 80 ps | core_clk 58.7 ps (slow), 50.8 ps (fast); noc_clk 96.9 and 91.1 ps: missed, from wide clock leaves | full-7fecadb, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps | 332.6 and 339.2 ps (slow corner) | full-7fecadb, own check |
-| scheduled SRAM offsets | at most 120 ps, as tabled | largest 95.3 ps, worst 18.5 ps off the table (tolerance 20 ps) | full-7fecadb, own check |
-| cfg_clk balanced to core_clk | within 30 ps | 0.2 ps (slow), -3.3 ps (fast) | full-7fecadb, own check |
-| hold buffers | under 10% of cell area | 3.53% (9,418 buffers) | full-7fecadb, own check |
-| global route overflow | none | none (26.8% usage) | full-7fecadb |
-| detailed route | no violation | 0 after 8 iterations (58,791 after the first), 66 min at 12 threads, 46.3 GB peak | full-7fecadb |
-| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions, goals | pass | pass but routing rules: one corner-spacing fault on M3 that the router did not report: missed | full-7fecadb (second sign-off run) |
-| final netlist against the RTL (sign-off rtl check) | match | 1,483 of 22,139 registers' next states differ, 133 RTL registers unpartnered; 1,486 and the same 133 against the synthesised netlist: missed, from synthesis | full-7fecadb; trial on the synthesised netlist |
-| setup after extraction | met | met in both modes at SS, TT and FF after the Vt ECO (+5.3 ps at SS in the flow's extraction) | full-7fecadb |
-| hold after extraction | met | -22.3 ps at FF on 5 endpoints in both modes, behind clock leaf clknet_leaf_28: missed; shift-mode synchroniser paths met | full-7fecadb |
-| slew, port buffers | within Liberty and SDC limits, a buffer at each port | 100 pins over 320 ps at SS, 46 at TT, 73 at FF, worst 369 ps: missed; every port buffered | full-7fecadb |
-| clock-pin slew at TT, port skew | at most 60 ps; port registers within 50 ps of the mean | 93 of 19,325 pins over, worst 230.1 ps; noc_clk port skew 70.2 ps on 9 registers: missed | full-7fecadb |
-| gate-level simulation | bench passes on both netlists | pass on both | full-7fecadb |
-| power, IR drop | drop at most 3% | power runs; static drop 4.87% on VDD and 6.29% on VSS: missed | full-7fecadb |
+| SLVT share | at most 35% of cells | 11.5% of 147,582 cells in the final database | full-a56331d, own check |
+| skew, core_clk and noc_clk | at most 80 ps | core_clk 60.7 ps (slow), 50.6 ps (fast); noc_clk 71.0 and 59.5 ps | full-a56331d, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps | 335.6 and 308.5 ps (slow corner) | full-a56331d, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 93.4 ps, worst 17.0 ps off the table (tolerance 20 ps) | full-a56331d, own check |
+| cfg_clk balanced to core_clk | within 30 ps | 0.2 ps (slow), -3.1 ps (fast) | full-a56331d, own check |
+| hold buffers | under 10% of cell area | 3.37% (8,985 buffers) | full-a56331d, own check |
+| global route overflow | none | none (26.5% usage) | full-a56331d (runs/grt-a56331d.rst) |
+| detailed route | no violation | 0 after 6 iterations (58,415 after the first), 62 min at 12 threads, 47.9 GB peak | full-a56331d |
+| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | full-a56331d |
+| final netlist against the RTL (sign-off rtl check) | match | 1,484 of 22,139 registers' next states differ: missed, from synthesis; on the synthesised netlist of `443c9f6` with registers kept (`e26a2ca`) the check passes, not yet run to GDS | full-a56331d; trials on synthesised netlists (runs/full-a56331d.rst) |
+| setup after extraction | met | met in both modes at SS, TT and FF (+3.2 ps at SS) | full-a56331d |
+| hold after extraction | met | met in both modes at SS, TT and FF (+5.5 ps at FF) | full-a56331d |
+| slew, port buffers | within Liberty and SDC limits, a buffer at each port | 1 pin over 320 ps at SS (input263/A, 324 ps, the wire from its port): missed; every port buffered; fix in `0c83f76`, not yet run | full-a56331d |
+| clock-pin slew at TT, port skew | at most 60 ps; port registers within 50 ps of the mean | pass: clock-pin slew at most 45.0 ps; port skew at SS 29.8 ps on core_clk (limit 58.8), 37.5 ps on noc_clk (limit 50), 4.0 ps on cfg_clk | full-a56331d |
+| gate-level simulation | bench passes on both netlists | pass on both | full-a56331d |
+| power, IR drop | drop at most 3% | 98.0 mW; static drop 4.63% on VDD and 5.94% on VSS: missed; 1.38% and 1.24% with the grid of `eb1877f` in a trial on the tree database, not yet run to GDS | full-a56331d |
 
-Clock figures of full-7fecadb come from the flow's extraction of the routed
-block. Figures that include an SRAM path rest on the kit's
+Clock figures of full-a56331d come from the own check on the final
+database and SPEF. Figures that include an SRAM path rest on the kit's
 typical-only SRAM views and are estimates.
 
 The block is flat, so there is no timing across a hierarchy to check with a
@@ -102,27 +101,21 @@ the tree, scan ports gated and buffered at placement, global and detailed
 routing, the Vt-only ECO on the routed database, fill and GDS of the full
 block, the four-state reset check, the scan shift simulation and the own
 clock check, and `make signoff` runs on the frozen RTL to GDS and through
-the whole sign-off command (full-a2f2137 from a clean checkout,
-full-7fecadb in the working checkout).
+the whole sign-off command (full-a2f2137 and full-a56331d from clean
+checkouts, full-7fecadb in the working checkout), with the clock leaf
+split that mended hold, clock-pin slew and port skew.
 
 Open:
 
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
 - one mutant survives the bench, argued unreachable at the ports
   (runs/bench.rst), and review row T7 (the readmission rule) is undecided;
-- the misses of full-7fecadb in signoff/pending: hold -22.3 ps on five
-  endpoints, noc_clk port skew, clock-pin slew at TT on 93 pins and the own
-  check's noc_clk skew, all from clock leaf nets up to 94 um wide (the leaf
-  split of `b8fc819`, flow/clock_leaf_split.tcl, has reached global route
-  in runs/grt-a56331d.rst, with hold +8.7 ps there, and is not yet
-  routed); signal
-  slew on 100 pins at SS where the routed wires are slower than the global
-  route estimate (the repair there now fixes to 20% under the limit,
-  `9961642`, not yet run); static IR drop 4.87% (VDD) and 6.29% (VSS) against 3%;
-  one corner-spacing fault on M3; the rtl comparison, which fails the same way on the synthesised netlist,
-  so synthesis's removal of constant and unread register bits is the
-  suspected cause;
-- no build from a clean checkout has been run on the flow of full-7fecadb;
+- the three misses of full-a56331d (one slew pin at an input port buffer,
+  the static IR drop, the rtl comparison), whose fixes (`0c83f76`,
+  `eb1877f`, `443c9f6`, `e26a2ca`) have not yet been run to GDS together;
+- keeping every register from merging costs about 631 flops and 1% of cell
+  area (measured on the old RTL), the price of a netlist that the rtl check
+  can pair register by register;
 - detailed routing needs about 46 GB on this block, nearly the machine's
   whole memory, with a swap file added by hand.
 
