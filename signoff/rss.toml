@@ -74,7 +74,7 @@ load_ff = 10
 # Clock and reset crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi_master.u_core_phase.phase", "u_axi_master.u_fetch_fifo.read_binary[1]", "u_axi_master.u_fetch_fifo.read_gray[0]", "u_axi_master.u_fetch_fifo.write_binary[1]", "u_axi_master.u_fetch_fifo.write_gray[0]", "u_axi_master.u_noc_phase.phase", "u_axi_master.u_read_data_fifo.g_read_register.taken_binary[3]", "u_axi_master.u_read_data_fifo.g_read_register.taken_gray", "u_axi_master.u_read_data_fifo.write_binary[3]", "u_axi_master.u_read_data_fifo.write_gray", "u_axi_master.u_read_req_fifo.read_binary[2]", "u_axi_master.u_read_req_fifo.read_gray", "u_axi_master.u_read_req_fifo.write_binary[2]", "u_axi_master.u_read_req_fifo.write_gray", "u_axi_master.u_write_data_fifo.read_binary[3]", "u_axi_master.u_write_data_fifo.read_gray", "u_axi_master.u_write_data_fifo.write_binary[3]", "u_axi_master.u_write_data_fifo.write_gray", "u_axi_master.u_write_req_fifo.read_binary[2]", "u_axi_master.u_write_req_fifo.read_gray", "u_axi_master.u_write_req_fifo.write_binary[2]", "u_axi_master.u_write_req_fifo.write_gray", "u_axi_master.u_write_rsp_fifo.g_read_register.taken_binary[2]", "u_axi_master.u_write_rsp_fifo.g_read_register.taken_gray", "u_axi_master.u_write_rsp_fifo.write_binary[2]", "u_axi_master.u_write_rsp_fifo.write_gray"]
+from = ["u_axi_master.u_core_phase.phase", "u_axi_master.u_fetch_fifo.read_gray", "u_axi_master.u_fetch_fifo.write_gray", "u_axi_master.u_noc_phase.phase", "u_axi_master.u_read_data_fifo.g_read_register.taken_gray", "u_axi_master.u_read_data_fifo.write_gray", "u_axi_master.u_read_req_fifo.read_gray", "u_axi_master.u_read_req_fifo.write_gray", "u_axi_master.u_write_data_fifo.read_gray", "u_axi_master.u_write_data_fifo.write_gray", "u_axi_master.u_write_req_fifo.read_gray", "u_axi_master.u_write_req_fifo.write_gray", "u_axi_master.u_write_rsp_fifo.g_read_register.taken_gray", "u_axi_master.u_write_rsp_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers and the crossing phase bits between core_clk and noc_clk, each taken through a two-stage synchroniser in the other domain"
 
 [[crossing]]
