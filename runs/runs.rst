@@ -110,6 +110,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - see record
      - :doc:`grt-a56331d`
+   * - full-e26a2ca
+     - ``443c9f6`` (RTL change for the rtl check; clean checkout of ``e26a2ca``, sign-off at ``a04215d``)
+     - GDS, whole sign-off command, own checks
+     - +3.7 (extracted, SS); met at every corner in sign-off
+     - 0
+     - -17.5 (FF) on one endpoint, scan_in[6] to a chain head
+     - 0
+     - 0 (router); deck passes; routing check clean
+     - 19,790 (149,110 cells)
+     - :doc:`full-e26a2ca`
    * - full-a56331d
      - ``d6d4fa8`` (frozen; clean checkout of ``a56331d``, sign-off at ``7fc6412``)
      - GDS, whole sign-off command, own checks

@@ -22,22 +22,22 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The design is not signed off. The latest `make signoff` run on the frozen
-RTL (runs/full-a56331d.rst) went from a clean checkout to GDS and through
-the whole sign-off command in both modes at all three corners, with the own
-checks beside it. Its verdict is SIGNOFF FAIL: 22 checks pass, and the
-three that fail (slack, clocks, routing) fail only on pending rows of the
-run before whose misses are gone (removed since): setup and hold are met
-in every mode and corner, the clock-pin slew and port skew pass, the
-routing check is clean, and every own check passes. Three checks stay
-open: one slew pin at an input port buffer (324 ps against 320), the
-static IR drop (4.6% and 5.9% against 3%) and the rtl comparison. Their
-fixes are committed after that run and not yet run to GDS together: port
-buffers at their pins (`0c83f76`), one M8/M9 mesh over the SRAMs
-(`eb1877f`, 1.4% and 1.2% in a trial on the tree database), and an RTL
-change with registers kept from merging (`443c9f6`, `e26a2ca`), with
-which the rtl check passes on the synthesised netlist. Its figures are in
-runs/signoff.csv.
+The design is not signed off. The latest `make signoff` run
+(runs/full-e26a2ca.rst) went from a clean checkout to GDS and through the
+whole sign-off command in both modes at all three corners, with the own
+checks beside it, on the RTL of `443c9f6`. Its verdict is SIGNOFF FAIL:
+25 checks pass, among them rtl (the final netlist against the RTL), ir
+(1.6% against 3%), clocks, routing, drc and lvs; setup is met in every mode
+and corner. Three fail: crossings, on a configuration entry that named
+merged registers (mended in `988b8e2`; the check alone on that run's
+netlist passes); hold on one endpoint (scan_in[6] to a chain head, -17.5 ps
+at FF); and signal slew on up to 79 pins, the loads of two nets of about
+100 loads each. The own clock check misses core_clk's insertion delay
+(363.0 ps against 350) and one SRAM offset by its tolerance. These misses
+stand in signoff/pending with their figures. The run before
+(runs/full-a56331d.rst, frozen RTL `d6d4fa8`) had met hold, slew but for
+one pin, and every own check, and missed ir and rtl. Figures of both are
+in runs/signoff.csv.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -55,7 +55,7 @@ bits that their position fixes), for the sign-off rtl check.
 | mutants | 26 of 30, 14 of 20 in control | pass, one survivor, argued in runs/bench.rst | bench on `d6d4fa8` |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
-| scan chains flush | every chain | 8 of 8, 19,274 flops (chains of 2,592 to 3,519 flops and one of 198), on the final database | full-a56331d (own check); earlier full-7fecadb, full-a2f2137, place-q32b and cts-b0dae37 (runs/scan_shift.rst) |
+| scan chains flush | every chain | 8 of 8 on the final database | full-e26a2ca (own check); earlier full-a56331d (19,274 flops, chains of 2,592 to 3,519 and one of 198), full-7fecadb, full-a2f2137, place-q32b and cts-b0dae37 (runs/scan_shift.rst) |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
 | setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
 | core/noc crossings | within the 1,000 ps bound | met | place-q32d |
@@ -63,24 +63,24 @@ bits that their position fixes), for the sign-off rtl check.
 | starting utilisation, outline | 53%, 2:1 | 53.7%, 341.28 x 170.64 um core | place-q32e (own check passes) |
 | pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check) | place-q32e |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the full-7fecadb global placement, with the scan port cells |
-| SLVT share | at most 35% of cells | 11.5% of 147,582 cells in the final database | full-a56331d, own check |
-| skew, core_clk and noc_clk | at most 80 ps | core_clk 60.7 ps (slow), 50.6 ps (fast); noc_clk 71.0 and 59.5 ps | full-a56331d, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps | 335.6 and 308.5 ps (slow corner) | full-a56331d, own check |
-| scheduled SRAM offsets | at most 120 ps, as tabled | largest 93.4 ps, worst 17.0 ps off the table (tolerance 20 ps) | full-a56331d, own check |
-| cfg_clk balanced to core_clk | within 30 ps | 0.2 ps (slow), -3.1 ps (fast) | full-a56331d, own check |
-| hold buffers | under 10% of cell area | 3.37% (8,985 buffers) | full-a56331d, own check |
-| global route overflow | none | none (26.5% usage) | full-a56331d (runs/grt-a56331d.rst) |
-| detailed route | no violation | 0 after 6 iterations (58,415 after the first), 62 min at 12 threads, 47.9 GB peak | full-a56331d |
-| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, crossings, corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | full-a56331d |
-| final netlist against the RTL (sign-off rtl check) | match | 1,484 of 22,139 registers' next states differ: missed, from synthesis; on the synthesised netlist of `443c9f6` with registers kept (`e26a2ca`) the check passes, not yet run to GDS | full-a56331d; trials on synthesised netlists (runs/full-a56331d.rst) |
-| setup after extraction | met | met in both modes at SS, TT and FF (+3.2 ps at SS) | full-a56331d |
-| hold after extraction | met | met in both modes at SS, TT and FF (+5.5 ps at FF) | full-a56331d |
-| slew, port buffers | within Liberty and SDC limits, a buffer at each port | 1 pin over 320 ps at SS (input263/A, 324 ps, the wire from its port): missed; every port buffered; fix in `0c83f76`, not yet run | full-a56331d |
-| clock-pin slew at TT, port skew | at most 60 ps; port registers within 50 ps of the mean | pass: clock-pin slew at most 45.0 ps; port skew at SS 29.8 ps on core_clk (limit 58.8), 37.5 ps on noc_clk (limit 50), 4.0 ps on cfg_clk | full-a56331d |
-| gate-level simulation | bench passes on both netlists | pass on both | full-a56331d |
-| power, IR drop | drop at most 3% | 98.0 mW; static drop 4.63% on VDD and 5.94% on VSS: missed; 1.38% and 1.24% with the grid of `eb1877f` in a trial on the tree database, not yet run to GDS | full-a56331d |
+| SLVT share | at most 35% of cells | 9.9% of 149,110 cells in the final database | full-e26a2ca, own check |
+| skew, core_clk and noc_clk | at most 80 ps | core_clk 78.7 ps (slow), 71.4 ps (fast); noc_clk 64.1 and 52.9 ps | full-e26a2ca, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps | core_clk 363.0 ps at the slow corner: missed (335.6 ps in full-a56331d); noc_clk 310.8 ps | full-e26a2ca, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 72.9 ps; u_node_a_hi 60.0 ps against 80 ps in the table, 20.0 ps off (tolerance 20): missed | full-e26a2ca, own check |
+| cfg_clk balanced to core_clk | within 30 ps | -8.4 ps (slow), -9.8 ps (fast) | full-e26a2ca, own check |
+| hold buffers | under 10% of cell area | 3.17% (8,611 buffers) | full-e26a2ca, own check |
+| global route overflow | none | none (26.6% usage) | full-e26a2ca |
+| detailed route | no violation | 0 after 6 iterations (60,461 after the first), 69 min at 12 threads, 49.0 GB peak with swap in use | full-e26a2ca |
+| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | full-e26a2ca |
+| final netlist against the RTL (sign-off rtl check) | match | pass (7 of 7 items), with the RTL change of `443c9f6` and registers kept from merging | full-e26a2ca |
+| setup after extraction | met | met in both modes at SS, TT and FF (+3.7 ps at SS) | full-e26a2ca |
+| hold after extraction | met | one endpoint missed, scan_in[6] to a chain head: -3.2 ps (SS), -11.0 (TT), -17.5 (FF), -10.4 in shift mode at FF | full-e26a2ca |
+| slew, port buffers | within Liberty and SDC limits, a buffer at each port | 52 (SS), 59 (TT), 79 (FF) pins over 320 ps, worst 366 ps, on two nets of 97 and 99 loads: missed; every port buffered, buffers at their pins | full-e26a2ca |
+| clock-pin slew at TT, port skew | at most 60 ps; port registers within 50 ps of the mean | pass: clock-pin slew at most 59.8 ps; port skew at SS 56.6 ps on core_clk (limit 58.8), 30.9 ps on noc_clk (limit 50) | full-e26a2ca |
+| gate-level simulation | bench passes on both netlists | pass on both | full-e26a2ca |
+| power, IR drop | drop at most 3% | 100.3 mW; static drop 1.43% on VDD and 1.61% on VSS | full-e26a2ca |
 
-Clock figures of full-a56331d come from the own check on the final
+Clock figures of full-e26a2ca come from the own check on the final
 database and SPEF. Figures that include an SRAM path rest on the kit's
 typical-only SRAM views and are estimates.
 
@@ -101,18 +101,23 @@ the tree, scan ports gated and buffered at placement, global and detailed
 routing, the Vt-only ECO on the routed database, fill and GDS of the full
 block, the four-state reset check, the scan shift simulation and the own
 clock check, and `make signoff` runs on the frozen RTL to GDS and through
-the whole sign-off command (full-a2f2137 and full-a56331d from clean
-checkouts, full-7fecadb in the working checkout), with the clock leaf
-split that mended hold, clock-pin slew and port skew.
+the whole sign-off command (full-a2f2137, full-a56331d and full-e26a2ca
+from clean checkouts, full-7fecadb in the working checkout), with the
+clock leaf split that mended clock-pin slew and port skew, the grid that
+mended the IR drop, and the RTL change and kept registers that mended the
+rtl comparison.
 
 Open:
 
 - the cell count is about 2.8 times the plan, and the outline is sized from it;
 - one mutant survives the bench, argued unreachable at the ports
   (runs/bench.rst), and review row T7 (the readmission rule) is undecided;
-- the three misses of full-a56331d (one slew pin at an input port buffer,
-  the static IR drop, the rtl comparison), whose fixes (`0c83f76`,
-  `eb1877f`, `443c9f6`, `e26a2ca`) have not yet been run to GDS together;
+- the misses of full-e26a2ca in signoff/pending: hold on one endpoint
+  (scan_in[6] to a chain head, both path cells already RVT, so it needs a
+  delay buffer), signal slew on the loads of two nets of about 100 loads
+  (a fanout limit in the flow's repair is not yet tried), core_clk's
+  insertion delay (363.0 ps against 350, from 335.6 ps with 603 more
+  core_clk registers and a 1.3% wider core) and one SRAM offset at its 20 ps tolerance;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
