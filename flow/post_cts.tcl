@@ -3,6 +3,7 @@
 source $::env(RSS_FLOW_DIR)/clock_schedule.tcl
 source $::env(RSS_FLOW_DIR)/clock_leaf_split.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
+source $::env(RSS_FLOW_DIR)/clock_tree_ends.tcl
 
 # Leaf nets no wider than 30 um (flow/clock_leaf_split.tcl)
 for {set pass 0} {$pass < 6} {incr pass} {
@@ -14,6 +15,11 @@ global_connect
 detailed_placement
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Late branches lose a tree level (flow/clock_tree_ends.tcl): a branch
+# whose loads get the clock more than 10 ps after the median of their level
+# is taken out where that brings the latest leaf at least 2 ps earlier
+rss_bypass_late_branches 10 2
 estimate_parasitics -placement
 rss_hang_srams slow
 rss_balance_cfg slow
