@@ -33,7 +33,7 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts grt route eco final check_floorplan flow_ci flow_target FORCE
+.PHONY: synth floorplan place place_gp cts grt route route_memory eco final check_floorplan flow_ci flow_target FORCE
 
 # A stage is made again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds its inputs' checksums and is
@@ -131,7 +131,19 @@ route: $(FLOW_RESULTS)/5_route.odb
 # arena count or mmap threshold set; the whole stage peaked at 49 GB.
 ROUTE_CORES = 12
 
+# It peaked at 49.0 GB on full-e26a2ca and full-1e5ad52, so it starts only
+# where memory and swap together hold that with a margin, rather than
+# being killed by the kernel an hour in (runs/drt-memory.rst)
+ROUTE_MEMORY_GB ?= 52
+
+route_memory:
+	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2; n++} \
+		END {if (n != 2) {print "route_memory: /proc/meminfo unreadable"; exit 1} \
+		gb = kb / 1048576; if (gb < need) {printf "route_memory: detailed routing needs %d GB of memory and swap, this machine has %.1f GB; add a swap file\n", need, gb; exit 1} \
+		printf "route_memory: %.1f GB of memory and swap, %d GB needed\n", gb, need}' /proc/meminfo
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory route_memory
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -151,6 +163,7 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 ECO_HOLD_TARGET ?= 10
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
+	$(MAKE) --no-print-directory route_memory
 	rm -f $@ $(FLOW_RESULTS)/6_1_vt.odb $(FLOW_RESULTS)/6_1_eco.spef $(FLOW_RESULTS)/6_1_after.spef $(FLOW_RESULTS)/6_1_hold_shift.txt
 	$(call ECO_RUN,eco_extract,6_0_eco_extract)
 	test -f $(FLOW_RESULTS)/6_1_eco.spef

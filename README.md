@@ -182,7 +182,9 @@ the content of its inputs changes. Build products go under `build/`.
 
 Detailed routing needs about 46 to 49 GB at this size, whatever its
 thread count (runs/drt-memory.rst), so on a 48 GB machine `make signoff`
-needs a swap file of about 16 GB.
+needs a swap file of about 16 GB. Detailed routing and the ECO stage
+start only where memory and swap together hold 52 GB (`make route_memory`,
+`ROUTE_MEMORY_GB`), and otherwise stop at once with that message.
 
 ## Hand-off views
 
