@@ -16,10 +16,11 @@ detailed_placement
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Late branches lose a tree level (flow/clock_tree_ends.tcl): a branch
-# whose loads get the clock more than 10 ps after the median of their level
-# is taken out where that brings the latest leaf at least 2 ps earlier
-rss_bypass_late_branches 10 2
+# Late branches lose a tree level (flow/clock_tree_ends.tcl): of the
+# branch buffers above the leaf buffers within 10 ps of a clock's latest,
+# up to 8 are tried, and each is taken out where the latest leaf output
+# and the spread of the leaf outputs both shrink by at least 2 ps
+rss_bypass_late_branches 10 2 8
 estimate_parasitics -placement
 rss_hang_srams slow
 rss_balance_cfg slow
