@@ -1034,8 +1034,20 @@ trunk on M5 to M7 took core_clk from 71.0 ps skew and 379.5 ps insertion to
 insertion than that estimate, so core_clk is expected at about 352 ps.
 That is over the 330 ps aim, and the 30 latest leaves are about 40 ps
 behind the bulk. They sit in the channels beside the pool and node SRAMs,
-behind branch ends that were moved there. Giving those ends a repeater or
-a driver of their own at the leaves is the next step for the tree.
+behind branch ends that were moved there.
+
+The third measure takes a level out of such a branch. In full-1e5ad52 the
+latest leaves hung on two level-6 buffers whose driver, a level-5 buffer
+moved into the channel west of ``u_node_b_lo``, lay 130 to 140 um from
+their leaves. Moving the two level-6 buffers to their leaves only moved the
+long wire up a level, where its slower edge cost as much. Connecting them
+to the level-5 buffer's input net instead, with that buffer removed, saves
+one buffer stage on that branch only: on that run's tree it took core_clk
+at placement parasitics from 353.6 ps insertion and 53.4 ps skew to
+333.9 ps and 33.8 ps. The tree stage therefore tries, for each clock, the
+branch buffers above the leaf buffers that come within 10 ps of the latest,
+deepest first, and keeps a bypass only where both the latest leaf output
+and the leaf spread shrink by at least 2 ps.
 
 Early SRAM clocks
 ~~~~~~~~~~~~~~~~~
