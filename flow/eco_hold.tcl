@@ -2,8 +2,9 @@
 # miss hold, in functional mode or in scan shift mode
 # (flow/eco_hold_shift.tcl), get delay buffers in front of them. The
 # buffers are placed beside their endpoint with every other cell locked,
-# and only the nets that they touch are routed again. With no miss the
-# database goes on unchanged.
+# and only the nets that they touch are routed again. Drivers of nets
+# whose loads are over the slew limit on the routed wires get a stronger
+# cell in the same pass. With no miss the database goes on unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
@@ -35,9 +36,15 @@ foreach line [split [string trim [read $handle]] \n] {
 close $handle
 puts "hold ECO: [dict size $wanted] endpoints under $target ps in either mode"
 
+# Slew misses over the routed wires get a stronger driver, placed and
+# routed again with the hold buffers (flow/eco_procs.tcl), to 10% under the
+# 320 ps limit so that the new wires keep a margin
+set upsized [rss_upsize_slew_drivers 288.0]
+puts "slew ECO: [llength $upsized] drivers replaced"
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-if {[dict size $wanted] > 0} {
+if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
   remove_fillers
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
@@ -53,7 +60,7 @@ if {[dict size $wanted] > 0} {
   # Only the new buffers move
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]] && $inst ni $upsized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -75,7 +82,7 @@ if {[dict size $wanted] > 0} {
   # buffers), and it routes them once their old wires are gone.
   set touched [dict create]
   foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]]} {
+    if {![string match eco_hold_* [$inst getName]] && $inst ni $upsized} {
       continue
     }
     foreach iterm [$inst getITerms] {

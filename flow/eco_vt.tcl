@@ -4,8 +4,9 @@
 # database goes to the final report with new masters and no new routing.
 # Setup first (faster flavours on failing paths, where the cell keeps 5 ps
 # of hold slack), then hold (slower flavours on failing paths, only where
-# the cell keeps 20 ps of setup slack). Slew and shift mode are repaired
-# before routing (flow/post_cts.tcl, flow/cts_shift.tcl); this session
+# the cell keeps 20 ps of setup slack). Slew is repaired before routing
+# (flow/post_cts.tcl) and in the hold ECO (flow/eco_hold.tcl), shift mode
+# before routing (flow/cts_shift.tcl); this session
 # reports the functional mode before and after.
 
 source $::env(SCRIPTS_DIR)/util.tcl

@@ -49,3 +49,28 @@ flow/flow.mk), which sets its run time and makes it repeat exactly, and no
 setting was found that bounds its memory. The stage still needs about
 46 to 49 GB at this size, so a machine with 48 GB needs a swap file for
 ``make signoff``. This stays open.
+
+Cause, from the router's source
+-------------------------------
+
+The detailed router's source (OpenROAD, ``src/drt/src/dr/FlexDR.cpp``, as
+read in a public copy of the repository, not necessarily the 26Q2 build
+installed here) cuts each pass into checkerboard groups and each group
+into batches of up to ``BATCHSIZE`` workers, fixed at 1,024 in its router
+configuration. Every worker of a batch is routed, in parallel at the
+thread count, and keeps its result until the whole batch is written back
+(``processWorkersBatch`` and then ``endWorkersBatch``). The memory that a
+batch holds would then follow the number of its workers, not the thread
+count, which fits the trials above; this is read from the source, not
+measured inside the router. The Tcl command
+``detailed_route`` of the installed build offers no option for the batch
+size (``help detailed_route``), so no flow setting can bound it. Three
+different settings were tried above (thread count, arena count, mmap
+threshold); none moved the peak, and the stage stays at about 49 GB.
+
+Since a machine without swap would kill the stage about an hour in, the
+flow now checks first: ``make route_memory`` (run before detailed routing
+and before the ECO stage, whose reroute covers the whole chip too) stops
+at once unless memory and swap together hold 52 GB. Without its swap file
+this 47.2 GB machine was refused with that message; with a 24 GB swap file
+(71.2 GB together) the check passed.
