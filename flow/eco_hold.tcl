@@ -8,6 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
+source $::env(RSS_FLOW_DIR)/eco_slew.tcl
 
 rss_load 6_1_vt.odb $::env(RSS_FUNC_SDC)
 rss_read_eco_spef
