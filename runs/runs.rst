@@ -160,6 +160,16 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - not applicable
      - :doc:`drt-memory`
+   * - ends
+     - clock tree databases of full-1e5ad52 and of ``abc3094`` (same placement)
+     - clock tree stage; own clock check at placement parasitics: core_clk insertion 353.6 -> 333.9 ps, skew 53.4 -> 33.7 ps
+     - not read
+     - not read
+     - not read
+     - not applicable
+     - not applicable
+     - not read (one clock buffer taken out)
+     - :doc:`ends`
    * - full-e26a2ca
      - ``443c9f6`` (RTL change for the rtl check; clean checkout of ``e26a2ca``, sign-off at ``a04215d``)
      - GDS, whole sign-off command, own checks

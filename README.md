@@ -162,12 +162,13 @@ minutes on those cores.
 | Whole run | 28.0 | 12.5 |
 
 Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
-`make cts` (the tree with its leaf split, functional repair with a fanout
+`make cts` (the tree with its leaf split and late branches taken out, functional repair with a fanout
 bound, hold repair with a larger margin on the paths from the ports, and
 hold repair in scan shift mode), `make grt` (global route), `make route`
 (detailed route at a fixed 12 threads), `make eco` (on the routed
-database: setup and hold by threshold voltage alone, then delay buffers,
-placed and routed, for the hold misses left in either mode, with the slack
+database: setup and hold by threshold voltage alone, then delay buffers
+for the hold misses left in either mode and stronger drivers or a split
+for nets whose loads are over the slew limit, placed and routed, with the slack
 at SS, TT and FF in both modes before and after in
 `build/flow/reports/eco_slack.rpt`), `make final` (GDS), `make views` and
 `make signoff`, which builds the design to GDS and the views, and runs the
