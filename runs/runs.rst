@@ -160,6 +160,16 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - not applicable
      - :doc:`drt-memory`
+   * - full-bd8ffc7
+     - ``443c9f6`` (clean checkout of ``9adb092``, clock tree stage of ``bd8ffc7``, ECO of ``7d4b29b``)
+     - hold and slew ECO on the routed database, third attempt running; no final database, no sign-off
+     - -3.1 after the tree's repair, +40.7 after global route (estimates); -0.7 -> +9.5 in the Vt ECO (flow's extraction, SS)
+     - 0
+     - -11.1 -> -0.8 in the Vt ECO (flow's extraction); 44 endpoints under 10 ps for the hold ECO
+     - 0
+     - 0 (router, 5 iterations); 12 slew misses on the routed wires, mended in the hold ECO's session; hold ECO reroute stopped twice by DRT-1231
+     - not read
+     - :doc:`full-bd8ffc7`
    * - ends
      - clock tree databases of full-1e5ad52 and of ``abc3094`` (same placement)
      - clock tree stage; own clock check at placement parasitics: core_clk insertion 353.6 -> 333.9 ps, skew 53.4 -> 33.7 ps

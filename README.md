@@ -109,14 +109,25 @@ Open:
   the RTL's rule of two free entries, and a phase of the bench's spill run
   shows it;
 - core_clk's insertion delay, 352.8 ps against 350 in full-1e5ad52
-  (signoff/pending): the latest leaves sit behind H-tree ends that the tree
-  builder moved into the SRAM channels; repeaters or drivers of their own
-  for those ends are not yet tried, and the 330 ps aim is not reached;
+  (signoff/pending): the latest leaves sat behind an H-tree end that the
+  tree builder moved into an SRAM channel. The clock tree stage now takes
+  such a branch buffer out (flow/clock_tree_ends.tcl, runs/ends.rst), which
+  at the tree stage of full-bd8ffc7 gave 333.9 ps insertion and 33.7 ps
+  skew (353.6 and 53.4 ps for full-1e5ad52 at the same stage); no routed,
+  signed-off figure of it exists yet, and the 330 ps aim is not shown met;
+- full-bd8ffc7 found 12 pins over the 320 ps slew limit on three nets of
+  its routed wires, which the hold ECO's session now mends (stronger driver,
+  or a split where the wire sets the slew); its reroute stopped twice with
+  DRT-1231 on a scan-enable pin beside the ECO cells, so that run has no
+  final database and no sign-off (runs/full-bd8ffc7.rst);
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
 - detailed routing needs about 49 GB on this block whatever its thread
-  count (runs/drt-memory.rst), so a 48 GB machine needs a swap file;
+  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7), so a 48 GB
+  machine needs a swap file; the router's source fixes its batch at 1,024
+  workers and no command option sets it, and `make route_memory` now stops
+  a run at once where memory and swap hold less than 52 GB;
 - release 1.0 is not made, since the block is not signed off.
 
 ## Building and testing
