@@ -342,22 +342,27 @@ Measured figures
      - run
    * - power at the sustained workload (bench activity, TT)
      - 100.3 mW
-     - full-e26a2ca
+     - full-1e5ad52
    * - static IR drop, ``VDD`` and ``VSS``
-     - 1.43% (10.0 mV) and 1.61% (11.2 mV)
-     - full-e26a2ca
+     - 1.61% (11.2 mV) and 1.43% (10.0 mV)
+     - full-1e5ad52
    * - IR drop left for the cluster grid, ``VDD`` and ``VSS``
-     - 1.57% and 1.39%
-     - full-e26a2ca
+     - 1.39% and 1.57%
+     - full-1e5ad52
    * - ``cfg_clk`` mean arrival minus ``core_clk``, slow and fast corner
-     - -8.4 ps and -9.8 ps
-     - full-e26a2ca
+     - -5.3 ps and -8.3 ps
+     - full-1e5ad52
    * - insertion delay at the slow corner, ``core_clk`` and ``noc_clk``
-     - 363.0 ps (over the 350 ps target) and 310.8 ps
-     - full-e26a2ca
+     - 352.8 ps (over the 350 ps target) and 320.8 ps
+     - full-1e5ad52
    * - skew, ``core_clk`` and ``noc_clk``, slow and fast corner
-     - 78.7 and 71.4 ps; 64.1 and 52.9 ps
-     - full-e26a2ca
+     - 74.7 and 66.4 ps; 68.9 and 58.3 ps
+     - full-1e5ad52
+
+These are the figures of the last run signed off in full. The clock tree
+stage has since changed (one late branch buffer taken out); at that stage
+it gave core_clk 333.9 ps insertion and 33.7 ps skew (full-bd8ffc7), but
+no routed figure of it exists yet.
 
 The power and IR figures are estimates. The SRAM power is the stated figure
 for each macro, and the activity comes from a simulation without cell
