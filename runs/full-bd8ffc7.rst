@@ -96,9 +96,12 @@ Stages
      - 100 nets; the first pass ran to its end and stopped with
        ``DRT-1231`` on ``u_node_cache.write_data[207]$_DFFE_PP_/SE``
    * - attempt 3
-     - running when this record was written
-     -
-     -
+     - over 45, stopped with the session
+     - 46 (swap in use)
+     - 100 nets; the first pass ended with 150 violations and no
+       ``DRT-1231``; the second iteration was at 40% (135 violations,
+       about 25 minutes an iteration with swap in use) when the session
+       ended it
 
 The slew ECO's lines (the same in every attempt), with the worst load slew
 on the wires of the routed database before the cells move:
@@ -135,8 +138,9 @@ The retry loop of ``make eco`` (three attempts) took a different pin
 without access point each time: the incremental detailed route finds the
 scan-enable pins of flops next to the placed ECO cells unreachable, and
 adding that pin's net to the reroute does not keep the next from failing.
-On full-1e5ad52, with 15 buffers and 30 nets, the first attempt passed. At
-the time of this record the third attempt was running; the final report,
+On full-1e5ad52, with 15 buffers and 30 nets, the first attempt passed.
+The third attempt got past pin access but was stopped in its second
+iteration when the session ended; the final report,
 the views and the sign-off command have not run on this database, so no
 sign-off figure of this run exists. The clock figures of this run are the
 own clock check's at the clock tree stage (runs/ends.rst): core_clk

@@ -162,7 +162,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`drt-memory`
    * - full-bd8ffc7
      - ``443c9f6`` (clean checkout of ``9adb092``, clock tree stage of ``bd8ffc7``, ECO of ``7d4b29b``)
-     - hold and slew ECO on the routed database, third attempt running; no final database, no sign-off
+     - hold and slew ECO on the routed database, third attempt stopped in its second iteration; no final database, no sign-off
      - -3.1 after the tree's repair, +40.7 after global route (estimates); -0.7 -> +9.5 in the Vt ECO (flow's extraction, SS)
      - 0
      - -11.1 -> -0.8 in the Vt ECO (flow's extraction); 44 endpoints under 10 ps for the hold ECO
