@@ -25,7 +25,12 @@ and the final report at ``7d4b29b``, and ``make -j6 views`` and ``make
 views_commit`` built and copied the views. A 24 GB swap file was added by
 hand before detailed routing (runs/drt-memory.rst).
 
-No layout picture: the run has no final database yet (see Status).
+The run has no final database yet (see Status). The picture is its routed
+database before the ECOs (``5_route.odb``, with fill cells), drawn by
+flow/picture.py from a DEF written by ``write_def``: cell density in grey,
+macros in blue, pins in red.
+
+.. image:: full-bd8ffc7.png
 
 Stages
 ------
