@@ -106,6 +106,37 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
     }
     close $handle
   }
+  # Every scan-enable net is routed again in full. In the hold ECOs of
+  # full-e26a2ca and full-bd8ffc7 the router stopped three times with
+  # DRT-1231 at the SE pin of a scan flop whose net the ECO had not
+  # touched, each time at another flop, and never at any other kind of pin;
+  # destroying that net's wires let the next attempt pass. Each stop cost an
+  # attempt of 10 to 30 minutes. scan_enable is a constant in both modes
+  # (case analysis in flow/rss_func.sdc and flow/rss_shift.sdc), so a new
+  # route of its tree changes no timed path; its slew is measured again by
+  # the reports after the ECO and by sign-off.
+  set scan_enable_nets 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 49 "hold ECO: scan flop [$inst getName] has no SE pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr scan_enable_nets
+    }
+  }
+  if {$scan_enable_nets == 0} {
+    utl::error FLW 50 "hold ECO: no scan-enable net found on the scan flops"
+  }
+  puts "hold ECO: $scan_enable_nets scan-enable nets routed again in full"
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
