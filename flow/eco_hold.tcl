@@ -106,37 +106,25 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
     }
     close $handle
   }
-  # Every scan-enable net is routed again in full. In the hold ECOs of
-  # full-e26a2ca and full-bd8ffc7 the router stopped three times with
-  # DRT-1231 at the SE pin of a scan flop whose net the ECO had not
-  # touched, each time at another flop, and never at any other kind of pin;
-  # destroying that net's wires let the next attempt pass. Each stop cost an
-  # attempt of 10 to 30 minutes. scan_enable is a constant in both modes
-  # (case analysis in flow/rss_func.sdc and flow/rss_shift.sdc), so a new
-  # route of its tree changes no timed path; its slew is measured again by
-  # the reports after the ECO and by sign-off.
-  set scan_enable_nets 0
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
+  # The second attempt routes every net again from its global-route guides
+  # (RSS_ECO_REROUTE=all, set by make after a DRT-1231 stop). The router
+  # stopped with DRT-1231 on pins of scan flops that the ECO had not
+  # touched, each attempt at other pins (SE pins in full-e26a2ca and
+  # full-bd8ffc7; SI pins in full-2fbc645 once every scan-enable net was
+  # rerouted as well), always on a database that already holds wires; the
+  # detailed route of the whole block from guides never stopped so in any
+  # run. This costs a full detailed route (about 100 minutes and 49 GB).
+  set reroute [expr {[info exists ::env(RSS_ECO_REROUTE)] ? $::env(RSS_ECO_REROUTE) : "touched"}]
+  if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 49 "hold ECO: scan flop [$inst getName] has no SE pin"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr scan_enable_nets
-    }
+    puts "hold ECO: every signal and clock net routed again from its guides"
+  } elseif {$reroute ne "touched"} {
+    utl::error FLW 50 "hold ECO: RSS_ECO_REROUTE is '$reroute', not touched or all"
   }
-  if {$scan_enable_nets == 0} {
-    utl::error FLW 50 "hold ECO: no scan-enable net found on the scan flops"
-  }
-  puts "hold ECO: $scan_enable_nets scan-enable nets routed again in full"
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -172,11 +172,11 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	$(call ECO_RUN,eco_hold_shift,6_0_eco_hold_shift) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
 	test -f $(FLOW_RESULTS)/6_1_hold_shift.txt
 	rm -f $(FLOW_RESULTS)/6_1_hold_access.txt
-	for attempt in 1 2 3; do \
-		$(call ECO_RUN,eco_hold,6_0_eco_hold) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET); \
+	for reroute in touched all; do \
+		$(call ECO_RUN,eco_hold,6_0_eco_hold) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
 		test -f $@ && break; \
 		grep -q "DRT-1231" $(FLOW_LOGS)/6_0_eco_hold.log || exit 1; \
-		cp $(FLOW_LOGS)/6_0_eco_hold.log $(FLOW_LOGS)/6_0_eco_hold_attempt$$attempt.log; \
+		cp $(FLOW_LOGS)/6_0_eco_hold.log $(FLOW_LOGS)/6_0_eco_hold_$$reroute.log; \
 	done
 	test -f $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
