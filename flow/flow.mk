@@ -153,7 +153,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # They write the database that the final report reads in place of the
 # stock copy, and the slack after them at SS, TT and FF in both modes
 # (flow/eco_report.tcl). The flow's run target pipes into tee, so success
-# is the result file.
+# is the result file. The hold ECO first routes again only the nets that it
+# touched; if the router stops with DRT-1231 there, the second attempt
+# routes every net from its guides (flow/eco_hold.tcl). Its detailed route
+# runs at the same fixed thread count as the stage before.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
@@ -173,7 +176,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	test -f $(FLOW_RESULTS)/6_1_hold_shift.txt
 	rm -f $(FLOW_RESULTS)/6_1_hold_access.txt
 	for reroute in touched all; do \
-		$(call ECO_RUN,eco_hold,6_0_eco_hold) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
+		$(call ECO_RUN,eco_hold,6_0_eco_hold) NUM_CORES=$(ROUTE_CORES) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
 		test -f $@ && break; \
 		grep -q "DRT-1231" $(FLOW_LOGS)/6_0_eco_hold.log || exit 1; \
 		cp $(FLOW_LOGS)/6_0_eco_hold.log $(FLOW_LOGS)/6_0_eco_hold_$$reroute.log; \
