@@ -74,3 +74,8 @@ and before the ECO stage, whose reroute covers the whole chip too) stops
 at once unless memory and swap together hold 52 GB. Without its swap file
 this 47.2 GB machine was refused with that message; with a 24 GB swap file
 (71.2 GB together) the check passed.
+
+full-2fbc645, on the same global route as full-bd8ffc7, peaked at 49.0 GB
+again (48,984,480 KB in the stage's own line) at 12 threads, in 101.4
+minutes with swap in use, and its hold ECO's reroute at 8 threads held
+47.8 GB; nothing in that run changed a setting that bears on memory.

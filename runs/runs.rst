@@ -160,6 +160,16 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - not applicable
      - :doc:`drt-memory`
+   * - full-2fbc645
+     - ``443c9f6`` (clean checkout of ``c4b5f04``, ECO of ``2fbc645``)
+     - hold and slew ECO on the routed database, attempt 1 stopped by DRT-1231 in its third pass, attempt 2 stopped with the session; no final database, no sign-off
+     - +40.7 after global route (estimate); -0.7 -> +9.6 in the Vt ECO (flow's extraction, SS); the same as full-bd8ffc7
+     - 0
+     - 44 endpoints under 10 ps for the hold ECO, as in full-bd8ffc7
+     - 0
+     - 0 (router, 5 iterations, 101 min, 49.0 GB); hold ECO reroute with every scan-enable net: 10,870 violations after the first pass, stopped on two SI pins
+     - not read
+     - :doc:`full-2fbc645`
    * - full-bd8ffc7
      - ``443c9f6`` (clean checkout of ``9adb092``, clock tree stage of ``bd8ffc7``, ECO of ``7d4b29b``)
      - hold and slew ECO on the routed database, third attempt stopped in its second iteration; no final database, no sign-off

@@ -117,17 +117,29 @@ Open:
   signed-off figure of it exists yet, and the 330 ps aim is not shown met;
 - full-bd8ffc7 found 12 pins over the 320 ps slew limit on three nets of
   its routed wires, which the hold ECO's session now mends (stronger driver,
-  or a split where the wire sets the slew); its reroute stopped twice with
-  DRT-1231 on a scan-enable pin beside the ECO cells, so that run has no
-  final database and no sign-off (runs/full-bd8ffc7.rst);
+  or a split where the wire sets the slew); mended in that session on the
+  old wires, not yet measured on new ones;
+- the hold ECO's incremental reroute stopped with DRT-1231 (a pin without
+  access point) five times in three ECOs, each time on another SE or SI pin
+  of a scan flop that the ECO had not touched: twice in full-bd8ffc7, and
+  once in full-2fbc645 after every scan-enable net was routed again too,
+  which raised the first pass from 150 to 10,870 violations
+  (runs/full-2fbc645.rst). Neither run has a final database or a sign-off.
+  The stage now routes only the touched nets first and, after such a stop,
+  routes the whole block again from its guides (about 100 minutes); that
+  path has not run yet;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
 - detailed routing needs about 49 GB on this block whatever its thread
-  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7), so a 48 GB
+  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7 and
+  full-2fbc645), so a 48 GB
   machine needs a swap file; the router's source fixes its batch at 1,024
   workers and no command option sets it, and `make route_memory` now stops
   a run at once where memory and swap hold less than 52 GB;
+- a whole `make signoff` from an empty build folder takes longer than
+  one working session here: full-2fbc645 needed 3.5 hours to the routed
+  database and 4.9 hours to the hold ECO's second attempt;
 - release 1.0 is not made, since the block is not signed off.
 
 ## Building and testing
@@ -181,7 +193,9 @@ hold repair in scan shift mode), `make grt` (global route), `make route`
 (detailed route at a fixed 12 threads), `make eco` (on the routed
 database: setup and hold by threshold voltage alone, then delay buffers
 for the hold misses left in either mode and stronger drivers or a split
-for nets whose loads are over the slew limit, placed and routed, with the slack
+for nets whose loads are over the slew limit, placed and routed (only the
+touched nets, or after a DRT-1231 stop the whole block again from its
+global-route guides), with the slack
 at SS, TT and FF in both modes before and after in
 `build/flow/reports/eco_slack.rpt`), `make final` (GDS), `make views` and
 `make signoff`, which builds the design to GDS and the views, and runs the
