@@ -109,9 +109,9 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
   # The second attempt routes every net again from its global-route guides
   # (RSS_ECO_REROUTE=all, set by make after a DRT-1231 stop). The router
   # stopped with DRT-1231 on pins of scan flops that the ECO had not
-  # touched, each attempt at other pins (SE pins in full-e26a2ca and
-  # full-bd8ffc7; SI pins in full-2fbc645 once every scan-enable net was
-  # rerouted as well), always on a database that already holds wires; the
+  # touched (SE pins in full-e26a2ca and full-bd8ffc7; SI pins in
+  # full-2fbc645 once every scan-enable net was rerouted as well), always
+  # on a database that already held wires; the
   # detailed route of the whole block from guides never stopped so in any
   # run. This costs a full detailed route (about 100 minutes and 49 GB).
   set reroute [expr {[info exists ::env(RSS_ECO_REROUTE)] ? $::env(RSS_ECO_REROUTE) : "touched"}]

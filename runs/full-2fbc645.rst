@@ -89,9 +89,9 @@ The hold ECO's reroute
 ----------------------
 
 In the hold ECOs of full-e26a2ca (runs/eco-hold-test.rst) and full-bd8ffc7
-the incremental detailed route stopped three times with ``DRT-1231`` (a pin
-without access point), each time at the SE pin of another scan flop whose
-net the ECO had not touched, and at no other kind of pin. Each stop cost an
+the incremental detailed route stopped five times with ``DRT-1231`` (a pin
+without access point), naming three different SE pins of scan flops whose
+nets the ECO had not touched, and no other kind of pin. Each stop cost an
 attempt of 10 to 30 minutes, and in full-bd8ffc7 the third attempt did not
 finish within the session. In the router's source (as read in a public
 copy, not necessarily the build installed here) ``DRT-1231`` is raised
@@ -116,8 +116,8 @@ had not touched::
     [ERROR DRT-1231] Pin u_axi_master.u_read_data_fifo.storage\[7\]\[255\]$_DFFE_PP_/SI does not have access point
     [ERROR DRT-1231] Pin u_queue_table.entry_spilled\[21\]$_SDFF_PP0_/SI does not have access point
 
-Five stops in three ECOs have now fallen on five different pins, all SE or
-SI pins of scan flops, and always on a database that already held wires;
+Six stops in three ECOs have now named five different pins, all SE or SI
+pins of scan flops, and always on a database that already held wires;
 no detailed route of the whole block from its guides has stopped so. The
 cause inside the router was not traced further. The ECO stage is changed
 for the next run (commits ``a458425`` and ``129295c``): the first attempt

@@ -120,8 +120,8 @@ Open:
   or a split where the wire sets the slew); mended in that session on the
   old wires, not yet measured on new ones;
 - the hold ECO's incremental reroute stopped with DRT-1231 (a pin without
-  access point) five times in three ECOs, each time on another SE or SI pin
-  of a scan flop that the ECO had not touched: twice in full-bd8ffc7, and
+  access point) six times in three ECOs, on five different SE or SI pins
+  of scan flops that the ECO had not touched: twice in full-bd8ffc7, and
   once in full-2fbc645 after every scan-enable net was routed again too,
   which raised the first pass from 150 to 10,870 violations
   (runs/full-2fbc645.rst). Neither run has a final database or a sign-off.
