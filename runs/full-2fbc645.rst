@@ -85,6 +85,16 @@ Stages
      -
      -
 
+The 44 endpoints of the hold ECO are all on the shift-mode list
+(flow/eco_hold_shift.tcl at FF): three below 0 (-3.0 ps at a
+synchroniser's first stage in the AXI fetch FIFO, -0.8 ps at a scan input
+of the pool's write data and -0.7 ps at another synchroniser), the
+other 41 between +4.7 and +10.0 ps, scan inputs (SI) and data inputs of
+the ingress window and the AXI FIFOs. The ECO's 10 ps target, set by the
+4.8 to 6.3 ps that the flow's extraction read better than the sign-off
+command on full-e26a2ca, asks for most of the 47 buffers; full-1e5ad52
+needed 15.
+
 The hold ECO's reroute
 ----------------------
 
