@@ -126,6 +126,22 @@ had not touched::
     [ERROR DRT-1231] Pin u_axi_master.u_read_data_fifo.storage\[7\]\[255\]$_DFFE_PP_/SI does not have access point
     [ERROR DRT-1231] Pin u_queue_table.entry_spilled\[21\]$_SDFF_PP0_/SI does not have access point
 
+The stopped flops are not beside the ECO's cells. A script on this run's
+Vt ECO database (the same placement and the same 44 endpoints as
+full-bd8ffc7) measured each stopped flop's distance to the nearest ECO
+endpoint, beside which the hold buffers go: 9.8 um for
+``u_alloc.free_map[64]`` and 46.5 um for ``u_node_cache.write_data[207]``
+(full-bd8ffc7's stops), 32.7 um for
+``u_axi_master.u_read_data_fifo.storage[7][255]`` and 122.0 um for
+``u_queue_table.entry_spilled[21]`` (this run's). So the stop is not in
+the ECO's neighbourhood, which fits the earlier trial on full-e26a2ca that
+rerouted every net within 2 um of a new buffer and stopped at the same
+pin. All five stopped flops are ``SDFHx1_ASAP7_75t_L``, but so are 19,880
+of the block's 19,934 flops, so the cell type tells little. A likely
+reading, not checked inside the router, is that the ECO's pin-access step
+gives some instances access points other than those that their existing
+wires reach.
+
 Six stops in three ECOs have now named five different pins, all SE or SI
 pins of scan flops, and always on a database that already held wires;
 no detailed route of the whole block from its guides has stopped so. The
