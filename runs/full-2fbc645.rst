@@ -93,7 +93,15 @@ other 41 between +4.7 and +10.0 ps, scan inputs (SI) and data inputs of
 the ingress window and the AXI FIFOs. The ECO's 10 ps target, set by the
 4.8 to 6.3 ps that the flow's extraction read better than the sign-off
 command on full-e26a2ca, asks for most of the 47 buffers; full-1e5ad52
-needed 15.
+needed 15. Scan shift mode's hold repair after the tree
+(flow/cts_shift.tcl) aims at the flow's 15 ps margin on placement
+estimates, so these endpoints lost up to about 18 ps between that
+estimate and the routed extraction at FF (not traced endpoint by
+endpoint). The next run repairs shift mode to 25 ps there
+(``RSS_SHIFT_HOLD_MARGIN``, commit ``671ae26``); shift paths have
+over 7 ns of setup slack at scan_clk (+7,372 ps at SS in this run), so
+that costs only buffer area. It is not run yet, and it changes the tree
+stage, so the next run starts again from the tree.
 
 The hold ECO's reroute
 ----------------------

@@ -127,7 +127,9 @@ Open:
   (runs/full-2fbc645.rst). Neither run has a final database or a sign-off.
   The stage now routes only the touched nets first and, after such a stop,
   routes the whole block again from its guides (about 100 minutes); that
-  path has not run yet;
+  path has not run yet. Scan shift mode's hold repair after the tree now
+  aims at 25 ps, since 41 of the 44 ECO endpoints were shift-mode paths
+  that routing left at +4.7 to +10 ps; also not run yet;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
