@@ -12,7 +12,10 @@ hand before the run (runs/drt-memory.rst). No stamp was set by hand.
 
 The run has no final database (see Status): the hold ECO's first attempt
 stopped with ``DRT-1231`` in its third pass, and the second attempt was
-still in pin access when the session ended. Its routed database before
+stopped by hand in pin access, once the findings below had changed the ECO
+stage and the tree stage's shift-mode hold margin. The clone was then
+pulled to ``fc943ad`` and ``make grt`` started again from the placement,
+which those changes leave as it was. Its routed database before
 the ECOs (``5_route.odb``, with fill cells), drawn by flow/picture.py from a
 DEF written by ``write_def``, gave a picture byte for byte the same as
 full-bd8ffc7's, so that picture stands for both: cell density in grey,
@@ -77,9 +80,10 @@ Stages
        min) and 1,320 after the second (25.1 min); the third pass stopped
        with ``DRT-1231`` on two SI pins (below)
    * - hold and slew ECO, attempt 2
-     - stopped with the session in pin access
+     - stopped by hand after 12 minutes, in pin access
      -
-     - the same, with the nets of the two SI pins routed again too
+     - the same, with the nets of the two SI pins routed again too (939
+       nets); stopped once the ECO stage had been changed
    * - final report, GDS, views, sign-off command and own checks
      - not run
      -
@@ -160,6 +164,8 @@ one attempt, no stop); after a ``DRT-1231`` stop the second attempt
 destroys every net's wires and routes the whole block from its guides, at
 the detailed-route stage's 12 threads. That second attempt costs a full
 detailed route (about 100 minutes and 49 GB here) and has not run yet.
+Attempt 2 of this run, still on the old stage with the two SI nets added,
+was stopped by hand in pin access.
 
 Status
 ------
