@@ -102,9 +102,11 @@ needed 15. Scan shift mode's hold repair after the tree
 estimates, so these endpoints lost up to about 18 ps between that
 estimate and the routed extraction at FF (not traced endpoint by
 endpoint). The next run repairs shift mode to 25 ps there
-(``RSS_SHIFT_HOLD_MARGIN``, commit ``671ae26``); shift paths have
-over 7 ns of setup slack at scan_clk (+7,372 ps at SS in this run), so
-that costs only buffer area. It is not run yet, and it changes the tree
+(``RSS_SHIFT_HOLD_MARGIN``, commit ``671ae26``). Shift mode's worst
+setup slack was +911.5 ps at the tree stage over all its clock groups, and
+the scan_clk group's +7,372 ps at SS after routing, so 10 ps more of hold
+margin should cost only buffer area; the repair at 15 ps inserted 128
+buffers in this run (55 endpoints under 0 before it, -61.0 ps worst). It is not run yet, and it changes the tree
 stage, so the next run starts again from the tree.
 
 The hold ECO's reroute
