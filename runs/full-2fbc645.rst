@@ -166,8 +166,12 @@ one attempt, no stop); after a ``DRT-1231`` stop the second attempt
 destroys every net's wires and routes the whole block from its guides, at
 the detailed-route stage's 12 threads. That second attempt costs a full
 detailed route (about 100 minutes and 49 GB here) and has not run yet.
-Attempt 2 of this run, still on the old stage with the two SI nets added,
-was stopped by hand in pin access.
+After such a full reroute every wire differs from the wires on which the
+ECO measured its misses; the ECO's 10 ps target is the only margin for
+that, and the reports after the ECO and the sign-off command are what
+will show whether it holds on this block. Attempt 2 of this run, still on
+the old stage with the two SI nets added, was stopped by hand in pin
+access.
 
 Status
 ------
