@@ -173,7 +173,9 @@ A run of `.ci/run` from a clean clone of commit `1e5ad52`, pinned to 3
 cores while a detailed route ran on the others, took 13.3 minutes (795 s)
 and passed every step. A run from a clean clone of `fd275a2` on 3 cores,
 beside a hold ECO whose detailed route was using swap, took 23.4 minutes
-(1,402 s) and passed; the difference is the load on the machine. The step times below come from an earlier
+(1,402 s) and passed; the difference is the load on the machine. A run
+from a clean clone of `7769265` on 3 cores, beside a clock tree stage on
+the other cores, took 24.1 minutes (1,446 s) and passed. The step times below come from an earlier
 clean-clone run on 4 cores, of commit `1695df9` with the same changes to
 CI, which took 12.5 minutes; the same checks one after another took 28.0
 minutes on those cores.
