@@ -20,15 +20,6 @@ export TNS_END_PERCENT = 5
 export RSS_MAX_FANOUT = 64
 export RSS_SLEW_MARGIN = 20
 export RSS_PORT_HOLD_MARGIN = 45
-
-# Hold slack in ps that scan shift mode's repair after the tree leaves
-# (flow/cts_shift.tcl). At the flow's 15 ps, 41 shift-mode endpoints came
-# out of routing at +4.7 to +10.0 ps at FF in full-2fbc645 (and
-# full-bd8ffc7), under the hold ECO's 10 ps target, and asked for most of
-# its 47 buffers and the reroute that DRT-1231 then stopped. Shift paths
-# have over 7 ns of setup slack at scan_clk, so a larger margin costs only
-# buffer area.
-export RSS_SHIFT_HOLD_MARGIN = 25
 # repair_timing -max_iterations for setup, after the tree and global route
 export RSS_SETUP_REPAIR_ITERATIONS = 150
 

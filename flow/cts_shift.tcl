@@ -5,7 +5,7 @@
 # within one clock here; so are the chains from QN to SI. On full-a2f2137,
 # which lacked this session, they missed hold by up to 51.4 ps at SS after
 # routing. Timed with placement estimates and the tree's wire setting, with
-# a hold margin of its own (RSS_SHIFT_HOLD_MARGIN in flow/backend.mk).
+# the flow's hold margin.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
@@ -18,7 +18,7 @@ rss_report "shift mode after the tree, before hold repair"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_timing -hold -hold_margin $::env(RSS_SHIFT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 rss_port_hold_margin $::env(RSS_PORT_HOLD_MARGIN) scan_in*
 detailed_placement
 check_placement -verbose
