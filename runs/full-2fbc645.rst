@@ -14,8 +14,9 @@ The run has no final database (see Status): the hold ECO's first attempt
 stopped with ``DRT-1231`` in its third pass, and the second attempt was
 stopped by hand in pin access, once the findings below had changed the ECO
 stage and the tree stage's shift-mode hold margin. The clone was then
-pulled to ``fc943ad`` and ``make grt`` started again from the placement,
-which those changes leave as it was. Its routed database before
+pulled to ``fc943ad`` and ``make grt`` started again from the placement;
+that trial of the margin was stopped in the tree stage and reverted
+(below). Its routed database before
 the ECOs (``5_route.odb``, with fill cells), drawn by flow/picture.py from a
 DEF written by ``write_def``, gave a picture byte for byte the same as
 full-bd8ffc7's, so that picture stands for both: cell density in grey,
@@ -101,13 +102,17 @@ needed 15. Scan shift mode's hold repair after the tree
 (flow/cts_shift.tcl) aims at the flow's 15 ps margin on placement
 estimates, so these endpoints lost up to about 18 ps between that
 estimate and the routed extraction at FF (not traced endpoint by
-endpoint). The next run repairs shift mode to 25 ps there
-(``RSS_SHIFT_HOLD_MARGIN``, commit ``671ae26``). Shift mode's worst
-setup slack was +911.5 ps at the tree stage over all its clock groups, and
-the scan_clk group's +7,372 ps at SS after routing, so 10 ps more of hold
-margin should cost only buffer area; the repair at 15 ps inserted 128
-buffers in this run (55 endpoints under 0 before it, -61.0 ps worst). It is not run yet, and it changes the tree
-stage, so the next run starts again from the tree.
+endpoint). At that margin the repair found 55 endpoints under it and
+inserted 128 buffers.
+
+A larger margin there was tried and taken back (commit ``671ae26``,
+reverted). With the clone pulled to it and the tree stage run again from
+the same placement, the shift repair at 25 ps found 13,031 endpoints under
+its margin, against 55 at 15 ps: most scan chain hops sit between 15 and
+25 ps of hold slack at placement, so a uniform margin would buy thousands
+of buffers for the 41 endpoints that routing pushed under the ECO's
+target. The run was stopped there. A fix has to aim at the endpoints that
+routing erodes, not at every chain hop.
 
 The hold ECO's reroute
 ----------------------

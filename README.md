@@ -127,9 +127,10 @@ Open:
   (runs/full-2fbc645.rst). Neither run has a final database or a sign-off.
   The stage now routes only the touched nets first and, after such a stop,
   routes the whole block again from its guides (about 100 minutes); that
-  path has not run yet. Scan shift mode's hold repair after the tree now
-  aims at 25 ps, since 41 of the 44 ECO endpoints were shift-mode paths
-  that routing left at +4.7 to +10 ps; also not run yet;
+  path has not run yet. 41 of the 44 ECO endpoints were shift-mode paths
+  that routing left at +4.7 to +10 ps; a uniform 25 ps margin in the
+  shift repair after the tree would have taken 13,031 endpoints (55 at
+  15 ps) and was taken back;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
