@@ -162,7 +162,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`drt-memory`
    * - full-2fbc645
      - ``443c9f6`` (clean checkout of ``c4b5f04``, ECO of ``2fbc645``)
-     - hold and slew ECO on the routed database, attempt 1 stopped by DRT-1231 in its third pass, attempt 2 stopped with the session; no final database, no sign-off
+     - hold and slew ECO on the routed database, attempt 1 stopped by DRT-1231 in its third pass, attempt 2 stopped by hand; then a tree-stage trial of a 25 ps shift hold margin (13,031 endpoints under it), stopped and reverted; no final database, no sign-off
      - +40.7 after global route (estimate); -0.7 -> +9.6 in the Vt ECO (flow's extraction, SS); the same as full-bd8ffc7
      - 0
      - 44 endpoints under 10 ps for the hold ECO, as in full-bd8ffc7
