@@ -112,7 +112,14 @@ its margin, against 55 at 15 ps: most scan chain hops sit between 15 and
 25 ps of hold slack at placement, so a uniform margin would buy thousands
 of buffers for the 41 endpoints that routing pushed under the ECO's
 target. The run was stopped there. A fix has to aim at the endpoints that
-routing erodes, not at every chain hop.
+routing erodes, not at every chain hop. The repair's own lines, at 15 ps
+(this run) and at 25 ps (the trial)::
+
+    15 ps:  [INFO RSZ-0046] Found 55 endpoints with hold violations.
+            final |  0 |  128 |  0 | +0.0% | 15.000 | 0.000 | u_node_cache.node_rsp_data[33]$_SDFF_PN0_/SI
+            [INFO RSZ-0032] Inserted 128 hold buffers.
+    25 ps:  worst slack min -61.0
+            [INFO RSZ-0046] Found 13031 endpoints with hold violations.
 
 The hold ECO's reroute
 ----------------------
