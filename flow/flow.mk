@@ -157,7 +157,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # touched; if the router stops with DRT-1231 there, the second attempt
 # routes every net from its guides (flow/eco_hold.tcl). Its detailed route
 # runs at the same fixed thread count as the stage before.
+# ECO_REROUTE=all skips the first attempt: over four runs it stopped with
+# DRT-1231 three times, the last after 72 minutes.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+ECO_REROUTE ?= touched all
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 # Hold target of the ECO in ps. On full-e26a2ca's routed database the
@@ -175,7 +179,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	$(call ECO_RUN,eco_hold_shift,6_0_eco_hold_shift) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
 	test -f $(FLOW_RESULTS)/6_1_hold_shift.txt
 	rm -f $(FLOW_RESULTS)/6_1_hold_access.txt
-	for reroute in touched all; do \
+	for reroute in $(ECO_REROUTE); do \
 		$(call ECO_RUN,eco_hold,6_0_eco_hold) NUM_CORES=$(ROUTE_CORES) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
 		test -f $@ && break; \
 		grep -q "DRT-1231" $(FLOW_LOGS)/6_0_eco_hold.log || exit 1; \
