@@ -153,15 +153,18 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # They write the database that the final report reads in place of the
 # stock copy, and the slack after them at SS, TT and FF in both modes
 # (flow/eco_report.tcl). The flow's run target pipes into tee, so success
-# is the result file. The hold ECO first routes again only the nets that it
-# touched; if the router stops with DRT-1231 there, the second attempt
-# routes every net from its guides (flow/eco_hold.tcl). Its detailed route
-# runs at the same fixed thread count as the stage before.
-# ECO_REROUTE=all skips the first attempt: over four runs it stopped with
-# DRT-1231 three times, the last after 72 minutes.
+# is the result file. The hold ECO's detailed route runs at the same fixed
+# thread count as the stage before. ECO_REROUTE lists its attempts:
+# 'touched' routes again only the nets that the ECO touched, 'all' destroys
+# every signal and clock net's wires and routes them from their guides
+# (flow/eco_hold.tcl); a later attempt runs only after the router stopped
+# with DRT-1231. The default is 'all' alone: over four runs the 'touched'
+# attempt stopped with DRT-1231 three times, the last after 72 minutes, so
+# it cost more on average than the whole-chip reroute (about 100 minutes)
+# that it was meant to save. ECO_REROUTE="touched all" restores the try.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 
-ECO_REROUTE ?= touched all
+ECO_REROUTE ?= all
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 # Hold target of the ECO in ps. On full-e26a2ca's routed database the
