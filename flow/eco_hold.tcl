@@ -4,7 +4,9 @@
 # buffers are placed beside their endpoint with every other cell locked,
 # and only the nets that they touch are routed again. Drivers of nets
 # whose loads are over the slew limit on the routed wires get a stronger
-# cell in the same pass. With no miss the database goes on unchanged.
+# cell in the same pass. With no miss the database goes on unchanged. The
+# result, 6_1_hold.odb, goes to the touch-up by threshold voltage
+# (flow/eco_touch.tcl), which reads the new wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
@@ -162,4 +164,4 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
   check_placement -verbose
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_hold.odb

@@ -52,7 +52,8 @@ FORCE:
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_rules.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_ports.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaf_split.tcl flow/clock_tree_ends.tcl flow/clock_schedule.tcl flow/clock_offsets.tcl flow/cts_shift.tcl flow/eco_procs.tcl flow/backend.mk
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold_shift.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_report.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk flow/pre_global_route.tcl
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold_shift.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk flow/pre_global_route.tcl
+TOUCH_SCRIPTS := flow/eco_extract.tcl flow/eco_touch_shift.tcl flow/eco_touch.tcl flow/eco_report.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk
 FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth_keep.tcl))
@@ -62,6 +63,7 @@ $(eval $(call content_stamp,place_gp,$(PLACE_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(FLOW_SDC) flow/rss_shift.sdc))
 $(eval $(call content_stamp,route,flow/backend.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/vt_swap.tcl))
 $(eval $(call content_stamp,eco,$(ECO_SCRIPTS) $(FLOW_SDC)))
+$(eval $(call content_stamp,touch,$(TOUCH_SCRIPTS) $(FLOW_SDC) flow/rss_shift.sdc))
 $(eval $(call content_stamp,final,$(FINAL_SCRIPTS)))
 
 # Synthesis. The netlist depends on the RTL and the settings; the constraints
@@ -149,32 +151,39 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 # ECOs on the routed database: setup and hold by threshold voltage alone
 # (flow/eco_vt.tcl), then delay buffers, placed and routed, for the hold
-# misses left in either mode (flow/eco_hold_shift.tcl, flow/eco_hold.tcl).
-# They write the database that the final report reads in place of the
-# stock copy, and the slack after them at SS, TT and FF in both modes
-# (flow/eco_report.tcl). The flow's run target pipes into tee, so success
-# is the result file. The hold ECO's detailed route runs at the same fixed
-# thread count as the stage before. ECO_REROUTE lists its attempts:
-# 'touched' routes again only the nets that the ECO touched, 'all' destroys
-# every signal and clock net's wires and routes them from their guides
-# (flow/eco_hold.tcl); a later attempt runs only after the router stopped
-# with DRT-1231. The default is 'all' alone: over four runs the 'touched'
-# attempt stopped with DRT-1231 three times, the last after 72 minutes, so
-# it cost more on average than the whole-chip reroute (about 100 minutes)
-# that it was meant to save. ECO_REROUTE="touched all" restores the try.
+# misses left in either mode (flow/eco_hold_shift.tcl, flow/eco_hold.tcl),
+# then, on the new wires, a touch-up of hold by threshold voltage alone
+# (flow/eco_touch_shift.tcl, flow/eco_touch.tcl). They write the database
+# that the final report reads in place of the stock copy, and the slack
+# after them at SS, TT and FF in both modes (flow/eco_report.tcl). The
+# flow's run target pipes into tee, so success is the result file. The
+# hold ECO's detailed route runs at the same fixed thread count as the
+# stage before. ECO_REROUTE lists its attempts: 'touched' routes again only
+# the nets that the ECO touched, 'all' destroys every signal and clock
+# net's wires and routes them from their guides (flow/eco_hold.tcl); a
+# later attempt runs only after the router stopped with DRT-1231. The
+# default is 'all' alone: over four runs the 'touched' attempt stopped with
+# DRT-1231 three times, the last after 72 minutes, so it cost more on
+# average than the whole-chip reroute (about 100 minutes) that it was meant
+# to save. ECO_REROUTE="touched all" restores the try. Since the reroute
+# gives every net new wires, endpoints that the ECO did not touch can lose
+# hold slack, which the touch-up then mends where functional setup allows.
+# The touch-up has a stamp of its own, so that a change to it does not
+# route the block again.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 
 ECO_REROUTE ?= all
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
-# Hold target of the ECO in ps. On full-e26a2ca's routed database the
-# flow's extraction read hold 6.3 ps (functional, FF) and 4.8 ps (shift)
-# better than the sign-off command did on the same endpoint.
+# Hold target of the ECO and of the touch-up in ps. On full-e26a2ca's
+# routed database the flow's extraction read hold 6.3 ps (functional, FF)
+# and 4.8 ps (shift) better than the sign-off command did on the same
+# endpoint.
 ECO_HOLD_TARGET ?= 10
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
+$(FLOW_RESULTS)/6_1_hold.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	$(MAKE) --no-print-directory route_memory
-	rm -f $@ $(FLOW_RESULTS)/6_1_vt.odb $(FLOW_RESULTS)/6_1_eco.spef $(FLOW_RESULTS)/6_1_after.spef $(FLOW_RESULTS)/6_1_hold_shift.txt
+	rm -f $@ $(FLOW_RESULTS)/6_1_vt.odb $(FLOW_RESULTS)/6_1_eco.spef $(FLOW_RESULTS)/6_1_hold_shift.txt
 	$(call ECO_RUN,eco_extract,6_0_eco_extract)
 	test -f $(FLOW_RESULTS)/6_1_eco.spef
 	$(call ECO_RUN,eco_vt,6_0_eco_vt)
@@ -189,10 +198,19 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
 		cp $(FLOW_LOGS)/6_0_eco_hold.log $(FLOW_LOGS)/6_0_eco_hold_$$reroute.log; \
 	done
 	test -f $@
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_hold.odb $(FLOW_STAMPS)/touch.md5
+	rm -f $@ $(FLOW_RESULTS)/6_1_after.spef $(FLOW_RESULTS)/6_1_touch_shift.txt
+	$(call ECO_RUN,eco_extract,6_0_eco_extract_after) RSS_ECO_ODB=6_1_hold.odb RSS_ECO_SPEF=6_1_after.spef
+	test -f $(FLOW_RESULTS)/6_1_after.spef
+	$(call ECO_RUN,eco_touch_shift,6_0_eco_touch_shift) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) CORNERS="slow typical fast"
+	test -f $(FLOW_RESULTS)/6_1_touch_shift.txt
+	$(call ECO_RUN,eco_touch,6_0_eco_touch) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) CORNERS="slow typical fast"
+	test -f $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(call ECO_RUN,eco_report,6_0_eco_report_func) RSS_ECO_MODE=func CORNERS="slow typical fast" \
 		&& $(call ECO_RUN,eco_report,6_0_eco_report_shift) RSS_ECO_MODE=shift CORNERS="slow typical fast" \
-		&& test -f $(FLOW_RESULTS)/6_1_after.spef || { rm -f $@; false; }
+		|| { rm -f $@; false; }
 	grep -h -A2 "^ECO .*corner:" $(FLOW_LOGS)/6_0_eco_*.log > $(FLOW_BUILD)/reports/eco_slack.rpt
 
 final: $(FLOW_RESULTS)/6_final.gds
