@@ -198,10 +198,10 @@ hold repair in scan shift mode), `make grt` (global route), `make route`
 (detailed route at a fixed 12 threads), `make eco` (on the routed
 database: setup and hold by threshold voltage alone, then delay buffers
 for the hold misses left in either mode and stronger drivers or a split
-for nets whose loads are over the slew limit, placed and routed (only the
-touched nets, or after a DRT-1231 stop the whole block again from its
-global-route guides), with the slack
-at SS, TT and FF in both modes before and after in
+for nets whose loads are over the slew limit, placed, and routed with the
+whole block again from its global-route guides (`ECO_REROUTE`), then a
+touch-up of hold by threshold voltage alone on the new wires, with the
+slack at SS, TT and FF in both modes before and after in
 `build/flow/reports/eco_slack.rpt`), `make final` (GDS), `make views` and
 `make signoff`, which builds the design to GDS and the views, and runs the
 whole sign-off command in both modes at all corners with the project's own
