@@ -170,7 +170,7 @@ to east: ray input, node port, ray output, AXI4 master and AXI4-Lite slave,
 1,879 signals in all. Clocks, resets and scan (25 signals) lie at the
 centre of the south edge. Signal pins are on M5 and M7.
 
-The pin order file ``views/rss.pins`` is written from the final database
+The pin order file ``views/rss_pins.txt`` is written from the final database
 by ``make views``. It has one line per pin in crossbar order, the north
 edge from west to east first and then the south edge from west to east.
 Lines starting with ``#`` are comments.
@@ -216,7 +216,7 @@ Hand-off views
      - Timing models of functional mode at SS (0.63 V, 100 C), TT and FF
    * - ``views/rss_shift_ss.lib``, ``rss_shift_tt.lib``, ``rss_shift_ff.lib``
      - Timing models of scan shift mode at the same corners
-   * - ``views/rss.pins``
+   * - ``views/rss_pins.txt``
      - Pin order, described above
    * - ``build/views/rss_func_{ss,tt,ff}.sdc``, ``rss_shift_{ss,tt,ff}.sdc``
      - Stand-alone constraints of each mode at each corner, for timing the

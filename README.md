@@ -170,9 +170,11 @@ Synthesis and the floorplan are those of `make signoff`, and their
 databases come out bit-identical. `.ci/run` gives the flow the CPUs that
 the job runs on.
 
-A run of `.ci/run` from a clean clone of commit `1e5ad52`, pinned to 3
-cores while a detailed route ran on the others, took 13.3 minutes (795 s)
-and passed every step. A run from a clean clone of `fd275a2` on 3 cores,
+A run of `.ci/run` from a clean clone of commit `986150a`, pinned to 3
+cores while synthesis and placement of a full run used 12 others, took
+14.2 minutes (850 s) and passed every step. A run from a clean clone of
+`1e5ad52`, pinned to 3 cores while a detailed route ran on the others,
+took 13.3 minutes (795 s) and passed every step. A run from a clean clone of `fd275a2` on 3 cores,
 beside a hold ECO whose detailed route was using swap, took 23.4 minutes
 (1,402 s) and passed; the difference is the load on the machine. A run
 from a clean clone of `7769265` on 3 cores, beside a clock tree stage on
