@@ -39,18 +39,30 @@ foreach line [split [string trim [read $handle]] \n] {
 close $handle
 puts "hold ECO: [dict size $wanted] endpoints under $target ps in either mode"
 
-# Slew misses over the routed wires get a stronger driver, placed and
-# routed again with the hold buffers (flow/eco_procs.tcl), to 10% under the
-# 320 ps limit so that the new wires keep a margin
-set upsized [rss_upsize_slew_drivers 288.0]
-puts "slew ECO: [llength $upsized] drivers replaced"
+# Slew misses over the routed wires, counted here and mended below
+set report $::env(REPORTS_DIR)/eco_slew_before.rpt
+report_check_types -max_slew -violators > $report
+set handle [open $report]
+set slew_misses [regexp -all -line {VIOLATED} [read $handle]]
+close $handle
+puts "slew ECO: $slew_misses slew violations"
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
+set upsized {}
+if {[dict size $wanted] > 0 || $slew_misses > 0} {
   remove_fillers
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
+
+  # Slew misses get a stronger driver, placed and routed again with the
+  # hold buffers (flow/eco_slew.tcl), to 10% under the 320 ps limit so that
+  # the new wires keep a margin. This comes after the start of the
+  # incremental global route, so that a net that the repair splits gets
+  # guides: on full-b4bce5f's database the split net made before it had
+  # none, and the detailed route of the whole block left it unrouted.
+  set upsized [rss_upsize_slew_drivers 288.0]
+  puts "slew ECO: [llength $upsized] drivers replaced"
 
   # Buffers in front of each endpoint until functional hold meets the
   # target and the shift-mode count is reached
@@ -135,6 +147,24 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
   global_route -end_incremental
   puts "hold ECO: [dict size $touched] nets routed again"
 
+  # Every net of two pins or more needs wires or guides, or the detailed
+  # route leaves it unrouted and this session fails only after it
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    utl::error FLW 55 "hold ECO: [llength $unguided] nets with neither wires nor guides: [lrange $unguided 0 9]"
+  }
+
   # A stop for want of an access point adds its pins to the file and fails
   # this attempt; make runs the stage again
   set drc_report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
@@ -155,7 +185,7 @@ if {[dict size $wanted] > 0 || [llength $upsized] > 0} {
   if {$violations > 0} {
     utl::error FLW 45 "hold ECO: $violations routing violations, see $drc_report"
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     utl::error FLW 46 "hold ECO: unrouted nets"
   }
 
