@@ -160,6 +160,16 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - not applicable
      - :doc:`drt-memory`
+   * - full-986150a
+     - ``443c9f6`` (clean checkout of ``986150a``, ECO of ``99f41b7``, then of ``09d6ca2``)
+     - hold and slew ECO with the whole block routed again from its guides: router clean (0 violations, 79.9 min, no DRT-1231), then FLW-0046 on one net that the slew repair's split left without guides; fixed in ``09d6ca2`` and the ECO started again
+     - +40.7 after global route (estimate); -0.7 -> +9.5 in the Vt ECO (flow's extraction, SS); the same as full-2fbc645
+     - 0
+     - 44 endpoints under 10 ps for the hold ECO, as in full-2fbc645
+     - 0
+     - 0 (router, 5 iterations, 78.5 min, 49.0 GB); hold ECO's whole-block reroute 0 after 80 min, 47.8 GB
+     - not read
+     - :doc:`full-986150a`
    * - full-2fbc645
      - ``443c9f6`` (clean checkout of ``c4b5f04``, ECO of ``2fbc645``)
      - hold and slew ECO on the routed database, attempt 1 stopped by DRT-1231 in its third pass, attempt 2 stopped by hand; then a tree-stage trial of a 25 ps shift hold margin (13,031 endpoints under it), stopped and reverted; no final database, no sign-off

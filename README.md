@@ -121,28 +121,34 @@ Open:
   old wires, not yet measured on new ones;
 - the hold ECO's incremental reroute stopped with DRT-1231 (a pin without
   access point) six times in three ECOs, on five different SE or SI pins
-  of scan flops that the ECO had not touched: twice in full-bd8ffc7, and
-  once in full-2fbc645 after every scan-enable net was routed again too,
-  which raised the first pass from 150 to 10,870 violations
-  (runs/full-2fbc645.rst). Neither run has a final database or a sign-off.
-  The stage now routes only the touched nets first and, after such a stop,
-  routes the whole block again from its guides (about 100 minutes); that
-  path has not run yet. 41 of the 44 ECO endpoints were shift-mode paths
-  that routing left at +4.7 to +10 ps; a uniform 25 ps margin in the
-  shift repair after the tree would have taken 13,031 endpoints (55 at
-  15 ps) and was taken back;
+  of scan flops that the ECO had not touched (runs/full-2fbc645.rst), so
+  the ECO stage now routes the whole block again from its global-route
+  guides (`ECO_REROUTE=all`, about 80 minutes). In full-986150a that
+  reroute ran clean, with no DRT-1231 stop, but left unrouted the one net
+  that the slew repair had split before the incremental global route
+  began, which therefore had no guide (FLW-0046, runs/full-986150a.rst).
+  The split now comes after that start (`09d6ca2`), and the stage stops
+  before the detailed route on any net with neither wires nor guides. 41
+  of the 44 ECO endpoints were shift-mode paths that routing left at +4.7
+  to +10 ps; a uniform 25 ps margin in the shift repair after the tree
+  would have taken 13,031 endpoints (55 at 15 ps) and was taken back.
+  After the whole-block reroute a touch-up by threshold voltage mends
+  endpoints that the new wires left under the ECO's target; it has run
+  only on a stand-in database so far;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
 - detailed routing needs about 49 GB on this block whatever its thread
-  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7 and
-  full-2fbc645), so a 48 GB
+  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7,
+  full-2fbc645 and full-986150a), so a 48 GB
   machine needs a swap file; the router's source fixes its batch at 1,024
   workers and no command option sets it, and `make route_memory` now stops
   a run at once where memory and swap hold less than 52 GB;
-- a whole `make signoff` from an empty build folder takes longer than
-  one working session here: full-2fbc645 needed 3.5 hours to the routed
-  database and 4.9 hours to the hold ECO's second attempt;
+- a whole `make signoff` from an empty build folder takes about as long
+  as one working session here: full-986150a reached the routed database
+  in 2.5 hours (3.5 hours for full-2fbc645 on the machine before), and
+  the ECO stage with its whole-block reroute takes about 1.5 hours more,
+  before the final report, the views and about 35 minutes of sign-off;
 - release 1.0 is not made, since the block is not signed off.
 
 ## Building and testing
