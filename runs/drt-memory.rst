@@ -79,3 +79,9 @@ full-2fbc645, on the same global route as full-bd8ffc7, peaked at 49.0 GB
 again (48,984,480 KB in the stage's own line) at 12 threads, in 101.4
 minutes with swap in use, and its hold ECO's reroute at 8 threads held
 47.8 GB; nothing in that run changed a setting that bears on memory.
+
+full-986150a, on a replaced machine with the same 47.2 GB and a new 24 GB
+swap file, peaked at 49.0 GB again (49,000,356 KB in the stage's own line)
+at 12 threads, in 78.5 minutes, and the hold ECO's reroute of the whole
+block from its guides, also at 12 threads, held 47.8 GB at its peak (the
+router's own line), with swap in use in both.
