@@ -156,6 +156,25 @@ says nothing of what the touch-up does after a reroute.
 Status
 ------
 
-See the end of this record for the third make. No final database, views
-or sign-off of this run existed when it was written. The last signed-off
-figures stay those of full-1e5ad52.
+The third make's ECO stage, on ``09d6ca2``, repeated the extraction, the
+Vt ECO and the shift-mode list with the same results (44 endpoints under
+10 ps). The hold ECO session then placed the same 47 buffers and four
+driver changes, the slew split now after the start of the incremental
+global route, and its new check before the detailed route found no net
+without wires or guides, which the old order had left on this database.
+Its detailed route of the whole block from its guides had ended its first
+pass (61,147 violations, 27.5 minutes, 47.8 GB peak) and was in the next
+passes when the working session had to stop, about 13:45; that stop ends
+the run. So this run has no hold ECO database, no touch-up, no final
+database, views or sign-off, and the whole-block reroute's result after
+the fix, the touch-up on rerouted wires and the slew repair on new wires
+are still to be seen. The last signed-off figures stay those of
+full-1e5ad52.
+
+The build folder, if it survives on this machine, holds the routed
+database and the ECO stage's first sessions, so a later ``make final``
+starts again at the hold ECO (about 90 minutes), then the touch-up, the
+final report and the views; from an empty build folder the whole
+``make signoff`` needs about 2.5 hours to the routed database, 1.5 hours
+of ECO and about an hour for the final report, the views and the
+sign-off command.

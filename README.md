@@ -128,7 +128,10 @@ Open:
   that the slew repair had split before the incremental global route
   began, which therefore had no guide (FLW-0046, runs/full-986150a.rst).
   The split now comes after that start (`09d6ca2`), and the stage stops
-  before the detailed route on any net with neither wires nor guides. 41
+  before the detailed route on any net with neither wires nor guides; in
+  full-986150a's ECO started again on that commit the check found none,
+  and the reroute had ended its first pass (61,147 violations) when the
+  run was stopped, so no ECO database with the fix exists yet. 41
   of the 44 ECO endpoints were shift-mode paths that routing left at +4.7
   to +10 ps; a uniform 25 ps margin in the shift repair after the tree
   would have taken 13,031 endpoints (55 at 15 ps) and was taken back.
