@@ -17,8 +17,13 @@ Through detailed routing the run repeated full-2fbc645 and full-bd8ffc7
 exactly: the same late branch taken out of core_clk's tree, the same 55
 shift-mode endpoints and 128 buffers in the tree stage's shift repair, the
 same global-route figures and the same violation counts in every pass of
-the detailed route, to the same 1,759,327 vias. Its routed database is
-therefore drawn by the picture of full-bd8ffc7 (runs/full-2fbc645.rst).
+the detailed route, to the same 1,759,327 vias. Its routed database
+(``5_route.odb``, with fill cells), drawn by flow/picture.py from a DEF
+written by ``write_def``, gave a picture byte for byte the same as
+full-bd8ffc7's, so that picture stands for it: cell density in grey,
+macros in blue, pins in red.
+
+.. image:: full-bd8ffc7.png
 
 Stages
 ------
