@@ -181,7 +181,9 @@ the job runs on.
 
 A run of `.ci/run` from a clean clone of commit `986150a`, pinned to 3
 cores while synthesis and placement of a full run used 12 others, took
-14.2 minutes (850 s) and passed every step. A run from a clean clone of
+14.2 minutes (850 s) and passed every step; one of `9762788` on the same
+3 cores, beside a detailed route that used swap, took 24.8 minutes
+(1,486 s) and passed. A run from a clean clone of
 `1e5ad52`, pinned to 3 cores while a detailed route ran on the others,
 took 13.3 minutes (795 s) and passed every step. A run from a clean clone of `fd275a2` on 3 cores,
 beside a hold ECO whose detailed route was using swap, took 23.4 minutes
