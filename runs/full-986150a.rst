@@ -169,7 +169,7 @@ global route, and its new check before the detailed route found no net
 without wires or guides, which the old order had left on this database.
 Its detailed route of the whole block from its guides had ended its first
 pass (61,147 violations, 27.5 minutes, 47.8 GB peak) and was in the next
-passes when the working session had to stop, about 13:45; that stop ends
+passes when it was stopped at 13:37, since the working session ends; that stop ends
 the run. So this run has no hold ECO database, no touch-up, no final
 database, views or sign-off, and the whole-block reroute's result after
 the fix, the touch-up on rerouted wires and the slew repair on new wires
