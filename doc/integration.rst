@@ -305,20 +305,23 @@ every chain's order and inversion for the test program.
 
    * - chain
      - clock tree
-     - flops (full-a56331d)
+     - flops (full-986150a)
    * - 0 to 5
      - core_clk
-     - 2,592 to 2,593 each
+     - 2,693 to 2,694 each
    * - 6
      - noc_clk
-     - 3,519
+     - 3,525
    * - 7
      - cfg_clk
      - 198
 
-Chain 6 sets the shift length, 3,519 cycles or 35.2 us at 100 MHz. The
-record of full-e26a2ca gives no lengths, but its scan shift simulation
-flushed all eight chains.
+Chain 6 sets the shift length, 3,525 cycles or 35.3 us at 100 MHz. The
+lengths are the stitching stage's own lines (``scan chain c: n flops``) in
+the placement log of full-986150a, 19,883 flops in all. The ECO stages
+after it add delay buffers and change cell flavours, and are not meant to
+change a chain; the scan check on that run's final database has not run,
+since the run stopped in its hold ECO.
 
 Power and IR drop
 -----------------
