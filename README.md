@@ -179,7 +179,10 @@ Synthesis and the floorplan are those of `make signoff`, and their
 databases come out bit-identical. `.ci/run` gives the flow the CPUs that
 the job runs on.
 
-A run of `.ci/run` from a clean clone of commit `986150a`, pinned to 3
+A run of `.ci/run` from a clean clone of commit `b896cac`, on a replaced
+machine, pinned to 3 cores while placement and the clock tree stage of a
+full run used 12 others, took 14.6 minutes (876 s) and passed every step.
+One from a clean clone of commit `986150a`, pinned to 3
 cores while synthesis and placement of a full run used 12 others, took
 14.2 minutes (850 s) and passed every step; one of `9762788` on the same
 3 cores, beside a detailed route that used swap, took 24.8 minutes
