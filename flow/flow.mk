@@ -211,7 +211,8 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_hold.odb $(FLOW_STAMPS)/touch.
 	$(call ECO_RUN,eco_report,6_0_eco_report_func) RSS_ECO_MODE=func CORNERS="slow typical fast" \
 		&& $(call ECO_RUN,eco_report,6_0_eco_report_shift) RSS_ECO_MODE=shift CORNERS="slow typical fast" \
 		|| { rm -f $@; false; }
-	grep -h -A2 "^ECO .*corner:" $(FLOW_LOGS)/6_0_eco_*.log > $(FLOW_BUILD)/reports/eco_slack.rpt
+	awk -f flow/eco_slack.awk $(addprefix $(FLOW_LOGS)/6_0_eco_,vt.log hold.log touch.log report_func.log \
+		hold_shift.log touch_shift.log report_shift.log) > $(FLOW_BUILD)/reports/eco_slack.rpt
 
 final: $(FLOW_RESULTS)/6_final.gds
 
