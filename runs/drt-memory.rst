@@ -85,3 +85,53 @@ swap file, peaked at 49.0 GB again (49,000,356 KB in the stage's own line)
 at 12 threads, in 78.5 minutes, and the hold ECO's reroute of the whole
 block from its guides, also at 12 threads, held 47.8 GB at its peak (the
 router's own line), with swap in use in both.
+
+full-b896cac, on the same replaced machine and swap file, peaked at 49.0
+GB again (48,985,580 KB) at 12 threads, in 58.7 minutes, and the hold
+ECO's reroute of the whole block held 47.8 GB at its peak, in 52.0 minutes
+(the router's own line).
+
+Fourth setting: another allocator
+---------------------------------
+
+If the peak were memory that the router frees but glibc keeps, a
+different allocator would give it back. The first pass was run again on
+full-b896cac's global route (``5_1_grt.odb``), in a scratch build folder,
+at 3 threads on the cores that the run did not use, with
+``LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`` (Debian's
+libjemalloc2 5.3.0, shown to be active by its statistics print in a short
+session), and stopped after a fifth of the pass so as not to crowd the
+sign-off command beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - allocator
+     - threads
+     - pin access peak (GB)
+     - after 10% (GB)
+     - after 20% (GB)
+   * - glibc (full-e26a2ca)
+     - 12
+     - 2 to 8
+     - 14.3
+     - 26.9
+   * - glibc, MALLOC_ARENA_MAX=2
+     - 8
+     - not read
+     - 13.6
+     - 26.2
+   * - jemalloc
+     - 3
+     - 4.0
+     - 12.0
+     - 24.0
+
+jemalloc held 8 to 16% less at the same share of the pass. Scaled to the
+whole stage that would be about 44 GB, still over the 40 GB aimed at, and
+the growth with the share of the chip covered is unchanged, so the memory
+is data that the router keeps, not memory lost to the allocator. The flow
+keeps glibc's allocator. With four settings tried (thread count, arena
+count, mmap threshold, allocator), none bounds the stage near 40 GB, and
+``make signoff`` on a 48 GB machine still needs a swap file; this stays
+open.

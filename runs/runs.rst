@@ -160,6 +160,16 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - not applicable
      - :doc:`drt-memory`
+   * - full-b896cac
+     - ``443c9f6`` (clean checkout of ``b896cac``, views of ``b463707``)
+     - GDS, views and the whole sign-off command: SIGNOFF FAIL on one item, core_clk port skew 62.2 ps against 58.8 at SS (28 checks pass); own clock check fails core_clk insertion 364.8 ps and skew 84.7 ps at SS, and u_pool_bank1's offset 58.7 ps against 80; three leaves 40 to 46 um from their parents are 25 to 35 ps late
+     - +15.9 (sign-off, worst mode and corner); -0.7 -> +15.9 in the ECOs (flow's extraction, SS)
+     - 0
+     - +8.1 (sign-off); FF -11.1 -> +10.0 in the ECOs (flow's extraction)
+     - 0
+     - 0 (router, 5 iterations, 58.7 min, 49.0 GB); hold ECO's whole-block reroute 0 after 52 min, 47.8 GB; sign-off drc and lvs pass
+     - 19,946
+     - :doc:`full-b896cac`
    * - full-986150a
      - ``443c9f6`` (clean checkout of ``986150a``, ECO of ``99f41b7``, then of ``09d6ca2``)
      - hold and slew ECO with the whole block routed again from its guides: router clean (0 violations, 79.9 min, no DRT-1231), then FLW-0046 on one net that the slew repair's split left without guides; fixed in ``09d6ca2`` and the ECO started again
