@@ -345,27 +345,31 @@ Measured figures
      - run
    * - power at the sustained workload (bench activity, TT)
      - 100.3 mW
-     - full-1e5ad52
+     - full-b896cac
    * - static IR drop, ``VDD`` and ``VSS``
-     - 1.61% (11.2 mV) and 1.43% (10.0 mV)
-     - full-1e5ad52
+     - 1.61% (11.2 mV) and 1.41% (9.9 mV)
+     - full-b896cac
    * - IR drop left for the cluster grid, ``VDD`` and ``VSS``
-     - 1.39% and 1.57%
-     - full-1e5ad52
+     - 1.39% and 1.59%
+     - full-b896cac
    * - ``cfg_clk`` mean arrival minus ``core_clk``, slow and fast corner
-     - -5.3 ps and -8.3 ps
-     - full-1e5ad52
+     - -7.6 ps and -10.1 ps
+     - full-b896cac
    * - insertion delay at the slow corner, ``core_clk`` and ``noc_clk``
-     - 352.8 ps (over the 350 ps target) and 320.8 ps
-     - full-1e5ad52
+     - 364.8 ps (over the 350 ps target) and 329.4 ps
+     - full-b896cac
    * - skew, ``core_clk`` and ``noc_clk``, slow and fast corner
-     - 74.7 and 66.4 ps; 68.9 and 58.3 ps
-     - full-1e5ad52
+     - 84.7 ps (over the 80 ps target) and 70.5 ps; 76.6 and 68.7 ps
+     - full-b896cac
 
-These are the figures of the last run signed off in full. The clock tree
-stage has since changed (one late branch buffer taken out); at that stage
-it gave core_clk 333.9 ps insertion and 33.7 ps skew (full-bd8ffc7), but
-no routed figure of it exists yet.
+These are the figures of the latest full run, which the sign-off command
+did not pass on one core_clk port register's skew; the last run that it
+passed, full-1e5ad52, gave the same power, 1.61% and 1.43% of drop,
+352.8 ps of core_clk insertion and 74.7 ps of skew. The late core_clk
+figures come from three leaves on the far side of a pool bank SRAM from
+their parents (runs/full-b896cac.rst); a top that balances to this block
+should take its clock latency from the released views, not from these
+figures.
 
 The power and IR figures are estimates. The SRAM power is the stated figure
 for each macro, and the activity comes from a simulation without cell

@@ -211,21 +211,45 @@ so each parent drives a 40 um wire to one leaf beside short ones to the
 rest. In the same way ``clkbuf_6_28__f`` at (92.1, 146.9) drives eight
 leaves about 45 um to its west with 110 to 113 ps of input slew (outputs
 353.8 to 356.0 ps). The port register over its limit,
-``u_egress.ray_out_data[214]`` (362 ps in the sign-off command's
-figure), was not traced; the only leaf whose latest sink the probe put at
-362 ps is ``clkbuf_leaf_152`` (354.3 to 362.2 ps). At the tree stage of
+``u_egress.ray_out_data[214]`` at (196.7, 137.7) um, hangs on leaf 145,
+one of the three. A third probe walked its clock path to the root, with
+the late arrival and slew at each buffer's input at the slow corner:
+``u_core_clock_mux_root`` at (172.4, 2.2) um, 27.8 ps; ``clkbuf_0`` at
+(175.8, 77.5), 57.1 ps; ``clkbuf_1_0_0`` at (145.3, 79.7), 89.7 ps;
+``clkbuf_1_0_1`` at (97.1, 79.9), 123.8 ps; ``clkbuf_2_1_0`` at (92.1,
+112.3), 157.9 ps; ``clkbuf_3_3_0`` at (106.6, 135.8), 191.1 ps;
+``clkbuf_5_13_0`` at (106.6, 116.4), 224.8 ps; ``clkbuf_6_27__f`` at
+(155.7, 138.8), 272.8 ps (65.7 ps slew); leaf 145 at (195.5, 138.8),
+342.1 ps (97.3 ps slew); the register, 386.7 ps. Every stage up to the
+parent has 23 to 28 ps of input slew; the path runs 100 um west from
+the trunk and back 100 um east, and its last hop is the long one. At the tree stage of
 full-bd8ffc7, on placement estimates with clock wires on M5, the same tree
 read 333.9 ps insertion and 33.7 ps skew; the routed wires and the slews
 on these long leaf inputs add the rest.
 
+Why the tree stage does not see them: ``u_pool_bank0.u_macro`` stands at
+x = 159 to 194 um (placed at (158.976, 79.920) um, flipped, so that its
+pins face east), between the parents, just west of it, and the three
+leaves, just east of it at its pin edge. The routed net of
+``clkbuf_6_27__f`` (five loads) is 135.6 um long in the final DEF (85.6 um
+on M5, 47.4 on M6, 2 um below), where the straight distance to its far
+leaf is 40 um. A second probe loaded the tree stage's database
+(``4_cts.odb``) with the clock wires estimated on M5 as that stage does
+(``set_wire_rc -clock -layer M5``, ``estimate_parasitics -placement``):
+there leaf 145 has 28.9 ps of input slew and its output is at 347.5 ps,
+among its siblings (343.4 to 346.4 ps), and leaves 137 and 138 are at
+352.9 and 354.2 ps with 38 ps of slew; the latest register on that
+estimate is at 357.5 ps with a mean of 337.7 ps. So the estimate draws a
+straight wire over the macro, routing takes a longer one, and the three
+leaves come out 30 to 37 ps later than the tree stage saw.
+
 Fix, for the next run: at the clock tree stage, after the late-branch step
-(flow/clock_tree_ends.tcl), give every leaf whose input wire from its
-parent is long (here over about 25 um, or an input slew over about 60 ps)
-a parent of its own near it, or move it to the nearest buffer of the same
-level, and judge the result at the tree stage with the clock wires
-estimated on the layers that routing gives them. That is a change to the
-clock tree stage and needs a run from there (about 3 hours on this
-machine). It was not made in this run.
+(flow/clock_tree_ends.tcl), find every leaf whose parent lies across a
+macro from it (the straight line between them crosses a macro's outline),
+and hang it on a buffer on its own side, or on a new buffer placed at the
+macro's corner, then judge the tree on the routed database rather than on
+the M5 estimate. That is a change to the clock tree stage and needs a run
+from there (about 3 hours on this machine). It was not made in this run.
 
 Detailed-route memory
 ---------------------

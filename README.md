@@ -9,7 +9,7 @@ queues are spilled over an AXI4 master and read back when their treelet is
 scheduled. The block is built flat in ASAP7 at 850 MHz with seven SRAM macros,
 four clocks and two modes (func, shift).
 
-![Final layout of full-1e5ad52: cell density in grey, macros in blue, pins in red](runs/full-1e5ad52.png)
+![Final layout of full-b896cac: cell density in grey, macros in blue, pins in red](runs/full-b896cac.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst) (the specification, with
 floorplan and clocking), [doc/interface.rst](doc/interface.rst) (ports and
@@ -22,16 +22,22 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The latest `make signoff` run (runs/full-1e5ad52.rst) went from a clean
-checkout of `1e5ad52` to GDS, the hand-off views, the whole sign-off command
-in both modes at all three corners, and the own checks beside it. The
-sign-off command's verdict is SIGNOFF PASS (29 checks pass, 5 not applicable). Setup and hold are met in every
-mode and corner, no signal pin is over its slew limit, and the crossings,
-rtl, ir, clocks, drc, lvs and rebuilt-view checks pass. Every own check
-passes but one: core_clk's insertion delay is 352.8 ps against 350 at the
-slow corner (skew 74.7 ps against 80), which stands in signoff/pending with
-its cause. The block is therefore not signed off. Figures are in
-runs/signoff.csv.
+The latest `make signoff` run (runs/full-b896cac.rst) went from a clean
+checkout of `b896cac` in an empty build folder to GDS and the hand-off
+views in 3.5 hours, and through the whole sign-off command in both modes
+at all three corners, with the own checks beside it, in 34 minutes more.
+The sign-off command's verdict is SIGNOFF FAIL on one item of 29 checks:
+one core_clk port register, `u_egress.ray_out_data[214]`, is 62.2 ps from
+the mean arrival against 58.8 at SS. Setup (+15.9 ps) and hold (+8.1 ps)
+are met in every mode and corner, no signal pin is over its slew limit,
+and the crossings, rtl, ir, drc, lvs and rebuilt-view checks pass. The own
+clock check fails core_clk's insertion delay (364.8 ps against 350 at the
+slow corner) and skew (84.7 ps against 80), and one SRAM offset (58.7 ps
+against 80 in the table, 1.3 ps outside the 20 ps tolerance); the other own
+checks pass. All three misses come from three clock leaves that the tree
+builder left 40 to 46 um from their parents; they stand in signoff/pending
+with that cause. The block is therefore not signed off. runs/signoff.csv
+keeps the figures of the last passing sign-off command, full-1e5ad52.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -45,37 +51,37 @@ bits that their position fixes), for the sign-off rtl check.
 | sustained workload, rays in | at least 800 per 1,000 cycles | 862 | bench on `d6d4fa8` (runs/bench.rst) |
 | sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench on `d6d4fa8` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
-| bench runs passing | all | 16 of 16 items, with the one-entry-free readmission phase in the spill run | full-1e5ad52 (sign-off bench on `443c9f6`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control; the one survivor argued in runs/bench.rst | full-1e5ad52 |
+| bench runs passing | all | 16 of 16 items, with the one-entry-free readmission phase in the spill run | full-b896cac (sign-off bench on `443c9f6`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control in full-1e5ad52; the one survivor, argued in runs/bench.rst, again the only one in full-b896cac | full-1e5ad52, full-b896cac |
 | line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | bench on `d6d4fa8` |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
-| scan chains flush | every chain | 8 of 8 on the final database | full-1e5ad52 (own check); earlier full-e26a2ca, full-a56331d (chains of 2,592 to 3,519 and one of 198) and runs/scan_shift.rst |
+| scan chains flush | every chain | 8 of 8 on the final database (chains of 2,693 to 2,694, one of 3,525 and one of 198) | full-b896cac (own check); earlier full-1e5ad52, full-e26a2ca and runs/scan_shift.rst |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
 | setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
-| core/noc crossings | within the 1,000 ps bound | met; crossings check 12 of 12 | full-1e5ad52 |
-| cells | about 140,000 planned at QUEUES 32, at most 280,000 | 141,923 synthesised, 150,652 in the final database | full-1e5ad52 |
-| starting utilisation, outline | 53%, 2:1, die at most 62,000 um2 | 52.8%, fixed 345.60 x 172.80 um core, 61,978 um2 die | full-1e5ad52 (own check and sign-off goals pass) |
-| pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check); pin order in views/rss_pins.txt | full-1e5ad52 |
+| core/noc crossings | within the 1,000 ps bound | met; crossings check 12 of 12 | full-b896cac |
+| cells | about 140,000 planned at QUEUES 32, at most 280,000 | 141,916 synthesised, 150,663 standard cells in the final database (the sign-off size check counts 127,100) | full-b896cac |
+| starting utilisation, outline | 53%, 2:1, die at most 62,000 um2 | 52.8%, fixed 345.60 x 172.80 um core, 61,978 um2 die | full-b896cac (own check and sign-off goals pass) |
+| pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check); pin order in views/rss_pins.txt | full-b896cac |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the full-7fecadb global placement, with the scan port cells |
-| SLVT share | at most 35% of cells | 9.4% of 150,652 cells in the final database | full-1e5ad52, own check |
-| skew, core_clk and noc_clk | at most 80 ps (built to 70) | core_clk 74.7 ps (slow), 66.4 ps (fast); noc_clk 68.9 and 58.3 ps | full-1e5ad52, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps (built to 330) | core_clk 352.8 ps at the slow corner: missed by 2.8 ps (363.0 in full-e26a2ca, 335.6 in full-a56331d); noc_clk 320.8 ps | full-1e5ad52, own check |
-| scheduled SRAM offsets | at most 120 ps, as tabled | 61.7 to 71.3 ps against 80 ps in the table (39.0 to 46.7 against 50 at the fast corner), within the 20 ps tolerance | full-1e5ad52, own check |
-| cfg_clk balanced to core_clk | within 30 ps | -5.3 ps (slow), -8.3 ps (fast) | full-1e5ad52, own check |
-| hold buffers | under 10% of cell area | 3.15% (8,608 buffers) | full-1e5ad52, own check |
-| global route overflow | none | none (26.6% usage) | full-1e5ad52 |
-| detailed route | no violation | 0 after 6 iterations (60,980 after the first), 67 min at 12 threads, 49.0 GB peak with swap in use; the hold ECO's reroute of 30 nets clean after 6 passes | full-1e5ad52 |
-| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, corners, parasitics, sdc, constrained, exceptions, goals, rebuilt views | pass | pass | full-1e5ad52 |
-| final netlist against the RTL (sign-off rtl check) | match | pass (7 of 7 items) | full-1e5ad52 |
-| setup after extraction | met | met in both modes at SS, TT and FF (+5.8 ps worst) | full-1e5ad52 |
-| hold after extraction | met | met in both modes at SS, TT and FF (+7.7 ps worst), after the hold ECO's 15 buffers | full-1e5ad52 |
-| slew, port buffers | within Liberty and SDC limits, a buffer at each port | pass in both modes at every corner (electrical 13 of 13); every port buffered, buffers at their pins | full-1e5ad52 |
-| clock-pin slew at TT, port skew | at most 60 ps (built to 55); port registers within 50 ps of the mean | pass: clock-pin slew at most 53.4 ps; port skew at SS 53.9 ps on core_clk (limit 58.8), 36.3 ps on noc_clk (limit 50) | full-1e5ad52 |
-| gate-level simulation | bench passes on both netlists | pass on both (20 of 20) | full-1e5ad52 |
-| power, IR drop | drop at most 3% | 100.3 mW; static drop 1.61% on VDD and 1.43% on VSS | full-1e5ad52 |
+| SLVT share | at most 35% of cells | 9.3% of 150,663 cells in the final database | full-b896cac, own check |
+| skew, core_clk and noc_clk | at most 80 ps (built to 70) | core_clk 84.7 ps (slow): missed; 70.5 ps (fast); noc_clk 76.6 and 68.7 ps (74.7 ps on core_clk in full-1e5ad52) | full-b896cac, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps (built to 330) | core_clk 364.8 ps at the slow corner: missed by 14.8 ps (352.8 in full-1e5ad52, 363.0 in full-e26a2ca); noc_clk 329.4 ps | full-b896cac, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 80.1 ps; u_pool_bank1 58.7 ps against 80 in the table: 1.3 ps outside the 20 ps tolerance (61.7 to 71.3 ps in full-1e5ad52) | full-b896cac, own check |
+| cfg_clk balanced to core_clk | within 30 ps | -7.6 ps (slow), -10.1 ps (fast) | full-b896cac, own check |
+| hold buffers | under 10% of cell area | 3.14% (8,584 buffers) | full-b896cac, own check |
+| global route overflow | none | none | full-b896cac |
+| detailed route | no violation | 0 after 5 iterations (60,403 after the first), 58.7 min at 12 threads, 49.0 GB peak with swap; the hold ECO's whole-block reroute 0 after 52 min, 47.8 GB | full-b896cac |
+| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, corners, parasitics, sdc, constrained, exceptions, goals, rebuilt views | pass | pass | full-b896cac |
+| final netlist against the RTL (sign-off rtl check) | match | pass (7 of 7 items) | full-b896cac |
+| setup after extraction | met | met in both modes at SS, TT and FF (+15.9 ps worst) | full-b896cac |
+| hold after extraction | met | met in both modes at SS, TT and FF (+8.1 ps worst), after the Vt ECO, the hold ECO's 47 buffers with the whole block routed again, and the touch-up | full-b896cac |
+| slew, port buffers | within Liberty and SDC limits, a buffer at each port | pass in both modes at every corner (electrical 13 of 13), after the slew repair of the hold ECO mended 12 pins on the routed wires; every port buffered | full-b896cac |
+| clock-pin slew at TT, port skew | at most 60 ps (built to 55); port registers within 50 ps of the mean | clock-pin slew passes (sign-off clocks check); port skew at SS 62.2 ps on core_clk: missed (limit 58.8; 53.9 in full-1e5ad52) | full-b896cac |
+| gate-level simulation | bench passes on both netlists | pass on both (20 of 20) | full-b896cac |
+| power, IR drop | drop at most 3% | 100.3 mW; static drop 1.61% on VDD and 1.41% on VSS | full-b896cac |
 
-Clock figures of full-e26a2ca come from the own check on the final
-database and SPEF. Figures that include an SRAM path rest on the kit's
+Clock figures come from the own check on the final database and the
+flow's extraction. Figures that include an SRAM path rest on the kit's
 typical-only SRAM views and are estimates.
 
 The block is flat, so there is no timing across a hierarchy to check with a
@@ -92,11 +98,13 @@ flop replacement and chain stitching by script, the clock tree stage (SRAM
 clocks on the register tree with scheduled offsets, cfg_clk balanced to
 core_clk, clock muxes at their pins), hold repair in scan shift mode after
 the tree, scan ports gated and buffered at placement, global and detailed
-routing, the Vt-only ECO on the routed database, fill and GDS of the full
+routing, the Vt-only ECO on the routed database, the hold and slew ECO with the
+whole block routed again from its guides and the Vt touch-up after it
+(clean in full-b896cac, 12 slew pins mended), fill and GDS of the full
 block, the four-state reset check, the scan shift simulation and the own
 clock check, and `make signoff` runs on the frozen RTL to GDS and through
-the whole sign-off command (full-a2f2137, full-a56331d and full-e26a2ca
-from clean checkouts, full-7fecadb in the working checkout), with the
+the whole sign-off command (full-a2f2137, full-a56331d, full-e26a2ca,
+full-1e5ad52 and full-b896cac from clean checkouts, full-7fecadb in the working checkout), with the
 clock leaf split that mended clock-pin slew and port skew, the grid that
 mended the IR drop, and the RTL change and kept registers that mended the
 rtl comparison.
@@ -108,50 +116,34 @@ Open:
   specification, the reference model and the queue table model now state
   the RTL's rule of two free entries, and a phase of the bench's spill run
   shows it;
-- core_clk's insertion delay, 352.8 ps against 350 in full-1e5ad52
-  (signoff/pending): the latest leaves sat behind an H-tree end that the
-  tree builder moved into an SRAM channel. The clock tree stage now takes
-  such a branch buffer out (flow/clock_tree_ends.tcl, runs/ends.rst), which
-  at the tree stage of full-bd8ffc7 gave 333.9 ps insertion and 33.7 ps
-  skew (353.6 and 53.4 ps for full-1e5ad52 at the same stage); no routed,
-  signed-off figure of it exists yet, and the 330 ps aim is not shown met;
-- full-bd8ffc7 found 12 pins over the 320 ps slew limit on three nets of
-  its routed wires, which the hold ECO's session now mends (stronger driver,
-  or a split where the wire sets the slew); mended in that session on the
-  old wires, not yet measured on new ones;
-- the hold ECO's incremental reroute stopped with DRT-1231 (a pin without
-  access point) six times in three ECOs, on five different SE or SI pins
-  of scan flops that the ECO had not touched (runs/full-2fbc645.rst), so
-  the ECO stage now routes the whole block again from its global-route
-  guides (`ECO_REROUTE=all`, about 80 minutes). In full-986150a that
-  reroute ran clean, with no DRT-1231 stop, but left unrouted the one net
-  that the slew repair had split before the incremental global route
-  began, which therefore had no guide (FLW-0046, runs/full-986150a.rst).
-  The split now comes after that start (`09d6ca2`), and the stage stops
-  before the detailed route on any net with neither wires nor guides; in
-  full-986150a's ECO started again on that commit the check found none,
-  and the reroute had ended its first pass (61,147 violations) when the
-  run was stopped, so no ECO database with the fix exists yet. 41
-  of the 44 ECO endpoints were shift-mode paths that routing left at +4.7
-  to +10 ps; a uniform 25 ps margin in the shift repair after the tree
-  would have taken 13,031 endpoints (55 at 15 ps) and was taken back.
-  After the whole-block reroute a touch-up by threshold voltage mends
-  endpoints that the new wires left under the ECO's target; it has run
-  only on a stand-in database so far;
+- core_clk's clock tree (signoff/pending): in full-b896cac its insertion
+  delay is 364.8 ps against 350 and its skew 84.7 ps against 80 at the slow
+  corner, one port register is 62.2 ps from the mean against 58.8, and
+  u_pool_bank1's offset is 58.7 ps against 80 in the table (tolerance 20).
+  The latest 90 registers hang on three leaves that the tree builder left
+  40 to 46 um from their parents, with 94 to 97 ps of slew on those long
+  input wires, and come 25 to 35 ps after all others; every clock buffer
+  is already of the fastest flavour, so no swap on the routed database can
+  mend it. The fix belongs in the clock tree stage (a near parent for such
+  leaves, judged with the clock wires on their routed layers) and needs a
+  run from there (runs/full-b896cac.rst). The branch buffer that
+  flow/clock_tree_ends.tcl takes out gave 333.9 ps and 33.7 ps skew at the
+  tree stage of full-bd8ffc7 on placement estimates; routed, the same tree
+  gives the figures above, so the 330 ps aim is not met;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
 - detailed routing needs about 49 GB on this block whatever its thread
   count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7,
-  full-2fbc645 and full-986150a), so a 48 GB
+  full-2fbc645, full-986150a and full-b896cac), so a 48 GB
   machine needs a swap file; the router's source fixes its batch at 1,024
-  workers and no command option sets it, and `make route_memory` now stops
-  a run at once where memory and swap hold less than 52 GB;
-- a whole `make signoff` from an empty build folder takes about as long
-  as one working session here: full-986150a reached the routed database
-  in 2.5 hours (3.5 hours for full-2fbc645 on the machine before), and
-  the ECO stage with its whole-block reroute takes about 1.5 hours more,
-  before the final report, the views and about 35 minutes of sign-off;
+  workers and no command option sets it, and jemalloc in place of glibc's
+  allocator held only 8 to 16% less in the first pass, so `make
+  route_memory` stops a run at once where memory and swap hold less than
+  52 GB;
+- a whole `make signoff` from an empty build folder took 3.5 hours to the
+  views and 34 minutes of sign-off in full-b896cac on this machine; a
+  release run from the release commit has not been made;
 - release 1.0 is not made, since the block is not signed off.
 
 ## Building and testing
