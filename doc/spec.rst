@@ -1049,6 +1049,26 @@ branch buffers above the leaf buffers that come within 10 ps of the latest,
 deepest first, and keeps a bypass only where both the latest leaf output
 and the leaf spread shrink by at least 2 ps.
 
+A fourth measure is planned and not yet built. Routed in full-b896cac,
+core_clk read 364.8 ps insertion and 84.7 ps skew at SS: its latest 90
+registers hang on three leaves that stand just east of ``u_pool_bank0``, at
+its pin edge, while their level-6 parents stand just west of it, 40 to 46
+um away across the macro. Their routed input wires carry 94 to 97 ps of
+slew, and the leaves come out 30 to 37 ps after their siblings. The tree
+stage's estimate draws those wires straight over the macro and sees
+nothing (29 to 38 ps of slew, outputs among the siblings'); the global
+router's parasitics on the same tree show it (116 ps of slew and 407.5 ps
+at the worst leaf output, against 365 ps for its siblings). The plan:
+
+- at the tree stage, after the bypass of late branches, find every leaf
+  whose straight line to its parent crosses a macro's outline;
+- hang each such leaf on the nearest buffer of its parent's level on its
+  own side of the macro, if that buffer's output comes no later than the
+  parent's, and otherwise give the leaves on that side one parent of their
+  own at their centre, driven from the parent's input net;
+- judge the change on the global router's parasitics, which a run from
+  placement reaches in about 45 minutes, before a full run.
+
 Early SRAM clocks
 ~~~~~~~~~~~~~~~~~
 

@@ -241,7 +241,13 @@ among its siblings (343.4 to 346.4 ps), and leaves 137 and 138 are at
 352.9 and 354.2 ps with 38 ps of slew; the latest register on that
 estimate is at 357.5 ps with a mean of 337.7 ps. So the estimate draws a
 straight wire over the macro, routing takes a longer one, and the three
-leaves come out 30 to 37 ps later than the tree stage saw.
+leaves come out 30 to 37 ps later than the tree stage saw. A fourth probe
+loaded the global route's database (``5_1_grt.odb``) with the global
+router's parasitics (``estimate_parasitics -global_routing``): there leaf
+145 has 115.7 ps of input slew and its output is at 407.5 ps, leaves 137
+and 138 have 89 ps and 395 ps, and their siblings 38 to 44 ps and 365 to
+368 ps. So a change to the tree can be judged at global route, about 45
+minutes after placement, before a full run.
 
 Fix, for the next run: at the clock tree stage, after the late-branch step
 (flow/clock_tree_ends.tcl), find every leaf whose parent lies across a
