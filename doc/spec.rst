@@ -1058,16 +1058,24 @@ slew, and the leaves come out 30 to 37 ps after their siblings. The tree
 stage's estimate draws those wires straight over the macro and sees
 nothing (29 to 38 ps of slew, outputs among the siblings'); the global
 router's parasitics on the same tree show it (116 ps of slew and 407.5 ps
-at the worst leaf output, against 365 ps for its siblings). The plan:
+at the worst leaf output, against 365 ps for its siblings).
 
-- at the tree stage, after the bypass of late branches, find every leaf
-  whose straight line to its parent crosses a macro's outline;
-- hang each such leaf on the nearest buffer of its parent's level on its
-  own side of the macro, if that buffer's output comes no later than the
-  parent's, and otherwise give the leaves on that side one parent of their
-  own at their centre, driven from the parent's input net;
-- judge the change on the global router's parasitics, which a run from
-  placement reaches in about 45 minutes, before a full run.
+Moving such leaves to another parent on their own side does not reach
+them. A trial on full-b896cac's tree (a script not kept) found 76 leaves
+of core_clk and noc_clk whose straight line to their parent crosses a
+macro, and for 14 of them a parent of leaves on their side at most half
+as far away with an output within -10 to +5 ps of their own parent's; the
+three late leaves were not among them, since no parent of leaves on their
+side of ``u_pool_bank0`` stands within half their parents' distance (20 to
+26 um) with an output in that window. Hanging them on a new parent at
+their centre, fed from their parent's input net, would move the long wire
+over the macro up one level, as the bypass of late branches found for
+moved buffers. The plan is therefore to split the sinks at the tree's
+input instead: the registers at ``u_pool_bank0``'s pin edge, east of the
+macro, are to be clustered with the east side's branch before the tree
+is built, so that no branch crosses a pool bank. It is to be judged on the
+global router's parasitics, which a run from placement reaches in about
+45 minutes, before a full run.
 
 Early SRAM clocks
 ~~~~~~~~~~~~~~~~~

@@ -249,13 +249,19 @@ and 138 have 89 ps and 395 ps, and their siblings 38 to 44 ps and 365 to
 368 ps. So a change to the tree can be judged at global route, about 45
 minutes after placement, before a full run.
 
-Fix, for the next run: at the clock tree stage, after the late-branch step
-(flow/clock_tree_ends.tcl), find every leaf whose parent lies across a
-macro from it (the straight line between them crosses a macro's outline),
-and hang it on a buffer on its own side, or on a new buffer placed at the
-macro's corner, then judge the tree on the routed database rather than on
-the M5 estimate. That is a change to the clock tree stage and needs a run
-from there (about 3 hours on this machine). It was not made in this run.
+Fix, for the next run. A first idea, to hang each leaf whose straight
+line to its parent crosses a macro on another parent of leaves on its own
+side, was tried as a script on the tree stage's database (probe only, with
+placement parasitics; not kept): 76 leaves of core_clk and noc_clk cross a
+macro to their parent, and 14 found a parent of leaves at most half as
+far, with an output within -10 to +5 ps of their own parent's. The three
+late leaves did not: no parent of leaves on their side of
+``u_pool_bank0`` stands within half their parents' distance (20 to 26 um)
+with an output in that window. The plan in the specification's clocking section is now
+to split the sinks before the tree is built, so that the registers at a
+pool bank's pin edge join the branch on their own side, and to judge it at
+global route. That is a change to the clock tree stage and needs a run
+from there (about 3 hours on this machine); it was not made in this run.
 
 Detailed-route memory
 ---------------------
