@@ -124,9 +124,13 @@ Open:
   40 to 46 um from their parents, with 94 to 97 ps of slew on those long
   input wires, and come 25 to 35 ps after all others; every clock buffer
   is already of the fastest flavour, so no swap on the routed database can
-  mend it. The fix belongs in the clock tree stage (a near parent for such
-  leaves, judged with the clock wires on their routed layers) and needs a
-  run from there (runs/full-b896cac.rst). The branch buffer that
+  mend it. The tree stage's placement estimate does not show these leaves
+  late; the global router's parasitics do. Hanging such leaves on another
+  parent on their own side reached 14 of 76 leaves that cross a macro, but
+  not these three, so the plan in the specification's clocking section is
+  to split the sinks by side of the pool banks before the tree is built,
+  judged at global route (about 45 minutes from placement) before a full
+  run (runs/full-b896cac.rst). The branch buffer that
   flow/clock_tree_ends.tcl takes out gave 333.9 ps and 33.7 ps skew at the
   tree stage of full-bd8ffc7 on placement estimates; routed, the same tree
   gives the figures above, so the 330 ps aim is not met;
