@@ -457,8 +457,9 @@ holds:
 - the treelet is the current or the next stream;
 - a ray of the treelet is in egress, in the output FIFO or offered on
   ``ray_out``;
-- fewer than RELEASE edges have passed since the last edge at which a
-  request named the treelet or a ray of it was handed over on ``ray_out``.
+- fewer than RELEASE edges have passed since the later of the last edge at
+  which the treelet was the current or next stream and the last edge at
+  which a request named it or a ray of it was handed over on ``ray_out``.
 
 So a request sampled at most RELEASE edges after such an event always hits.
 Once none of the conditions holds, the buffer is released within four more
@@ -519,8 +520,9 @@ fetches are 4 KB aligned, and read-back and spill bursts never cross a
 128-byte line (four rays), so no burst crosses a 4 KB boundary. Each treelet
 has a 64 KB spill region used as a ring of 2048 rays. Its read index and
 count are kept in the spill table, and its write index is the read index
-plus the count. A spill burst writes the rays of one pool block, or of part
-of one where the block would cross a line.
+plus the count. A spill into a ring that holds no ray starts at index 0.
+A spill burst writes the rays of one pool block, or of part of one where
+the block would cross a line.
 
 At most one node fetch is outstanding on each of IDs 0 and 1, at most two
 read-back bursts on ID 2 and at most four spill bursts on ID 3. A request is
@@ -528,21 +530,30 @@ outstanding from its address handshake until its last R beat or its B
 response. The AR channel serves node fetches before read-back. Within one
 ID the block issues requests in order, as AXI4 requires.
 
+With a buffer free, the core enabled, the crossing up, the AR channel idle
+and no other ray or read-back beat in ingress, the node fetch's AR is
+presented within 11 core cycles and four noc cycles of the ``ray_in``
+handshake of the ray that makes its treelet the best entry, which is 15
+core cycles at the specified clocks. The four noc cycles are the
+synchroniser of the fetch FIFO's write pointer, the FIFO's empty flag and
+the AR register slice.
+
 Write channel
 ~~~~~~~~~~~~~
 
-W beats follow their AW bursts in order, and the first beat of a burst is
-never presented before the cycle in which its AW is presented. ``wlast``
-marks the last beat. ``wstrb`` is all ones, except for the closing beats of
-a burst that was open when the core was reset (see Resets), which carry
-``wstrb`` 0 and ``wdata`` 0. Each beat carries one ray's 256 data bits.
+W beats follow their AW bursts in order. As AXI4 allows, the beats of a
+burst can be presented before its AW while an earlier AW waits for
+``m_axi_awready``. ``wlast`` marks the last beat. ``wstrb`` is all ones,
+except for the closing beats of a burst that was open when the core was
+reset (see Resets), which carry ``wstrb`` 0 and ``wdata`` 0. Each beat
+carries one ray's 256 data bits.
 
 A B response with OKAY commits its burst. The rays become part of the
 treelet's spilled count and their pool slots are freed only then. A
 response with ``bresp[1]`` at 1 (SLVERR or DECERR) sets ERROR.SPILL_WRITE,
 adds one to WRITE_ERRORS and returns every ray that is not yet committed to
 the queue of its own treelet. B responses that follow it for bursts issued
-before the error are taken without effect, and the data they wrote lies
+before the error are taken without commit, and the data they wrote lies
 beyond the committed count, so it is never read back. EXOKAY is treated as
 OKAY. ``m_axi_bready`` is 1 whenever the noc domain is out of
 reset and a reset handshake is not clearing the FIFOs (nothing is
@@ -631,7 +642,21 @@ for example a ray handed over at that edge. All 32 bits come from that one
 core edge, so a counter that changes while it is read is never returned
 torn. A W1C write to ERROR and a write to
 CTRL reach the core at the core edge three core edges after n (n as above),
-once.
+once. STATUS.RUNNING changes one core edge after a CTRL write reaches the
+core, so a read accepted at the write's edge n returns the old value.
+
+Counting core edges from the ``m_axi`` handshake of a B response or of the
+last R beat of a node fetch, the counters include it at edge 5 at the
+latest, and a read-back beat is in RAYS_READ_BACK or RAYS_LOST at edge 6.
+The ERROR bit that a response sets is 1 from one core edge after its
+counter changes. Since ``noc_clk`` is faster than ``core_clk``, the
+response enters the crossing FIFO at the next noc edge, before core edge 2.
+Its write pointer then passes the two synchroniser flops by edge 3, the
+FIFO's output register at edge 4 and the counters' event register at edge
+5, and a read-back beat passes one more register in the ingress lane.
+Responses of one channel leave the crossing in order, so each earlier
+response of the channel still in the block adds at most one core cycle for
+an R beat and four for a B response.
 
 Register map
 ~~~~~~~~~~~~
@@ -750,7 +775,8 @@ register: cfg_rst_n for RW registers, core_rst_n for the others.
      - WRITE_ERRORS
      - RO
      - 0
-     - Spill bursts answered with SLVERR or DECERR
+     - Spill bursts answered with SLVERR or DECERR, including bursts
+       dropped after an earlier error
    * - 0x05C
      - FETCH_ERRORS
      - RO
@@ -787,14 +813,18 @@ window has been full for 16 cycles or more with no block for any of its
 rays. A queue is spilled only while it holds fewer than SPILL_MAX rays in
 the pool, except when a ray needs its entry.
 
-STATUS.RUNNING is 1 while the core is enabled and out of reset.
-STATUS.NOC_RESET is 1 from the core's view of a noc reset until its
-handshake is complete, and STATUS.CORE_RESET likewise for a core reset.
-CURRENT_TREELET is the current stream's treelet when CURRENT_VALID is 1 and
-0 otherwise. FREE_BLOCKS_HALF is the number of blocks that hold no ray and
-belong to no queue and no spill or read-back burst, divided by two and
-rounded down. Blocks waiting in the allocator's ready registers count as
-free, so it reads 64 whenever the pool is empty. During a
+STATUS.RUNNING is 1 while the core is enabled and out of reset. After a
+core reset RUNNING can read 1 while CORE_RESET is still 1, and rays are
+accepted only once CORE_RESET is 0. STATUS.NOC_RESET is 1 while the noc
+domain's reset, seen through a two-flop synchroniser on core_clk, is
+asserted. It does not cover the handshake that follows, and it is 0 during
+a core reset alone. STATUS.CORE_RESET is 1 from a core reset until the
+crossing is up again after it. CURRENT_TREELET is the current stream's
+treelet when CURRENT_VALID is 1 and 0 otherwise. FREE_BLOCKS_HALF is the
+number of blocks that hold no ray and belong to no queue and no spill or
+read-back burst, divided by two and rounded down. Blocks waiting in the
+allocator's ready registers count as free, so with the pool empty it reads
+64, or 63 while the current stream keeps its empty tail block. During a
 core reset STATUS reads 0x4000_0004, with bit 1 set as well if the noc
 domain is also in reset.
 
