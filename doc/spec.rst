@@ -431,10 +431,11 @@ pins, with the data forced to 0 on a miss. Three flops without reset delay
 
 A buffer whose treelet is neither current nor next is released when no ray
 of its treelet is in egress, in the output FIFO or on ``ray_out``, and
-RELEASE cycles have passed with no node request naming it and no ``ray_out``
-handshake of it. A request and the release meet in one cycle only as the
-interface describes: the request wins. Release clears the tag before any
-fill write.
+RELEASE cycles have passed since the later of the last cycle in which the
+treelet was the current or next stream and the last node request naming it
+or ``ray_out`` handshake of it. A request and the release meet in one cycle
+only as the interface describes: the request wins. Release clears the tag
+before any fill write.
 
 Spill and read-back
 -------------------
@@ -498,10 +499,10 @@ Commit points
    * - error B of a spill burst
      - Every held block goes back to the head of its own treelet's queue,
        in order, with the slots not yet committed. The B responses of
-       bursts already issued are counted and dropped when they arrive,
-       with no commit, and the data they wrote lies beyond the count.
+       bursts already issued are taken without commit when they arrive,
+       and the data they wrote lies beyond the count.
        Spilling stops until ERROR.SPILL_WRITE is cleared, and WRITE_ERRORS
-       counts the burst.
+       counts the burst and every later error response among them.
    * - last B of a victim
      - The entry leaves SPILLING once its spilling has stopped. With no
        block left and no ingress stage holding its treelet, the entry is
