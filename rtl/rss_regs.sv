@@ -231,15 +231,10 @@ module rss_regs #(
 
   // Error clear request, one cfg cycle
   logic [2:0] error_clear_request;
-  logic       error_clear_always;
-
-  always_ff @(posedge cfg_clk) begin
-    error_clear_always <= cfg_reset;
-  end
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      error_clear_request <= 3'b111;
+      error_clear_request <= 3'b000;
     end else if (write_execute & (write_address == ADDRESS_ERROR) & write_strobe[0]) begin
       error_clear_request <= write_data[2:0];
     end else begin
@@ -279,11 +274,11 @@ module rss_regs #(
 
   assign first_core_cycle = cfg_toggle ^ cfg_toggle_in_core;
 
-  // Sticky error bits, a set in the clearing cycle wins; in cfg reset the
-  // flags are cleared in every core cycle
+  // Sticky error bits, a set in the clearing cycle wins. They are core
+  // registers, so a cfg reset alone leaves them as they are.
   logic [2:0] error_clear;
 
-  assign error_clear = error_clear_request & {3{first_core_cycle | error_clear_always}};
+  assign error_clear = error_clear_request & {3{first_core_cycle}};
 
   assign control_write = control_write_request & first_core_cycle;
 
