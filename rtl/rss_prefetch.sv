@@ -98,6 +98,7 @@ module rss_prefetch #(
   logic [1:0] buffer_is_next;
   logic [1:0] buffer_free;
   logic [1:0] buffer_match;
+  logic [1:0] buffer_named;
   logic [1:0] buffer_release;
   logic [1:0] buffer_pending_ray;
   logic choose_valid;
@@ -125,9 +126,14 @@ module rss_prefetch #(
           buffer_pending_ray[buffer] = 1'b1;
         end
       end
+      buffer_named[buffer] = (request_valid && request_treelet == buffer_tag[buffer])
+                             || (ray_sent && ray_sent_treelet == buffer_tag[buffer])
+                             || buffer_is_current[buffer]
+                             || buffer_is_next[buffer];
+      // An event in the release cycle keeps the buffer, as it would one
+      // cycle earlier
       buffer_release[buffer] = buffer_state[buffer] == BUFFER_LOADED
-                               && !buffer_is_current[buffer]
-                               && !buffer_is_next[buffer]
+                               && !buffer_named[buffer]
                                && !(choose_valid && choose_loaded && choose_buffer == 1'(buffer))
                                && !buffer_pending_ray[buffer]
                                && idle_count[buffer] >= release_cycles;
@@ -223,12 +229,7 @@ module rss_prefetch #(
       idle_count <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
-        logic named;
-        named = (request_valid && request_treelet == buffer_tag[buffer])
-                || (ray_sent && ray_sent_treelet == buffer_tag[buffer])
-                || buffer_is_current[buffer]
-                || buffer_is_next[buffer];
-        if (named || buffer_state[buffer] != BUFFER_LOADED) begin
+        if (buffer_named[buffer] || buffer_state[buffer] != BUFFER_LOADED) begin
           idle_count[buffer] <= '0;
         end else if (idle_count[buffer] != 8'hff) begin
           idle_count[buffer] <= idle_count[buffer] + 8'd1;
