@@ -26,8 +26,13 @@ set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2000 $shift_outputs
 set_output_delay {*}$scan_outside -min 0 $shift_outputs
 
-# Reset inputs assert asynchronously and are released through the reset
-# synchronisers, so their paths get a bound and no hold check
+# Reset inputs fall at any time. They reach only the reset synchronisers,
+# directly or through their asynchronous flops, and the first stage of the
+# synchroniser in each crossing phase; each of these samples them through
+# two flops. Those paths get a bound and no hold check. Everything behind
+# the synchronisers, the clocked reset of the logic included, is timed on
+# its clock.
 set reset_ports [get_ports {core_rst_n cfg_rst_n noc_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_sampling [get_cells {u_core_reset_sync.* u_cfg_reset_sync.* u_noc_reset_sync.* u_axi_master.u_core_phase.u_reset_sync.value_sync_stage1* u_axi_master.u_noc_phase.u_reset_sync.value_sync_stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $reset_sampling
+set_false_path -hold -from $reset_ports -to $reset_sampling

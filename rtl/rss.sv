@@ -129,10 +129,30 @@ module rss #(
   logic core_reset_n;
   logic cfg_reset_n;
   logic noc_reset_n;
+  logic core_reset_async_n;
+  logic cfg_reset_async_n;
+  logic noc_reset_async_n;
+  logic core_reset_port_n;
+  logic cfg_reset_port_n;
+  logic noc_reset_port_n;
   logic core_reset;
   logic link_up;
   logic noc_reset_seen;
   logic core_started;
+  logic ray_in_ready_ungated;
+  logic ray_out_valid_ungated;
+  logic node_rsp_hit_ungated;
+  logic [511:0] node_rsp_data_ungated;
+  logic m_axi_awvalid_ungated;
+  logic m_axi_wvalid_ungated;
+  logic m_axi_bready_ungated;
+  logic m_axi_arvalid_ungated;
+  logic m_axi_rready_ungated;
+  logic s_axil_awready_ungated;
+  logic s_axil_wready_ungated;
+  logic s_axil_bvalid_ungated;
+  logic s_axil_arready_ungated;
+  logic s_axil_rvalid_ungated;
 
   // configuration
   logic control_enable;
@@ -450,24 +470,47 @@ module rss #(
   // reset synchronisers
 
   rss_reset_sync u_core_reset_sync (
-    .clk         (core_clock),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+    .clk             (core_clock),
+    .reset_in_n      (core_rst_n),
+    .reset_out_n     (core_reset_async_n),
+    .reset_clocked_n (core_reset_n),
+    .reset_port_n    (core_reset_port_n)
   );
 
   rss_reset_sync u_cfg_reset_sync (
-    .clk         (cfg_clock),
-    .reset_in_n  (cfg_rst_n),
-    .reset_out_n (cfg_reset_n)
+    .clk             (cfg_clock),
+    .reset_in_n      (cfg_rst_n),
+    .reset_out_n     (cfg_reset_async_n),
+    .reset_clocked_n (cfg_reset_n),
+    .reset_port_n    (cfg_reset_port_n)
   );
 
   rss_reset_sync u_noc_reset_sync (
-    .clk         (noc_clock),
-    .reset_in_n  (noc_rst_n),
-    .reset_out_n (noc_reset_n)
+    .clk             (noc_clock),
+    .reset_in_n      (noc_rst_n),
+    .reset_out_n     (noc_reset_async_n),
+    .reset_clocked_n (noc_reset_n),
+    .reset_port_n    (noc_reset_port_n)
   );
 
   assign core_reset = !core_reset_n;
+
+  // The logic takes its reset two edges after the port outputs, so those
+  // are gated until it has been reset and released
+  assign ray_in_ready  = ray_in_ready_ungated & core_reset_port_n;
+  assign ray_out_valid = ray_out_valid_ungated & core_reset_port_n;
+  assign node_rsp_hit  = node_rsp_hit_ungated & core_reset_port_n;
+  assign node_rsp_data = node_rsp_data_ungated & {512{core_reset_port_n}};
+  assign m_axi_awvalid = m_axi_awvalid_ungated & noc_reset_port_n;
+  assign m_axi_wvalid  = m_axi_wvalid_ungated & noc_reset_port_n;
+  assign m_axi_bready  = m_axi_bready_ungated & noc_reset_port_n;
+  assign m_axi_arvalid = m_axi_arvalid_ungated & noc_reset_port_n;
+  assign m_axi_rready  = m_axi_rready_ungated & noc_reset_port_n;
+  assign s_axil_awready = s_axil_awready_ungated & cfg_reset_port_n;
+  assign s_axil_wready  = s_axil_wready_ungated & cfg_reset_port_n;
+  assign s_axil_bvalid  = s_axil_bvalid_ungated & cfg_reset_port_n;
+  assign s_axil_arready = s_axil_arready_ungated & cfg_reset_port_n;
+  assign s_axil_rvalid  = s_axil_rvalid_ungated & cfg_reset_port_n;
 
   // Scan chains are stitched after placement, so the RTL leaves them open.
   assign scan_out = 8'd0;
@@ -499,21 +542,21 @@ module rss #(
     .s_axil_awaddr          (s_axil_awaddr),
     .s_axil_awprot          (s_axil_awprot),
     .s_axil_awvalid         (s_axil_awvalid),
-    .s_axil_awready         (s_axil_awready),
+    .s_axil_awready         (s_axil_awready_ungated),
     .s_axil_wdata           (s_axil_wdata),
     .s_axil_wstrb           (s_axil_wstrb),
     .s_axil_wvalid          (s_axil_wvalid),
-    .s_axil_wready          (s_axil_wready),
+    .s_axil_wready          (s_axil_wready_ungated),
     .s_axil_bresp           (s_axil_bresp),
-    .s_axil_bvalid          (s_axil_bvalid),
+    .s_axil_bvalid          (s_axil_bvalid_ungated),
     .s_axil_bready          (s_axil_bready),
     .s_axil_araddr          (s_axil_araddr),
     .s_axil_arprot          (s_axil_arprot),
     .s_axil_arvalid         (s_axil_arvalid),
-    .s_axil_arready         (s_axil_arready),
+    .s_axil_arready         (s_axil_arready_ungated),
     .s_axil_rdata           (s_axil_rdata),
     .s_axil_rresp           (s_axil_rresp),
-    .s_axil_rvalid          (s_axil_rvalid),
+    .s_axil_rvalid          (s_axil_rvalid_ungated),
     .s_axil_rready          (s_axil_rready),
     .control_enable         (control_enable),
     .control_spill_enable   (control_spill_enable),
@@ -607,7 +650,7 @@ module rss #(
 
   rss_axi_master u_axi_master (
     .core_clk           (core_clock),
-    .core_reset_n       (core_reset_n),
+    .core_reset_n       (core_reset_async_n),
     .noc_clk            (noc_clock),
     .noc_reset_n        (noc_reset_n),
     .link_up            (link_up),
@@ -646,17 +689,17 @@ module rss #(
     .m_axi_awcache      (m_axi_awcache),
     .m_axi_awprot       (m_axi_awprot),
     .m_axi_awqos        (m_axi_awqos),
-    .m_axi_awvalid      (m_axi_awvalid),
+    .m_axi_awvalid      (m_axi_awvalid_ungated),
     .m_axi_awready      (m_axi_awready),
     .m_axi_wdata        (m_axi_wdata),
     .m_axi_wstrb        (m_axi_wstrb),
     .m_axi_wlast        (m_axi_wlast),
-    .m_axi_wvalid       (m_axi_wvalid),
+    .m_axi_wvalid       (m_axi_wvalid_ungated),
     .m_axi_wready       (m_axi_wready),
     .m_axi_bid          (m_axi_bid),
     .m_axi_bresp        (m_axi_bresp),
     .m_axi_bvalid       (m_axi_bvalid),
-    .m_axi_bready       (m_axi_bready),
+    .m_axi_bready       (m_axi_bready_ungated),
     .m_axi_arid         (m_axi_arid),
     .m_axi_araddr       (m_axi_araddr),
     .m_axi_arlen        (m_axi_arlen),
@@ -666,14 +709,14 @@ module rss #(
     .m_axi_arcache      (m_axi_arcache),
     .m_axi_arprot       (m_axi_arprot),
     .m_axi_arqos        (m_axi_arqos),
-    .m_axi_arvalid      (m_axi_arvalid),
+    .m_axi_arvalid      (m_axi_arvalid_ungated),
     .m_axi_arready      (m_axi_arready),
     .m_axi_rid          (m_axi_rid),
     .m_axi_rdata        (m_axi_rdata),
     .m_axi_rresp        (m_axi_rresp),
     .m_axi_rlast        (m_axi_rlast),
     .m_axi_rvalid       (m_axi_rvalid),
-    .m_axi_rready       (m_axi_rready)
+    .m_axi_rready       (m_axi_rready_ungated)
   );
 
   // Read beats are always taken: node beats have their buffer, and read-back
@@ -815,7 +858,7 @@ module rss #(
     .reset                     (core_reset),
     .accept_enable             (accept_enable),
     .ray_in_valid              (ray_in_valid),
-    .ray_in_ready              (ray_in_ready),
+    .ray_in_ready              (ray_in_ready_ungated),
     .ray_in_treelet            (ray_in_treelet),
     .ray_in_data               (ray_in_data),
     .ray_accepted              (ray_accepted),
@@ -989,7 +1032,7 @@ module rss #(
     .egress_grant        (egress_grant),
     .egress_data_valid   (egress_data_valid),
     .egress_data         (egress_data),
-    .ray_out_valid       (ray_out_valid),
+    .ray_out_valid       (ray_out_valid_ungated),
     .ray_out_ready       (ray_out_ready),
     .ray_out_treelet     (ray_out_treelet),
     .ray_out_data        (ray_out_data),
@@ -1093,8 +1136,8 @@ module rss #(
     .node_req_treelet (node_req_treelet),
     .node_req_index   (node_req_index),
     .node_rsp_valid   (node_rsp_valid),
-    .node_rsp_hit     (node_rsp_hit),
-    .node_rsp_data    (node_rsp_data),
+    .node_rsp_hit     (node_rsp_hit_ungated),
+    .node_rsp_data    (node_rsp_data_ungated),
     .request_valid    (request_valid),
     .request_treelet  (request_treelet),
     .buffer_state     (buffer_state),

@@ -110,8 +110,8 @@ reason = "asynchronous reset input, asserted at once and released through its do
 
 [[crossing]]
 scheme = "reset"
-from = ["u_noc_reset_sync.reset_out_n"]
-reason = "the noc_clk domain's reset, taken into core_clk through a synchroniser of its own"
+from = ["u_noc_reset_sync.reset_clocked_n"]
+reason = "the noc_clk domain's clocked reset, taken into core_clk through a synchroniser of its own"
 
 [[crossing]]
 scheme = "qualified"
