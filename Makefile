@@ -24,7 +24,7 @@ mutants:
 # ended. A failure of either fails the target.
 SIGNOFF_JOBS ?= 4
 
-OWN_CHECKS ?= check_floorplan fourstate fourstate_selftest scan scan_selftest own_clocks own_selftest
+OWN_CHECKS ?= check_floorplan check_resets_final fourstate fourstate_selftest scan scan_selftest own_clocks own_selftest
 
 signoff: final views
 	mkdir -p build/own
@@ -58,7 +58,7 @@ ci_early: ci_place
 	signoff run signoff/rss.toml --early build/ci/flow/results/3_3_place_gp.odb --out build/ci/early -j $(SIGNOFF_JOBS)
 
 ci_floorplan: ci_place
-	$(MAKE) -j1 check_floorplan $(CI_FLOW)
+	$(MAKE) -j1 check_floorplan check_resets $(CI_FLOW)
 
 -include model/model.mk
 -include flow/flow.mk

@@ -33,7 +33,7 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts grt route route_memory eco final check_floorplan check_resets flow_ci flow_target FORCE
+.PHONY: synth floorplan place place_gp cts grt route route_memory eco final check_floorplan check_resets check_resets_final flow_ci flow_target FORCE
 
 # A stage is made again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds its inputs' checksums and is
@@ -104,8 +104,11 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 check_floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	RSS_ODB=$< RSS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_OPENROAD) signoff/check_floorplan.tcl
 
-# Reset structure on the synthesized netlist
+# Reset structure on the synthesized netlist and on the final database
 check_resets: $(FLOW_RESULTS)/1_synth.odb
+	RSS_ODB=$< $(FLOW_OPENROAD) signoff/check_resets.tcl
+
+check_resets_final: $(FLOW_RESULTS)/6_final.odb
 	RSS_ODB=$< $(FLOW_OPENROAD) signoff/check_resets.tcl
 
 flow_ci: check_floorplan check_resets
