@@ -228,7 +228,7 @@ module rss #(
   logic [127:0] free_map;
   logic [127:0][6:0] link_table;
   logic [127:0][3:0] slot_valid;
-  logic [7:0] free_count;
+  logic free_any;
   logic [1:0][6:0] free_bank_count;
   logic [7:0] free_total;
   logic [1:0] egress_block_release_valid;
@@ -720,7 +720,7 @@ module rss #(
     .free_map             (free_map),
     .link_table           (link_table),
     .slot_valid           (slot_valid),
-    .free_count           (free_count),
+    .free_any             (free_any),
     .free_bank_count      (free_bank_count),
     .free_total           (free_total)
   );
@@ -1023,6 +1023,8 @@ module rss #(
     .next_entry          (next_entry),
     .idle_loaded_valid   (idle_loaded_valid),
     .idle_loaded_treelet (idle_loaded_treelet),
+    .readback_busy       (readback_busy),
+    .readback_entry      (readback_entry),
     .best_valid          (best_valid),
     .best_entry          (best_entry),
     .best_treelet        (best_treelet),
@@ -1165,7 +1167,7 @@ module rss #(
     .spill_base_address       (core_spill_base_address[39:16]),
     .spill_low                (core_spill_low),
     .spill_max                (core_spill_max),
-    .free_count               (free_count),
+    .free_any                 (free_any),
     .free_bank_count          (free_bank_count),
     .ingress_starved          (ingress_starved),
     .entry_wait               (entry_wait),

@@ -45,7 +45,7 @@ module rss_alloc #(
   output logic [127:0] free_map,
   output logic [127:0][6:0] link_table,
   output logic [127:0][3:0] slot_valid,
-  output logic [7:0] free_count,
+  output logic free_any,
   output logic [1:0][6:0] free_bank_count,
   output logic [7:0] free_total
 );
@@ -61,6 +61,7 @@ module rss_alloc #(
   logic [1:0] readback_refill;
   logic [1:0] ingress_refill;
   logic [1:0] ingress_may_take;
+  logic [1:0] bank_kept;
   logic [15:0][1:0][2:0] group_count;
   logic [15:0][1:0][2:0] group_count_q;
   logic [2:0] ready_count_q;
@@ -153,6 +154,13 @@ module rss_alloc #(
     assign ingress_may_take[bank] = bank_any[bank] && !(readback_refill[bank] && bank_single[bank]);
     assign ingress_refill[bank] = !ingress_held[bank] || ingress_take[bank];
 
+    // The bank keeps a free block after this cycle's refills, which take at
+    // most one block each. Only the refill selects reach this term late.
+    assign bank_kept[bank] = (|(bank_free[bank] & low_before & high_after))
+                             || (bank_any[bank] && !bank_single[bank]
+                                 && !(readback_refill[bank] && ingress_refill[bank]))
+                             || (bank_single[bank] && !readback_refill[bank] && !ingress_refill[bank]);
+
     // Ready registers. The copy on the output port drives only the window
     // bank requests, and the held copy drives the refill here, so that each
     // can be placed next to its own loads. The window copy is loaded with
@@ -204,6 +212,16 @@ module rss_alloc #(
       free_map <= '1;
     end else begin
       free_map <= free_after;
+    end
+  end
+
+  // Free map not empty, registered beside the map so that it is exact in
+  // every cycle without an OR over the map at its user.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_any <= 1'b1;
+    end else begin
+      free_any <= (|bank_kept) || (|release_valid);
     end
   end
 
@@ -315,7 +333,6 @@ module rss_alloc #(
       group_count_q <= '0;
       ready_count_q <= '0;
       free_bank_count <= {7'd64, 7'd64};
-      free_count <= 8'd128;
       free_total <= 8'd128;
     end else begin
       logic [1:0][6:0] bank_sum;
@@ -329,7 +346,6 @@ module rss_alloc #(
         end
       end
       free_bank_count <= bank_sum;
-      free_count <= 8'(bank_sum[0]) + 8'(bank_sum[1]);
       free_total <= 8'(bank_sum[0]) + 8'(bank_sum[1]) + 8'(ready_count_q);
     end
   end
@@ -367,6 +383,8 @@ module rss_alloc #(
         assert (slot_state[slot_check_block] == slot_check_bits)
           else $error("pending slot set of block %0d lost", slot_check_block);
       end
+      assert (free_any == (free_map != '0))
+        else $error("free map flag out of step");
       for (int port = 0; port < RELEASE_PORTS; port++) begin
         if (release_valid[port]) begin
           assert (!free_map[release_block[port]])

@@ -37,6 +37,8 @@ module rss_sched #(
   input  logic [INDEX_WIDTH-1:0] next_entry,
   input  logic idle_loaded_valid,
   input  logic [7:0] idle_loaded_treelet,
+  input  logic readback_busy,
+  input  logic [INDEX_WIDTH-1:0] readback_entry,
 
   // results
   output logic best_valid,
@@ -57,6 +59,8 @@ module rss_sched #(
   localparam int MEMBER_BITS = $clog2(GROUP_WIDTH);
   localparam int STAGE1_WIDTH = 8 + MEMBER_BITS;
   localparam int STAGE2_WIDTH = 8 + 2 + MEMBER_BITS;
+  // a spill region holds 2048 rays and a take moves at most one block of four
+  localparam logic [11:0] RING_TAKE_LIMIT = 12'd2044;
 
   // scores
   logic [PADDED-1:0] score_eligible;
@@ -103,14 +107,15 @@ module rss_sched #(
                                        || full_start
                                        || (idle_loaded_valid && idle_loaded_treelet == entry_treelet[entry]));
           // A victim holds a ray, fewer than SPILL_MAX unless a ray waits
-          // for an entry, and leaves room in its region for its whole queue.
+          // for an entry, has no read-back outstanding, and leaves room in
+          // its region for the next block.
           score_spillable[entry] <= entry_state[entry] == 2'd1
                                     && !busy_stream
+                                    && !(readback_busy && readback_entry == INDEX_WIDTH'(entry))
                                     && entry_has_blocks[entry]
                                     && entry_resident[entry] != 10'd0
                                     && (spill_pressure || entry_resident[entry] < spill_max)
-                                    && !entry_spilled[entry][11]
-                                    && !(entry_spilled[entry][10] && entry_spilled[entry][9]);
+                                    && entry_spilled[entry] <= RING_TAKE_LIMIT;
           score_best_key[entry] <= {occupancy, entry_age[entry]};
           score_occupancy[entry] <= occupancy;
           score_treelet[entry] <= entry_treelet[entry];

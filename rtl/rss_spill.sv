@@ -26,7 +26,7 @@ module rss_spill #(
   input  logic [39:16] spill_base_address,
   input  logic [6:0] spill_low,
   input  logic [9:0] spill_max,
-  input  logic [7:0] free_count,
+  input  logic free_any,
   input  logic [1:0][6:0] free_bank_count,
   input  logic ingress_starved,
   input  logic entry_wait,
@@ -180,6 +180,9 @@ module rss_spill #(
   // victims whose bursts may be outstanding together
   localparam int CONTEXTS = 4;
 
+  // a spill region holds 2048 rays and a take moves at most one block of four
+  localparam logic [11:0] RING_TAKE_LIMIT = 12'd2044;
+
   // burst issue states
   localparam logic [1:0] ISSUE_IDLE = 2'd0;
   localparam logic [1:0] ISSUE_ADDRESS = 2'd1;
@@ -274,6 +277,9 @@ module rss_spill #(
   logic [11:0] spill_read_index;
   logic [10:0] spill_write_index;
   logic [9:0] taken_rays;
+  logic [11:0] ring_count;
+  logic [11:0] ring_after_take;
+  logic ring_full;
 
   // victim contexts
   logic [CONTEXTS-1:0] context_valid;
@@ -299,6 +305,8 @@ module rss_spill #(
   logic [11:0] spill_pending_read_index;
   logic [11:0] spill_pending_count;
   logic [10:0] response_end_index;
+  logic [10:0] ring_commit_difference;
+  logic [11:0] ring_commit_count;
   logic spill_error_stop;
   logic victim_claim;
   logic [6:0] take_block;
@@ -370,6 +378,7 @@ module rss_spill #(
   logic readback_issue;
   logic readback_target_current;
   logic readback_target_next;
+  logic readback_held;
 
   // readmission
   logic [3:0] map_chunk;
@@ -573,7 +582,7 @@ module rss_spill #(
         spill_active <= 1'b0;
       end
       spill_urgent <= pool_low;
-      full_start <= pool_low && spill_state == SPILL_IDLE && !victim_valid;
+      full_start <= pool_low && spill_state == SPILL_IDLE && !(victim_valid && spill_allowed);
     end
   end
 
@@ -634,7 +643,8 @@ module rss_spill #(
                         && entry_has_blocks[victim_entry]
                         && !(current_valid && current_entry == victim_entry)
                         && !(next_valid && next_entry == victim_entry)
-                        && !(next_choose_valid && next_choose_entry == victim_entry);
+                        && !(next_choose_valid && next_choose_entry == victim_entry)
+                        && !(readback_busy && readback_entry == victim_entry);
 
   assign spill_claim_valid = victim_claim;
   assign spill_claim_entry = victim_entry;
@@ -717,7 +727,7 @@ module rss_spill #(
 
   // next-state terms shared with the state machine
   assign prepare_stop = (!spill_active && !spill_whole) || spill_limit || spill_error_stop || !spill_allowed
-                        || !victim_has_blocks;
+                        || !victim_has_blocks || ring_full;
   assign prepare_take = spill_state == SPILL_PREPARE && spill_limit_valid && !prepare_stop && record_count != 3'd4;
   assign return_start = spill_state == SPILL_IDLE
                         && spill_error_stop
@@ -829,6 +839,26 @@ module rss_spill #(
       if (spill_end_valid) begin
         context_valid[spill_end_context] <= 1'b0;
       end
+    end
+  end
+
+  // Rays of the victim in its ring, committed or not: the count read at the
+  // claim plus every take. Takes stop once the next block might not fit.
+  assign ring_after_take = ring_count + 12'(take_rays);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ring_count <= '0;
+      ring_full <= 1'b0;
+    end else if (victim_claim) begin
+      ring_count <= '0;
+      ring_full <= 1'b0;
+    end else if (spill_state == SPILL_TABLE && operation_stage2 == OPERATION_VICTIM) begin
+      ring_count <= table_count;
+      ring_full <= table_count > RING_TAKE_LIMIT;
+    end else if (take_valid) begin
+      ring_count <= ring_after_take;
+      ring_full <= ring_after_take > RING_TAKE_LIMIT;
     end
   end
 
@@ -1003,10 +1033,13 @@ module rss_spill #(
   assign slot_clear_mask = record_slots[response_record][response_burst];
 
   // Spill table word after a commit: the ring count runs from the read index
-  // to the end of the committed burst.
+  // to the end of the committed burst. A commit adds at least one ray, so an
+  // end index equal to the read index means a full ring of 2048.
   assign response_end_index = record_index[response_record]
                               + 11'(record_beats[response_record][0])
                               + (response_burst ? 11'(record_beats[response_record][1]) : 11'd0);
+  assign ring_commit_difference = response_end_index - record_read_index[response_record][10:0];
+  assign ring_commit_count = {ring_commit_difference == 11'd0, ring_commit_difference};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1023,7 +1056,7 @@ module rss_spill #(
       spill_pending_entry <= record_entry[response_record];
       spill_pending_treelet <= record_treelet[response_record];
       spill_pending_read_index <= record_read_index[response_record];
-      spill_pending_count <= {1'b0, response_end_index - record_read_index[response_record][10:0]};
+      spill_pending_count <= ring_commit_count;
     end
   end
 
@@ -1157,19 +1190,22 @@ module rss_spill #(
                                 && entry_spilled[next_entry] != 12'd0;
 
   assign readback_busy = readback_state != READBACK_IDLE;
+  assign readback_held = (current_valid && current_entry == readback_entry)
+                         || (next_valid && next_entry == readback_entry);
   assign readback_burst_beats = (readback_issue_remaining < 12'd4 - 12'(readback_issue_index[1:0]))
                                 ? readback_issue_remaining[2:0]
                                 : 3'd4 - 3'(readback_issue_index[1:0]);
   // The next stream's read-back never uses the reserve, and only one burst
-  // is outstanding while no block is free apart from it.
+  // is outstanding while no block is free apart from it. The free map flag
+  // is a flop, since the issue reaches the allocation loop.
   assign readback_issue = readback_state == READBACK_RUN
                           && link_up
                           && run_enable
                           && !read_req_valid
                           && readback_issue_remaining != 12'd0
                           && readback_bursts_outstanding != 2'd2
-                          && (free_count != 8'd0 || readback_bursts_outstanding == 2'd0)
-                          && (free_count != 8'd0 || (current_valid && current_entry == readback_entry))
+                          && (free_any || readback_bursts_outstanding == 2'd0)
+                          && (free_any || (current_valid && current_entry == readback_entry))
                           && readback_ready_valid != 2'b00
                           && readback_lane_room;
 
@@ -1213,8 +1249,11 @@ module rss_spill #(
             readback_state <= READBACK_RUN;
           end
         end
+        // A next stream dropped after a failed fetch issues no more bursts
+        // and keeps its read index and count for a later start.
         READBACK_RUN: begin
-          if (readback_count == 12'd0 || (readback_consume_valid && readback_count == 12'd1)) begin
+          if (readback_count == 12'd0 || (readback_consume_valid && readback_count == 12'd1)
+              || !readback_held) begin
             readback_state <= READBACK_FINISH;
           end
         end
@@ -1308,6 +1347,10 @@ module rss_spill #(
         assert (take_slots == slot_valid[take_block])
           else $error("registered slot mask %b of block %0d differs from %b", take_slots, take_block,
                       slot_valid[take_block]);
+      end
+      if (take_valid) begin
+        assert (ring_after_take <= 12'd2048)
+          else $error("spill take of entry %0d passes its ring", spill_entry);
       end
       if (take_count_valid) begin
         assert (spill_state == SPILL_PREPARE)
