@@ -826,6 +826,8 @@ module rss #(
     .next_entry               (next_entry),
     .age_clear_valid          (age_clear_valid),
     .age_clear_entry          (age_clear_entry),
+    .readback_busy            (readback_busy),
+    .readback_entry           (readback_entry),
     .entry_wait               (entry_wait),
     .hold_valid               (hold_valid),
     .hold_treelet             (hold_treelet),

@@ -79,6 +79,8 @@ module rss_queue_table #(
   input  logic [INDEX_WIDTH-1:0] next_entry,
   input  logic age_clear_valid,
   input  logic [INDEX_WIDTH-1:0] age_clear_entry,
+  input  logic readback_busy,
+  input  logic [INDEX_WIDTH-1:0] readback_entry,
 
   // a ray waits for an entry
   input  logic entry_wait,
@@ -209,6 +211,7 @@ module rss_queue_table #(
                       && (!drain_spilled || entry_has_blocks[drain_candidate] || (evict_wanted && !spill_end_free))
                       && !(current_valid && current_entry == drain_candidate)
                       && !(next_valid && next_entry == drain_candidate)
+                      && !(readback_busy && readback_entry == drain_candidate)
                       && !drain_held;
 
   // ending victim through its one-hot select
