@@ -554,7 +554,9 @@ response with ``bresp[1]`` at 1 (SLVERR or DECERR) sets ERROR.SPILL_WRITE,
 adds one to WRITE_ERRORS and returns every ray that is not yet committed to
 the queue of its own treelet. B responses that follow it for bursts issued
 before the error are taken without commit, and the data they wrote lies
-beyond the committed count, so it is never read back. EXOKAY is treated as
+beyond the committed count, so it is never read back. An error response
+among them sets ERROR.SPILL_WRITE again, so software clears it once every
+burst issued before the first error is answered. EXOKAY is treated as
 OKAY. ``m_axi_bready`` is 1 whenever the noc domain is out of
 reset and a reset handshake is not clearing the FIFOs (nothing is
 outstanding then), since the response FIFO holds as many entries as bursts
@@ -889,7 +891,9 @@ Resets
 Each reset input is active low and may be asserted at any time, without
 regard to its clock. Each domain synchronises its reset (asserted at once,
 released through two flops) and also passes it to the other domain of the
-core and noc crossing. Every clock must run while a reset is asserted and
+core and noc crossing. The logic behind the ports takes the reset two
+edges later through two more flops, while the port outputs hold their reset
+values from the first edge. Every clock must run while a reset is asserted and
 until the ports of its domain are ready again (see After release). After a
 core reset that includes ``noc_clk`` and the fabric, which must answer what
 is outstanding.

@@ -342,8 +342,8 @@ spilling ends.
 
 An entry is spillable when it is ACTIVE, holds at least one resident ray,
 is neither current nor next, has no read-back outstanding, holds fewer than
-SPILL_MAX rays in the pool, and its spilled count leaves room in its
-2048-ray region for the next burst. The worst spillable entry is the one
+SPILL_MAX rays in the pool, and its spilled count is at most 2044, which
+leaves room in its 2048-ray region for one more block. The worst spillable entry is the one
 with the lowest occupancy, with ties going to the lower index. A
 three-stage register tree finds both, so its results can be four cycles
 old. Every user checks them again when acting: the stage that makes an
@@ -378,7 +378,10 @@ treelet, and STREAMS counts every start.
 
 Read-back runs for the current stream, and for the next stream once it has
 been chosen and its fetch, if one is needed, has been issued, within the
-reserve rule of Pool and blocks.
+reserve rule of Pool and blocks. When a failed fetch drops the next stream,
+its read-back issues no further burst, ends once its outstanding bursts are
+answered, and writes its read index and count back to the spill table. The
+entry is neither spilled nor freed until then.
 
 Minimum stream length
 ~~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +484,9 @@ and a hot queue keeps its rays. An entry spilled whole under entry
 pressure is the exception. Spilling of the victim stops when its queue has
 no block left, when it reaches SPILL_MAX rays in the pool, when the pool is
 no longer low and ingress no longer starved, or when spilling is disabled
-or stopped by an error.
+or stopped by an error. It also stops once more than 2044 of the victim's
+rays are committed or in bursts not yet answered, because one more block
+could then overrun its ring.
 
 Commit points
 ~~~~~~~~~~~~~
@@ -618,9 +623,16 @@ lost, and the core retries once it rises again.
 Resets
 ------
 
-Each domain has an ``rss_reset_sync``, asserted at once and released after
-two edges. All other logic uses the synchronised reset synchronously,
-because ASAP7 scan flops have no asynchronous reset. The node response delay
+Each domain has an ``rss_reset_sync``. Its two asynchronous flops assert
+at once, release after two edges and feed the core side of the crossing
+handshake. Two plain flops behind the first of them give the clocked
+reset, which reaches the logic at the third edge after the reset input
+falls and releases one edge after the asynchronous output. All other logic
+uses the clocked reset synchronously, because ASAP7 scan flops have no
+asynchronous reset, and a reset that fell between edges would otherwise
+reach some flops of a register at one edge and the rest at the next. One
+more flop holds the handshake outputs of the domain's ports at their reset
+values from the first edge until the logic behind them is reset. The node response delay
 flops have no reset.
 
 The two halves of the core and noc boundary are never reset one without the
@@ -690,8 +702,8 @@ Resets.
 DFT
 ---
 
-Mux-D scan replaces every functional flop except the reset synchronisers
-and the first stage of every synchroniser. Eight chains are built, six on
+Mux-D scan replaces every functional flop except the asynchronous flops of
+the reset synchronisers and the first stage of every synchroniser. Eight chains are built, six on
 the core_clk tree, one on noc_clk and one on cfg_clk, so that no chain
 crosses from one tree to another and no lockup latch is needed. Chains are
 stitched by placement after global placement. ASAP7's ``SDFHx*`` flops give
@@ -980,7 +992,10 @@ synchronisers of the reset handshake. Every such path has
 ``set_false_path -hold``. The bound is one period of the faster clock, so
 that the bits of a Gray pointer or a phase code arrive within one sampling
 period of each other and a FIFO entry is stable before its pointer can be
-seen. The reset inputs are bounded the same way into their synchronisers.
+seen. The reset inputs are bounded the same way into the reset
+synchronisers and the first stage of each crossing phase's reset
+synchroniser, and the clocked resets behind them are timed on their
+clocks.
 No path runs between cfg_clk and noc_clk.
 
 Each clock root has an ``rss_clock_mux`` at the south edge that selects
