@@ -573,7 +573,7 @@ module rss_spill #(
         spill_active <= 1'b0;
       end
       spill_urgent <= pool_low;
-      full_start <= pool_low && spill_state == SPILL_IDLE && !victim_valid;
+      full_start <= pool_low && spill_state == SPILL_IDLE && (!victim_valid || !context_free_found);
     end
   end
 
