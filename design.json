@@ -96,7 +96,11 @@
    "+test=registers",
    "+test=resets",
    "+test=crossings",
-   "+test=review"
+   "+test=review",
+   "+test=ring",
+   "+test=dropped",
+   "+test=stops",
+   "+test=error_reset"
   ],
   "timescale": "1ns/1ps"
  },

@@ -340,6 +340,26 @@ module rss_tb;
     end
   end
 
+  // Liveness: a ray waits on ray_in while nothing moves on ray_out or the memory port
+  bit check_liveness = 0;
+  int unsigned liveness_limit = 20000;
+  longint liveness_mark = 0;
+  longint liveness_quiet = 0;
+
+  always @(posedge core_clk) begin
+    #(core_step + 0.02);
+    if (!check_liveness || !ray_in_valid || ray_in_ready || rays_out_total + memory_handshakes != liveness_mark) begin
+      liveness_quiet = 0;
+      liveness_mark = rays_out_total + memory_handshakes;
+    end else begin
+      liveness_quiet++;
+      if (liveness_quiet == longint'(liveness_limit)) begin
+        fail($sformatf("block hung: ray_in_ready 0 with a ray offered and no ray_out or m_axi handshake for %0d cycles, %0d rays inside",
+                       liveness_limit, rss_tb_scoreboard::inside_count));
+      end
+    end
+  end
+
   // Progress lines on request
   bit trace_progress = 0;
 
@@ -452,10 +472,6 @@ module rss_tb;
     reg_release = RELEASE_RESET;
     reg_spill_low = SPILL_LOW_RESET;
     reg_spill_max = SPILL_MAX_RESET;
-    expect_error_write = 0;
-    expect_error_read_back = 0;
-    expect_error_fetch = 0;
-    spill_stopped = 0;
   endtask
 
   task automatic cfg_reset_off();
@@ -1336,6 +1352,8 @@ module rss_tb;
     if (u_traversal.hits_seen < 200 || u_traversal.required_hits < 100 || u_traversal.requests_checked - u_traversal.hits_seen < 200) begin
       fail("node port test saw too few hits, required hits or misses");
     end
+    release_edge_phase();
+    drain(20000);
   endtask
 
   task automatic test_backpressure();
@@ -1870,6 +1888,325 @@ module rss_tb;
     expect_register(REG_ERROR);
   endtask
 
+  // Rays of a treelet in memory and not yet read back
+  function automatic longint ring_count(logic [7:0] treelet);
+    return spilled_per_treelet[treelet] - read_back_beats_per_treelet[treelet];
+  endfunction
+
+  task automatic wait_fetch_issued(logic [7:0] treelet, longint mark, int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (fetches_per_treelet[treelet] == mark && waited < limit && !stopping()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fetches_per_treelet[treelet] == mark) begin
+      fail($sformatf("no node fetch of treelet %0d within %0d cycles", treelet, limit));
+    end
+  endtask
+
+  // One stream of four rays, then a next stream whose fetch data the fabric holds back
+  task automatic held_next_stream(logic [7:0] first, logic [7:0] held);
+    longint mark;
+    source_mode = SOURCE_LIST;
+    source_offer_permille = 1000;
+    send_list(first, 4);
+    wait_list_sent(2000);
+    wait_treelets_out('{first}, 4000, "a stream of four rays leaves (Interface, Ray streams)");
+    memory_fetch_hold = 1;
+    memory_fetch_hold_treelet = held;
+    mark = fetches_per_treelet[held];
+    send_list(held, 4);
+    wait_list_sent(2000);
+    wait_fetch_issued(held, mark, 4000);
+  endtask
+
+  // While the next stream's fetch is held, 2,200 rays of one treelet arrive with the pool always low. Its spill bursts
+  // must stay inside its 2048-ray ring, spilling must go on while the next burst fits, and every ray comes back.
+  task automatic ring_phase(logic [7:0] first, logic [7:0] held, logic [7:0] grown, int unsigned offer_permille);
+    longint mark;
+    int unsigned quiet;
+    held_next_stream(first, held);
+    source_offer_permille = offer_permille;
+    send_list(grown, 2200);
+    mark = rays_in_total;
+    quiet = 0;
+    while ((treelet_list.size() > 0 || u_source.busy()) && quiet < 15000 && !stopping()) begin
+      @(posedge core_clk);
+      quiet++;
+      if (rays_in_total != mark) begin
+        mark = rays_in_total;
+        quiet = 0;
+      end
+    end
+    if (quiet >= 15000) begin
+      fail($sformatf("ray_in_ready 0 for 15000 cycles with %0d of 2200 rays of treelet %0d accepted, %0d in its ring and %0d in the pool; it must stay spillable while its next burst fits (Specification, Scheduler and prefetch)",
+                     2200 - treelet_list.size() - int'(u_source.busy()), grown, ring_count(grown),
+                     longint'(rss_tb_scoreboard::inside_per_treelet[grown]) - ring_count(grown)));
+    end
+    core_cycles(3000);
+    note($sformatf("treelet %0d: %0d rays in its ring, %0d in the pool, held fetch of treelet %0d", grown, ring_count(grown),
+                   longint'(rss_tb_scoreboard::inside_per_treelet[grown]) - ring_count(grown), held));
+    if (!stopping() && ring_count(grown) < 2040) begin
+      fail($sformatf("spilling of treelet %0d stopped with %0d rays in its ring and %0d in the pool while the pool is low; it must stay spillable while its next burst fits (Specification, Scheduler and prefetch)",
+                     grown, ring_count(grown), longint'(rss_tb_scoreboard::inside_per_treelet[grown]) - ring_count(grown)));
+    end
+    memory_fetch_hold = 0;
+    source_offer_permille = 1000;
+    drain(60000);
+  endtask
+
+  task automatic test_ring();
+    setup_bases();
+    configure(1, 0, 64, 127);
+    write_register(REG_SPILL_MAX, 1023);
+    enable_block();
+    sink_hold = 0;
+    sink_ready_permille = 1000;
+    memory_write_latency = 32;
+    ring_phase(8'd3, 8'd4, 8'd5, 250);
+    ring_phase(8'd8, 8'd9, 8'd10, 1000);
+    check_counters();
+    if (expect_rays_read_back != expect_rays_spilled) begin
+      fail($sformatf("%0d rays spilled, %0d read back; every spilled ray must come back", expect_rays_spilled, expect_rays_read_back));
+    end
+  endtask
+
+  // Read-back of a next stream whose fetch fails, while rays of it and of three other treelets keep arriving
+  task automatic dropped_fetch_trial(int unsigned trial);
+    logic [7:0] dropped;
+    longint mark;
+    dropped = 8'd30;
+    configure(1, 0, 64, 127);
+    write_register(REG_SPILL_MAX, 1023);
+    enable_block();
+    sink_hold = 0;
+    sink_ready_permille = 1000;
+    held_next_stream(8'd130, 8'd131);
+    send_list(dropped, 40);
+    wait_list_sent(2000);
+    wait_spilled(dropped, 40, 6000);
+    fetch_error_treelet = dropped;
+    fetch_errors_of_treelet = 4;
+    mark = fetches_per_treelet[dropped];
+    memory_fetch_hold = 0;
+    wait_fetch_issued(dropped, mark, 4000);
+    treelet_set.delete();
+    treelet_set = '{dropped, dropped, dropped, 8'd31, 8'd31, 8'd32, 8'd32, 8'd33, 8'd33};
+    source_mode = SOURCE_SET;
+    source_offer_permille = 250;
+    core_cycles(5000);
+    fetch_errors_of_treelet = 0;
+    drain(40000);
+    check_counters();
+    note($sformatf("trial %0d: %0d node fetches of treelet %0d, %0d of its rays read back", trial, fetches_per_treelet[dropped], dropped,
+                   read_back_beats_per_treelet[dropped]));
+  endtask
+
+  // Every fetch of treelet 200 fails while it takes most of the traffic; the block must not hang
+  task automatic failing_hot_trial(int unsigned trial, int unsigned cycles);
+    configure(8, 2, 64, 16);
+    write_register(REG_SPILL_MAX, 16);
+    enable_block();
+    treelet_set.delete();
+    for (int treelet = 0; treelet < 256; treelet++) begin
+      if (treelet >= 200 && treelet <= 203) begin
+        for (int copy = 0; copy < 567; copy++) begin
+          treelet_set.push_back(8'(treelet));
+        end
+      end else begin
+        treelet_set.push_back(8'(treelet));
+      end
+    end
+    fetch_error_treelet = 8'd200;
+    fetch_errors_of_treelet = 1000000;
+    fetch_error_beat_permille = 2;
+    sink_hold = 0;
+    sink_ready_permille = 1000;
+    source_mode = SOURCE_SET;
+    source_offer_permille = 600;
+    check_liveness = 1;
+    liveness_limit = 10000;
+    core_cycles(cycles);
+    check_liveness = 0;
+    note($sformatf("trial %0d: %0d rays in, %0d out, %0d inside, %0d fetches of treelet 200", trial, rays_in_total, rays_out_total,
+                   rss_tb_scoreboard::inside_count, fetches_per_treelet[200]));
+    fetch_errors_of_treelet = 0;
+    fetch_error_beat_permille = 0;
+    drain(60000);
+    check_counters();
+  endtask
+
+  task automatic fresh_core();
+    core_reset_on();
+    #(reset_minimum_ns());
+    core_reset_off();
+    core_cycles(100);
+  endtask
+
+  task automatic test_dropped();
+    setup_bases();
+    memory_read_latency = 64;
+    for (int trial = 0; trial < 4 && !stopping(); trial++) begin
+      fresh_core();
+      dropped_fetch_trial(trial);
+    end
+    for (int trial = 0; trial < 4 && !stopping(); trial++) begin
+      fresh_core();
+      failing_hot_trial(trial, 12000);
+    end
+  endtask
+
+  // A fetch AR of any treelet within the limit
+  task automatic expect_stream_start(longint mark, int unsigned limit, string situation);
+    int unsigned waited;
+    waited = 0;
+    while (ar_fetch_handshakes == mark && waited < limit && !stopping()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ar_fetch_handshakes == mark) begin
+      fail($sformatf("no stream started within %0d cycles %s; the largest candidate must start when no victim can be claimed (Specification, Scheduler and prefetch)",
+                     limit, situation));
+    end
+  endtask
+
+  // A current stream of eight rays held at the output, with the pool low from then on
+  task automatic held_current_stream(logic [7:0] treelet);
+    disable_block();
+    configure(1, 255, 32, 127);
+    write_register(REG_SPILL_MAX, 1023);
+    enable_block();
+    sink_hold = 1;
+    source_mode = SOURCE_LIST;
+    source_offer_permille = 1000;
+    send_list(treelet, 8);
+    wait_list_sent(2000);
+    wait_loaded(treelet, 4000);
+    core_cycles(300);
+  endtask
+
+  task automatic release_held_streams();
+    sink_hold = 0;
+    stop_source();
+    disable_block();
+    configure(1, 1, 16, 16);
+    write_register(REG_SPILL_MAX, 16);
+    enable_block();
+    drain(40000);
+    check_counters();
+  endtask
+
+  task automatic test_error_reset();
+    setup_bases();
+
+    // ERROR with all three bits set survives a cfg reset alone, and spilling stays stopped
+    configure(40, 1, 32, 48);
+    enable_block();
+    make_set(5, 30, 7, 1);
+    source_mode = SOURCE_SET;
+    source_offer_permille = 1000;
+    sink_hold = 1;
+    wait_event(EVENT_AW, 4, 8000, "four spill bursts");
+    inject_write_errors = 1;
+    wait_event(EVENT_WRITE_ERRORS, 1, 8000, "a spill write error");
+    inject_read_back_errors = 2;
+    inject_read_back_beat = -1;
+    inject_fetch_errors = 1;
+    fetch_error_beat = random_below(128);
+    sink_hold = 0;
+    sink_ready_permille = 900;
+    source_offer_permille = 500;
+    wait_event(EVENT_RAYS_LOST, 2, 40000, "two read-back error beats");
+    wait_event(EVENT_FETCH_ERRORS, 1, 40000, "a node fetch error");
+    expect_register(REG_ERROR);
+    cfg_reset_on();
+    #(reset_minimum_ns());
+    cfg_reset_off();
+    expect_register(REG_ERROR);
+    sink_hold = 1;
+    source_offer_permille = 1000;
+    core_cycles(3000);
+    write_register(REG_ERROR, 32'h1);
+    wait_event(EVENT_AW, aw_handshakes + 4, 8000, "four spill bursts after ERROR.SPILL_WRITE was cleared");
+    sink_hold = 0;
+    drain(60000);
+    check_counters();
+    expect_register(REG_ERROR);
+  endtask
+
+  task automatic test_stops();
+    longint mark;
+    setup_bases();
+
+    // ERROR.SPILL_WRITE left set: the largest candidate starts at once
+    held_current_stream(8'h40);
+    disable_block();
+    configure(1023, 255, 32, 127);
+    enable_block();
+    inject_write_errors = 1;
+    send_list(8'h41, 30);
+    wait_event(EVENT_WRITE_ERRORS, expect_write_errors + 1, 8000, "a spill write error");
+    mark = ar_fetch_handshakes;
+    for (int treelet = 20; treelet <= 24; treelet++) begin
+      send_list(8'(treelet), 16);
+    end
+    send_list(8'd7, 12);
+    expect_stream_start(mark, 1000, "of a spill write error with the pool low and ERROR.SPILL_WRITE left at 1");
+    release_held_streams();
+    write_register(REG_ERROR, 32'h1);
+
+    // SPILL_ENABLE 0: the largest candidate starts at once
+    held_current_stream(8'h42);
+    disable_block();
+    configure(1023, 255, 32, 127);
+    write_register(REG_CTRL, 32'h1);
+    mark = ar_fetch_handshakes;
+    for (int treelet = 20; treelet <= 24; treelet++) begin
+      send_list(8'(treelet), 90);
+    end
+    send_list(8'd7, 12);
+    expect_stream_start(mark, 1000, "of rays arriving with the pool low and SPILL_ENABLE 0");
+    release_held_streams();
+  endtask
+
+  // A request for the last stream's treelet exactly RELEASE and RELEASE + 1 edges after its last ray, while the next
+  // stream takes over, hits both times
+  task automatic release_edge_phase();
+    logic [7:0] leaving;
+    logic [7:0] taking;
+    node_background_permille = 0;
+    node_every_cycle = 0;
+    sink_ready_permille = 1000;
+    source_mode = SOURCE_LIST;
+    source_offer_permille = 1000;
+    u_traversal.edge_probe_requests = 0;
+    for (int release_cycles = 2; release_cycles <= 8 && !stopping(); release_cycles++) begin
+      leaving = 8'(8'h90 + 2 * release_cycles);
+      taking = leaving + 8'd1;
+      disable_block();
+      configure(4, 255, release_cycles, 16);
+      enable_block();
+      u_traversal.edge_probe = 1;
+      u_traversal.edge_probe_treelet = leaving;
+      u_traversal.edge_probe_last = -1;
+      sink_hold = 1;
+      send_list(leaving, 8);
+      send_list(taking, 8);
+      wait_list_sent(2000);
+      wait_loaded(leaving, 4000);
+      wait_loaded(taking, 4000);
+      sink_hold = 0;
+      wait_treelets_out('{leaving, taking}, 4000, "both streams leave once the output opens (Interface, Ray streams)");
+      core_cycles(release_cycles + 20);
+      u_traversal.edge_probe = 0;
+      if (u_traversal.edge_probe_requests != 2 * (release_cycles - 1)) begin
+        fail($sformatf("RELEASE %0d: %0d probe requests made, %0d expected", release_cycles, u_traversal.edge_probe_requests,
+                       2 * (release_cycles - 1)));
+      end
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1882,6 +2219,10 @@ module rss_tb;
       "resets": test_resets();
       "crossings": test_crossings();
       "review": test_review();
+      "ring": test_ring();
+      "dropped": test_dropped();
+      "stops": test_stops();
+      "error_reset": test_error_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1913,7 +2254,7 @@ module rss_tb;
     end
     seed_random(longint'(seed) * 1000003 + longint'(name_hash));
     noc_phase = real'(random_below(1000)) / 1000.0;
-    watchdog_ns = test_name == "workload" ? 160000.0 : 150000.0;
+    watchdog_ns = test_name == "workload" ? 160000.0 : test_name == "dropped" || test_name == "ring" ? 300000.0 : 150000.0;
     note($sformatf("test %s seed %0d core %0.4f ns cfg %0.4f ns noc %0.4f ns", test_name, seed, core_period, cfg_period, noc_period));
     power_up();
     run_test();

@@ -92,6 +92,7 @@ module rss_tb_axi_memory
 
   logic [255:0] memory[longint];
   bit committed[longint];
+  bit ring_held[longint];
   int unsigned writes_per_treelet[256];
 
   int unsigned read_serial = 1;
@@ -260,6 +261,11 @@ module rss_tb_axi_memory
     if (spill_stopped && $realtime - spill_stopped_time > 200.0 * noc_period) begin
       fail("spill burst issued after a write error, before the error bit was cleared");
     end
+    // A B taken here may be lost in a noc reset before the core sees it, and the burst is then written again to the
+    // same slots, so the ring check holds only while no noc reset has come since the last core reset
+    if (core_rst_n && noc_reset_count_since_core_reset == 0) begin
+      check_ring_room(awaddr, int'(awlen) + 1, treelet);
+    end
     burst.address = awaddr;
     burst.length = int'(awlen) + 1;
     burst.beats_done = 0;
@@ -301,6 +307,47 @@ module rss_tb_axi_memory
       beat = early_beats.pop_front();
       take_beat(beat);
     end
+  endfunction
+
+  // A spill burst goes to ring slots that hold no committed ray, and never while a read-back of its treelet is outstanding
+  function automatic void check_ring_room(logic [39:0] address, int unsigned beats, logic [7:0] treelet);
+    int unsigned held;
+    int unsigned reading;
+    held = 0;
+    foreach (ring_held[key]) begin
+      if (ring_treelet(40'(key)) == treelet) begin
+        held++;
+      end
+    end
+    for (int beat = 0; beat < int'(beats); beat++) begin
+      if (ring_held.exists(longint'(address + 40'(beat * 32)))) begin
+        fail($sformatf("spill burst of treelet %0d at ring index %0d (%0d beats) overwrites a committed ray not yet read back, with %0d rays committed in its 2048-ray ring (Specification, Scheduler and prefetch)",
+                       treelet, ring_index(address), beats, held));
+        break;
+      end
+    end
+    reading = 0;
+    foreach (reads[i]) begin
+      if (reads[i].id == ID_READ_BACK && reads[i].treelet == treelet && fresh(reads[i].epoch, reads[i].stale)) begin
+        reading++;
+      end
+    end
+    if (reading > 0) begin
+      fail($sformatf("spill burst of treelet %0d at ring index %0d while %0d of its read-back bursts are outstanding (Interface, Spill and read-back of one treelet)",
+                     treelet, ring_index(address), reading));
+    end
+  endfunction
+
+  function automatic int unsigned ring_index(logic [39:0] address);
+    logic [39:0] offset;
+    offset = address - core_spill_base;
+    return int'(offset[15:5]);
+  endfunction
+
+  function automatic logic [7:0] ring_treelet(logic [39:0] address);
+    logic [39:0] offset;
+    offset = address - core_spill_base;
+    return offset[23:16];
   endfunction
 
   function automatic void take_ar();
@@ -352,6 +399,10 @@ module rss_tb_axi_memory
       if (inject_fetch_errors > 0 && !burst.stale) begin
         inject_fetch_errors--;
         burst.error_beat = int'(fetch_error_beat);
+      end
+      if (fetch_errors_of_treelet > 0 && treelet == fetch_error_treelet && !burst.stale) begin
+        fetch_errors_of_treelet--;
+        burst.error_beat = int'(random_below(128));
       end
       ar_fetch_handshakes++;
       fetches_per_treelet[treelet]++;
@@ -470,7 +521,7 @@ module rss_tb_axi_memory
     foreach (reads[i]) begin
       if (!seen_id[reads[i].id]) begin
         seen_id[reads[i].id] = 1;
-        if (reads[i].ready_cycle <= noc_cycle) begin
+        if (reads[i].ready_cycle <= noc_cycle && !fetch_held(reads[i])) begin
           candidates.push_back(i);
           if (reads[i].serial == last_r_serial) begin
             previous = i;
@@ -496,6 +547,10 @@ module rss_tb_axi_memory
     return candidates[random_below(candidates.size())];
   endfunction
 
+  function automatic bit fetch_held(read_burst_t burst);
+    return memory_fetch_hold && burst.id != ID_READ_BACK && burst.treelet == memory_fetch_hold_treelet;
+  endfunction
+
   function automatic int find_read(int unsigned serial);
     foreach (reads[i]) begin
       if (reads[i].serial == serial) begin
@@ -515,7 +570,8 @@ module rss_tb_axi_memory
     end else begin
       rdata = memory_pattern(address);
     end
-    if (int'(reads[index].beat) == reads[index].error_beat) begin
+    if (int'(reads[index].beat) == reads[index].error_beat
+        || (reads[index].id != ID_READ_BACK && fetch_error_beat_permille > 0 && chance(fetch_error_beat_permille))) begin
       error_toggle = !error_toggle;
       rresp = error_toggle ? RESP_SLVERR : RESP_DECERR;
     end else begin
@@ -547,6 +603,7 @@ module rss_tb_axi_memory
       read_back_beats++;
       read_back_beats_per_treelet[reads[index].treelet]++;
       if (is_fresh) begin
+        ring_held.delete(longint'(address));
         if (!rresp[1]) begin
           expect_rays_read_back++;
         end else begin
@@ -617,6 +674,7 @@ module rss_tb_axi_memory
       spilled_per_treelet[b_burst.treelet] += longint'(b_burst.length);
       for (int beat = 0; beat < int'(b_burst.length); beat++) begin
         committed[longint'(b_burst.address + 40'(beat * 32))] = 1;
+        ring_held[longint'(b_burst.address + 40'(beat * 32))] = 1;
       end
     end
   endfunction
@@ -649,6 +707,7 @@ module rss_tb_axi_memory
     if (seen_epoch != core_epoch) begin
       seen_epoch = core_epoch;
       committed.delete();
+      ring_held.delete();
     end
 
     memory_outstanding = 0;
@@ -776,6 +835,8 @@ module rss_tb_axi_memory
     end
 
     memory_outstanding = reads.size() + writes.size() + responses.size() + early_beats.size() + (b_busy ? 1 : 0);
+    memory_handshakes += longint'(awvalid && awready) + longint'(wvalid && wready) + longint'(arvalid && arready)
+                         + longint'(rvalid && rready) + longint'(bvalid && bready);
 
     previous_awvalid = awvalid;
     previous_awready = awready;

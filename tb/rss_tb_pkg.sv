@@ -427,6 +427,16 @@ package rss_tb_pkg;
   int unsigned inject_write_errors = 0;
   int unsigned fetch_error_beat = 0;
 
+  // Node fetches of one treelet: R beats held back, or an error beat in each of its next fetches
+  bit memory_fetch_hold = 0;
+  logic [7:0] memory_fetch_hold_treelet = 0;
+  int unsigned fetch_errors_of_treelet = 0;
+  logic [7:0] fetch_error_treelet = 0;
+  int unsigned fetch_error_beat_permille = 0;
+
+  // Every handshake on the memory port, for liveness checks
+  longint memory_handshakes = 0;
+
   // Arrays start cleared, whatever the simulator fills uninitialised state with
   function automatic void clear_arrays();
     foreach (fetches_per_treelet[i]) begin

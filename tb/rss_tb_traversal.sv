@@ -58,6 +58,12 @@ module rss_tb_traversal
   longint hits_seen = 0;
   longint required_hits = 0;
 
+  // Edge probe: requests only for one treelet, RELEASE and RELEASE + 1 edges after its last ray left
+  bit edge_probe = 0;
+  logic [7:0] edge_probe_treelet = 0;
+  longint edge_probe_last = -1;
+  longint edge_probe_requests = 0;
+
   initial begin
     ray_out_ready = 0;
     node_req_valid = 0;
@@ -151,6 +157,9 @@ module rss_tb_traversal
       chain_alive[ray_out_treelet] = 1;
       last_activity[ray_out_treelet] = core_cycle;
       ray_taken(ray_out_treelet);
+      if (edge_probe && ray_out_treelet == edge_probe_treelet && rss_tb_scoreboard::inside_per_treelet[ray_out_treelet] == 0) begin
+        edge_probe_last = core_cycle;
+      end
       if (!run_open || run_treelet != ray_out_treelet) begin
         close_run();
         run_open = 1;
@@ -180,7 +189,12 @@ module rss_tb_traversal
     record.must_hit = 0;
     record.index = 6'(random_below(64));
     request_edge = edge_time + core_period;
-    if (chance(node_background_permille)) begin
+    if (edge_probe) begin
+      record.treelet = edge_probe_treelet;
+      record.valid = edge_probe_last >= 0 && (core_cycle == edge_probe_last + longint'(core_release)
+                                              || core_cycle == edge_probe_last + longint'(core_release) + 1);
+      edge_probe_requests += longint'(record.valid);
+    end else if (chance(node_background_permille)) begin
       record.valid = 1;
       record.treelet = 8'(random_below(256));
     end else if (next_active(record.treelet)) begin
