@@ -2071,8 +2071,10 @@ module rss_tb;
     end
   endtask
 
-  // A current stream of eight rays held at the output, with the pool low from then on
-  task automatic held_current_stream(logic [7:0] treelet);
+  // A current stream held at the output and a loaded next stream, so no buffer is free for the rays that follow. The
+  // core then runs with STREAM_MIN 1023, AGE_LIMIT 255 and SPILL_LOW 127, so the pool is low and only the low-pool rule
+  // can start a stream.
+  task automatic both_buffers_taken(logic [7:0] current, logic [7:0] next, logic [31:0] control);
     disable_block();
     configure(1, 255, 32, 127);
     write_register(REG_SPILL_MAX, 1023);
@@ -2080,10 +2082,16 @@ module rss_tb;
     sink_hold = 1;
     source_mode = SOURCE_LIST;
     source_offer_permille = 1000;
-    send_list(treelet, 8);
+    send_list(current, 8);
     wait_list_sent(2000);
-    wait_loaded(treelet, 4000);
-    core_cycles(300);
+    wait_loaded(current, 4000);
+    send_list(next, 4);
+    wait_list_sent(2000);
+    wait_loaded(next, 4000);
+    disable_block();
+    configure(1023, 255, 32, 127);
+    write_register(REG_CTRL, control);
+    core_cycles(100);
   endtask
 
   task automatic release_held_streams();
@@ -2139,34 +2147,32 @@ module rss_tb;
     longint mark;
     setup_bases();
 
-    // ERROR.SPILL_WRITE left set: the largest candidate starts at once
-    held_current_stream(8'h40);
-    disable_block();
-    configure(1023, 255, 32, 127);
-    enable_block();
+    // ERROR.SPILL_WRITE left set: once the output opens and a buffer frees, the largest candidate starts
+    both_buffers_taken(8'h40, 8'h41, 32'h3);
     inject_write_errors = 1;
-    send_list(8'h41, 30);
+    send_list(8'h43, 30);
     wait_event(EVENT_WRITE_ERRORS, expect_write_errors + 1, 8000, "a spill write error");
-    mark = ar_fetch_handshakes;
     for (int treelet = 20; treelet <= 24; treelet++) begin
       send_list(8'(treelet), 16);
     end
     send_list(8'd7, 12);
-    expect_stream_start(mark, 1000, "of a spill write error with the pool low and ERROR.SPILL_WRITE left at 1");
+    wait_list_sent(2000);
+    mark = ar_fetch_handshakes;
+    sink_hold = 0;
+    expect_stream_start(mark, 1000, "of the output opening with the pool low and ERROR.SPILL_WRITE left at 1");
     release_held_streams();
     write_register(REG_ERROR, 32'h1);
 
-    // SPILL_ENABLE 0: the largest candidate starts at once
-    held_current_stream(8'h42);
-    disable_block();
-    configure(1023, 255, 32, 127);
-    write_register(REG_CTRL, 32'h1);
-    mark = ar_fetch_handshakes;
+    // SPILL_ENABLE 0, the same with the pool nearly full
+    both_buffers_taken(8'h44, 8'h45, 32'h1);
     for (int treelet = 20; treelet <= 24; treelet++) begin
       send_list(8'(treelet), 90);
     end
     send_list(8'd7, 12);
-    expect_stream_start(mark, 1000, "of rays arriving with the pool low and SPILL_ENABLE 0");
+    core_cycles(1000);
+    mark = ar_fetch_handshakes;
+    sink_hold = 0;
+    expect_stream_start(mark, 1000, "of the output opening with the pool low and SPILL_ENABLE 0");
     release_held_streams();
   endtask
 
