@@ -97,10 +97,8 @@
    "+test=resets",
    "+test=crossings",
    "+test=review",
-   "+test=ring",
-   "+test=dropped",
-   "+test=stops",
-   "+test=error_reset"
+   "+test=fetches",
+   "+test=stops"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2037,21 +2037,61 @@ module rss_tb;
     check_counters();
   endtask
 
+  // Traffic, memory and error settings at their starting values, between the parts of one run
+  task automatic traffic_defaults();
+    source_mode = SOURCE_IDLE;
+    source_offer_permille = 1000;
+    sink_ready_permille = 1000;
+    sink_hold = 0;
+    node_background_permille = 0;
+    node_every_cycle = 0;
+    memory_read_latency = 64;
+    memory_write_latency = 32;
+    memory_ar_ready_permille = 1000;
+    memory_aw_ready_permille = 1000;
+    memory_w_ready_permille = 1000;
+    memory_r_valid_permille = 1000;
+    memory_b_valid_permille = 1000;
+    memory_ar_hold = 0;
+    memory_fetch_hold = 0;
+    inject_fetch_errors = 0;
+    inject_read_back_errors = 0;
+    inject_read_back_beat = -1;
+    inject_write_errors = 0;
+    fetch_errors_of_treelet = 0;
+    fetch_error_beat_permille = 0;
+  endtask
+
+  // A core reset ends with the core taking CTRL.ENABLE as it stands, and it copies the configuration only when its
+  // enable rises, so the core is disabled first and the trial's enable then takes the trial's configuration
   task automatic fresh_core();
+    logic [31:0] value;
+    disable_block();
     core_reset_on();
     #(reset_minimum_ns());
     core_reset_off();
     core_cycles(100);
+    read_register(REG_STATUS, value);
+    if (value[0] !== 1'b0) begin
+      fail("STATUS.RUNNING 1 after a core reset with CTRL.ENABLE 0 (Interface, Register map)");
+    end
   endtask
 
-  task automatic test_dropped();
+  task automatic dropped_fetch_trials();
     setup_bases();
     memory_read_latency = 64;
     for (int trial = 0; trial < 4 && !stopping(); trial++) begin
       fresh_core();
       dropped_fetch_trial(trial);
     end
-    for (int trial = 0; trial < 4 && !stopping(); trial++) begin
+  endtask
+
+  // Every ray of the 256 treelets needs a stream of its own in the drain, which takes about 55,000 cycles, so the four
+  // trials are shared out over three runs
+  task automatic failing_hot_trials(int unsigned first, int unsigned count);
+    traffic_defaults();
+    setup_bases();
+    for (int trial = int'(first); trial < int'(first + count) && !stopping(); trial++) begin
       fresh_core();
       failing_hot_trial(trial, 12000);
     end
@@ -2213,6 +2253,39 @@ module rss_tb;
     end
   endtask
 
+  // Spill rings while a next stream's fetch is held, next streams whose fetches fail, and one trial of a hot treelet
+  // whose fetches all fail
+  task automatic test_fetches();
+    test_ring();
+    if (!stopping()) begin
+      dropped_fetch_trials();
+    end
+    if (!stopping()) begin
+      failing_hot_trials(0, 1);
+    end
+  endtask
+
+  // ERROR across a cfg reset, stream starts while spilling is stopped, and one trial of a failing hot treelet
+  task automatic test_stops_and_errors();
+    test_error_reset();
+    if (!stopping()) begin
+      traffic_defaults();
+      fresh_core();
+      test_stops();
+    end
+    if (!stopping()) begin
+      failing_hot_trials(1, 1);
+    end
+  endtask
+
+  // Injected errors, then two trials of a failing hot treelet
+  task automatic test_errors_and_hot();
+    test_errors();
+    if (!stopping()) begin
+      failing_hot_trials(2, 2);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2220,15 +2293,13 @@ module rss_tb;
       "spill": test_spill();
       "node": test_node();
       "backpressure": test_backpressure();
-      "errors": test_errors();
+      "errors": test_errors_and_hot();
       "registers": test_registers();
       "resets": test_resets();
       "crossings": test_crossings();
       "review": test_review();
-      "ring": test_ring();
-      "dropped": test_dropped();
-      "stops": test_stops();
-      "error_reset": test_error_reset();
+      "fetches": test_fetches();
+      "stops": test_stops_and_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2260,7 +2331,8 @@ module rss_tb;
     end
     seed_random(longint'(seed) * 1000003 + longint'(name_hash));
     noc_phase = real'(random_below(1000)) / 1000.0;
-    watchdog_ns = test_name == "workload" ? 160000.0 : test_name == "dropped" || test_name == "ring" ? 300000.0 : 150000.0;
+    watchdog_ns = test_name == "workload" ? 160000.0 : test_name == "fetches" || test_name == "errors" ? 300000.0
+                  : test_name == "stops" ? 200000.0 : 150000.0;
     note($sformatf("test %s seed %0d core %0.4f ns cfg %0.4f ns noc %0.4f ns", test_name, seed, core_period, cfg_period, noc_period));
     power_up();
     run_test();
