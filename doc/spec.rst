@@ -732,6 +732,36 @@ removes about 4,200 flops of FIFO storage. The queue table, scheduler and
 spill engine are the largest units after the AXI4 master, and no cell is
 added to reach a size.
 
+The sustained rate of 0.8 rays a cycle each way is met at 32 entries only,
+so ``QUEUES`` must stay at 32 where that rate is needed. Larger values build
+and work, but spill-out falls behind the model there, and the pool stays
+low for longer. The bench's sustained workload gave these rates with the
+RTL of ``4139f0c`` (``tests/rate/rates.sh``, seeds from 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - QUEUES
+     - seeds
+     - rays in per 1,000 cycles
+     - rays out per 1,000 cycles
+   * - 32
+     - 12
+     - 855 to 872
+     - 812 to 829
+   * - 48
+     - 8
+     - 822 to 853
+     - 783 to 813
+   * - 64
+     - 8
+     - 806 to 837
+     - 770 to 800
+   * - 96
+     - 8
+     - 771 to 823
+     - 736 to 786
+
 The planned size is therefore about 140,000 cells at 32 entries, and the
 sign-off bar is twice that, 280,000. The synthesis runs behind the figure
 are listed below. The frozen RTL is the one of place-q32e, and the last row
