@@ -734,8 +734,9 @@ added to reach a size.
 
 The sustained rate of 0.8 rays a cycle each way is met at 32 entries only,
 so ``QUEUES`` must stay at 32 where that rate is needed. Larger values build
-and work, but spill-out falls behind the model there, and the pool stays
-low for longer. The bench's sustained workload gave these rates with the
+and work at a lower rate. At 96 entries (seed 1) the pool was below its
+low-water mark in 59% of the window, against 38% in the reference model,
+and the cause has not been found. The bench's sustained workload gave these rates with the
 RTL of ``4139f0c`` (``tests/rate/rates.sh``, seeds from 1).
 
 .. list-table::
