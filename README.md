@@ -44,14 +44,30 @@ full-1e5ad52.
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
 in its commit message the report, review finding or failing test that calls
-for it. One such change since: `443c9f6` (the request FIFOs carry no
-aligned address bits, and the scheduler's stage registers hold no index
-bits that their position fixes), for the sign-off rtl check.
+for it. Changes since:
+
+- `443c9f6`: the request FIFOs carry no aligned address bits, and the
+  scheduler's stage registers hold no index bits that their position
+  fixes, for the sign-off rtl check;
+- `ba40b9c`, `3feefe9` and `b3e13b2`: a spilling treelet stops before a
+  block that could overrun its 2,048-ray ring, a next stream dropped after
+  a failed fetch ends its read-back and is neither spilled nor freed
+  until it has, the next stream's read-back is gated by an exact free-map
+  flag, and a low pool starts the largest candidate while no victim can be
+  claimed (bench runs `fetches`, `errors` and `stops`);
+- `3596123`, `9107862` and `346939f`: a cfg reset alone keeps ERROR, a
+  node request in the release cycle keeps its buffer, and the logic of
+  each domain takes a clocked reset, so that a reset falling between edges
+  reaches every flop at one edge (bench runs `stops` and `node`, and the
+  reset structure check `signoff/check_resets.tcl`, which fails on the
+  earlier netlist with 6,082, 144 and 1,340 registers behind the core, cfg
+  and noc reset synchronisers' asynchronous outputs).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 862 | bench on `d6d4fa8` (runs/bench.rst) |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 821 | bench on `d6d4fa8` |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 855 to 872 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 812 to 829 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
+| sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
 | bench runs passing | all | 16 of 16 items, with the one-entry-free readmission phase in the spill run | full-aff6711 (sign-off bench on `443c9f6`) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control in full-1e5ad52; the one survivor, argued in runs/bench.rst, again the only one in full-b896cac | full-1e5ad52, full-b896cac |
