@@ -253,3 +253,59 @@ simulation together against 40 s allowed. ``signoff run signoff/rss.toml
 --only lock,design,bench,mutants,coverage`` on the new bench then passed all
 five groups with one survivor, mutant 28, argued above. Each new check was run
 with seed 1 only.
+
+Runs for the spill, read-back, reset and release defects
+--------------------------------------------------------
+
+Three runs were added or widened for defects seen at the ports, and one
+phase was added to ``node``. Each was run first on the RTL of ``a4eb9e9``,
+before the mends, and fails there at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - first failure on ``a4eb9e9``
+   * - ``fetches``
+     - 2,200 rays of one treelet while the next stream's fetch is held, paced
+       and at every edge: no spill burst overwrites a committed ray of its
+       2,048-ray ring, spilling goes on while a block fits, every ray comes
+       back. Four trials of a next stream whose first four fetches fail
+       while its read-back runs, and one of a hot treelet whose every fetch
+       fails. A spill burst and a read-back of one treelet never overlap,
+       and a ray never waits 10,000 cycles with nothing moving.
+     - a spill burst of treelet 5 at ring index 0 overwrites a committed ray
+   * - ``stops``
+     - ERROR kept through a cfg reset alone, and no spill burst until
+       SPILL_WRITE is cleared; a low pool with spilling stopped by an error
+       or disabled starts a stream within 1,000 cycles; one failing-fetch
+       trial
+     - a spill burst after a write error, during the cfg reset
+   * - ``errors``
+     - the earlier error checks, then two failing-fetch trials
+     - a spill burst of treelet 201 while its read-back is outstanding
+   * - ``node``
+     - for RELEASE 2 to 8, requests at exactly RELEASE and RELEASE + 1
+       edges after the leaving treelet's last ray both hit
+     - a miss at RELEASE 2
+
+On the RTL of ``4139f0c`` with the bench of ``a624b73``,
+``signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage``
+passed every group: bench 18 of 18 items, 861 in and 819 out per 1,000
+cycles, mutants 29 of 30 over all modules and 20 of 20 in control logic
+with mutant 28 again the one survivor, coverage 3 of 3. The twelve runs
+take 56 s of simulation together against 40 s that the command advises.
+
+Misses and weaknesses of these runs:
+
+- the four trials of a next stream whose fetches fail pass on the RTL
+  before the mends, so the read-back defect is shown only by the
+  failing-fetch trials of a hot treelet;
+- the next stream's read-back taking the last reserve block is not shown
+  apart from the read-back defect, since on the earlier RTL that fails
+  first;
+- the failing-fetch trials drain in 51,500 to 56,900 cycles against the
+  bench's limit of 60,000, so another seed could fail with no defect;
+- the 1,000-cycle bound in ``stops`` and the floor of 2,040 rays in the
+  ring are the bench's own choices, not limits of the specification.
