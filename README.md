@@ -132,6 +132,25 @@ rtl comparison.
 
 Open:
 
+- the RTL and constraints changed after full-aff6711 (the mends listed
+  under Targets and results), so the block is not yet laid out or signed
+  off with the current RTL; the run of `4139f0c` (runs/full-4139f0c.rst)
+  was stopped before detailed routing;
+- the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
+  64 and 96 (lowest 783, 770 and 736), so the specification limits the
+  rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
+  reference model's 38% (one seed), and the cause is not found;
+- at the first noc edge of a noc reset the RTL takes a B response and the
+  core commits its burst, as the interface counts a transfer at that edge
+  as accepted, while the bench's memory model drops such a burst; the bench
+  has not hit that case;
+- a reset falling close to an edge can make the one flop per domain that
+  holds the port outputs go metastable; it reaches no other flop;
+- with STREAM_MIN 1, AGE_LIMIT 0 and SPILL_LOW 127, a pool of many small
+  spilled queues drains at about one stream per 260 cycles, each stream
+  waiting for a node buffer to be released and refilled;
+- the bench's misses and weaknesses for the new runs are listed in
+  runs/bench.rst;
 - one mutant survives the bench, argued unreachable at the ports
   (runs/bench.rst); review row T7 (the readmission rule) is settled, as the
   specification, the reference model and the queue table model now state
@@ -184,8 +203,15 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage`, the
 flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), the
-early sign-off on the placed database, and the floorplan and scan target check
-(`signoff/check_floorplan.tcl`).
+early sign-off on the placed database, the floorplan and scan target check
+(`signoff/check_floorplan.tcl`) and the reset structure check on the
+synthesized netlist (`signoff/check_resets.tcl`, which `make signoff` also
+runs on the final database).
+
+`tests/rate/rates.sh QUEUES SEEDS [CPUS]` builds the bench at any QUEUES
+value and runs the sustained workload over seeds 1 to SEEDS, failing where
+either rate is under 800 per 1,000 cycles. It runs outside CI, and a build
+takes about 8 minutes on 3 cores.
 
 `make ci` runs the function checks beside the flow, and the early sign-off
 beside the target check once global placement is done. The CI flow builds
