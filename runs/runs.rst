@@ -180,6 +180,16 @@ only, so every figure that includes a macro path is an estimate.
      - 0 (router, 6 iterations, 59.2 min, 49.0 GB); hold ECO's whole-block reroute 0 after 52.7 min, 47.8 GB; sign-off drc and lvs pass
      - 19,950
      - :doc:`full-aff6711`
+   * - full-4139f0c
+     - clean checkout of ``4139f0c`` (the spill, read-back, reset and release mends)
+     - global route, then stopped in detailed routing: 142,822 cells synthesised, 8 clock feed buffers, 8,474 hold buffers at the tree stage; slew repair at global route found 395 violations and inserted 650 buffers
+     - +40.0 after global route and its Vt swap (estimate); -42.0 before the repair at global route
+     - 0
+     - +13.7 after global route (estimate)
+     - 0
+     - not run
+     - not read
+     - :doc:`full-4139f0c`
    * - full-b896cac
      - ``443c9f6`` (clean checkout of ``b896cac``, views of ``b463707``)
      - GDS, views and the whole sign-off command: SIGNOFF FAIL on one item, core_clk port skew 62.2 ps against 58.8 at SS (28 checks pass); own clock check fails core_clk insertion 364.8 ps and skew 84.7 ps at SS, and u_pool_bank1's offset 58.7 ps against 80; three leaves 40 to 46 um from their parents are 25 to 35 ps late
