@@ -22,6 +22,16 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
+The RTL, the constraints and one flow check have changed since the last
+layout. The spill, read-back, reset and release mends are listed below,
+and each domain's logic now takes a clocked reset, with the reset ports'
+exceptions cut back to the synchronisers. So the block is not laid out or
+signed off with the current RTL. Every layout figure in this section, and
+the views in `views/`, belong to the RTL of `443c9f6` and full-aff6711.
+A clean run of the current RTL, full-4139f0c (runs/full-4139f0c.rst),
+reached global route with no overflow, setup +40.0 ps and hold +13.7 ps
+on the router's estimate. It was then stopped in detailed routing.
+
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
 stage gives clock leaves behind a macro a feed buffer on their side; it
