@@ -625,9 +625,10 @@ Resets
 
 Each domain has an ``rss_reset_sync``. Its two asynchronous flops assert
 at once, release after two edges and feed the core side of the crossing
-handshake. Two plain flops behind the first of them give the clocked
+handshake. Two plain flops behind the second of them give the clocked
 reset, which reaches the logic at the third edge after the reset input
-falls and releases one edge after the asynchronous output. All other logic
+falls and releases two edges after the asynchronous output. The first
+stage feeds only the second, as a synchroniser must. All other logic
 uses the clocked reset synchronously, because ASAP7 scan flops have no
 asynchronous reset, and a reset that fell between edges would otherwise
 reach some flops of a register at one edge and the rest at the next. One

@@ -27,11 +27,12 @@ module rss_reset_sync (
 
   assign reset_out_n = reset_sync_stage2;
 
-  // The first stage falls at no clock edge, so synchronous-reset logic takes
-  // it only through these two plain flops. The first of them can go
-  // metastable when the reset falls near an edge, and the second resolves it.
+  // The output falls at no clock edge, so synchronous-reset logic takes it
+  // only through these two plain flops. The first of them can go metastable
+  // when the reset falls near an edge, and the second resolves it. They
+  // sample the second stage, since the first must feed nothing but it.
   always_ff @(posedge clk) begin
-    reset_clocked_sync_stage1 <= reset_sync_stage1;
+    reset_clocked_sync_stage1 <= reset_sync_stage2;
     reset_clocked_sync_stage2 <= reset_clocked_sync_stage1;
   end
 
