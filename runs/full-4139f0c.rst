@@ -54,6 +54,24 @@ feeds the exact free-map flag, so that path is the first to read when the
 run is repeated. In full-aff6711 the same stage ended at +40.3 ps after
 its Vt swap.
 
+Sign-off checks on the global-route database
+--------------------------------------------
+
+The sign-off command's structure and crossings checks were run on
+``5_1_grt.odb`` through a copy of the configuration that names it in
+place of the final database (in the clone, not committed)::
+
+    PASS  structure    7 of 7 items passed, 84 s
+    FAIL  crossings    9 of 12 items passed, 179 s
+            fail reset/core_rst_n: core_rst_n to u_core_reset_sync.reset_sync_stage1: stage 1 of 2
+            (u_core_reset_sync.reset_sync_stage1) must feed one flip-flop of its own clock and nothing
+            else, and feeds u_core_reset_sync.reset_clocked_sync_stage1, u_core_reset_sync.reset_out_n
+
+and the same for cfg_rst_n and noc_rst_n. The clocked reset took the
+synchroniser's first stage. From ``c4bbf21`` on it takes the second, so
+this run's RTL is not the one to sign off, and the next run starts from
+that commit or a later one.
+
 Not run
 -------
 

@@ -28,9 +28,11 @@ and each domain's logic now takes a clocked reset, with the reset ports'
 exceptions cut back to the synchronisers. So the block is not laid out or
 signed off with the current RTL. Every layout figure in this section, and
 the views in `views/`, belong to the RTL of `443c9f6` and full-aff6711.
-A clean run of the current RTL, full-4139f0c (runs/full-4139f0c.rst),
-reached global route with no overflow, setup +40.0 ps and hold +13.7 ps
-on the router's estimate. It was then stopped in detailed routing.
+A clean run of `4139f0c`, full-4139f0c (runs/full-4139f0c.rst), reached
+global route with no overflow, setup +40.0 ps and hold +13.7 ps on the
+router's estimate. It was then stopped in detailed routing. The sign-off
+crossings check failed its three reset items on that database, which
+`c4bbf21` mends, so the next run starts from there.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -71,7 +73,10 @@ for it. Changes since:
   reaches every flop at one edge (bench runs `stops` and `node`, and the
   reset structure check `signoff/check_resets.tcl`, which fails on the
   earlier netlist with 6,082, 144 and 1,340 registers behind the core, cfg
-  and noc reset synchronisers' asynchronous outputs).
+  and noc reset synchronisers' asynchronous outputs);
+- `c4bbf21`: the clocked reset samples the synchroniser's second stage, so
+  that its first stage feeds only the second (the sign-off crossings check
+  on full-4139f0c's global-route database).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -145,7 +150,8 @@ Open:
 - the RTL and constraints changed after full-aff6711 (the mends listed
   under Targets and results), so the block is not yet laid out or signed
   off with the current RTL; the run of `4139f0c` (runs/full-4139f0c.rst)
-  was stopped before detailed routing;
+  was stopped in detailed routing, and its RTL failed the crossings check
+  that `c4bbf21` mends;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736), so the specification limits the
   rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
