@@ -182,7 +182,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`full-aff6711`
    * - full-4139f0c
      - clean checkout of ``4139f0c`` (the spill, read-back, reset and release mends)
-     - global route, then stopped in detailed routing: 142,822 cells synthesised, 8 clock feed buffers, 8,474 hold buffers at the tree stage; slew repair at global route found 395 violations and inserted 650 buffers
+     - global route, then stopped in detailed routing: 142,822 cells synthesised, 8 clock feed buffers, 8,474 hold buffers at the tree stage; slew repair at global route found 395 violations and inserted 650 buffers; the sign-off crossings check on that database fails the three reset items (mended in ``c4bbf21``)
      - +40.0 after global route and its Vt swap (estimate); -42.0 before the repair at global route
      - 0
      - +13.7 after global route (estimate)
