@@ -70,7 +70,10 @@ place of the final database (in the clone, not committed)::
 and the same for cfg_rst_n and noc_rst_n. The clocked reset took the
 synchroniser's first stage. From ``c4bbf21`` on it takes the second, so
 this run's RTL is not the one to sign off, and the next run starts from
-that commit or a later one.
+that commit or a later one. The same crossings check on the synthesized
+netlist of ``c4bbf21`` (``1_synth.odb``, which has no scan yet, so its
+structure check fails on the scan ports alone) passed 14 of 14 items, and
+the reset structure check passed there too.
 
 Not run
 -------
