@@ -237,9 +237,11 @@ Synthesis and the floorplan are those of `make signoff`, and their
 databases come out bit-identical. `.ci/run` gives the flow the CPUs that
 the job runs on.
 
-A run of `.ci/run` from a clean clone of commit `b463563` on 12 cores of
-an otherwise idle machine took 9.6 minutes (578 s) and passed every step,
-as one of `12c7848` had (576 s).
+A run of `.ci/run` from a clean clone of commit `b940b3f`, with the
+twelve bench runs of the mended RTL and the reset structure check, took
+18.8 minutes on 12 cores of an otherwise idle machine and passed every
+step; the mutant check alone took 6.7 minutes of it. One of `b463563`, with
+the earlier ten runs, took 9.6 minutes (578 s) on the same cores.
 A run from a clean clone of commit `b896cac`, on a replaced
 machine, pinned to 3 cores while placement and the clock tree stage of a
 full run used 12 others, took 14.6 minutes (876 s) and passed every step.
