@@ -47,6 +47,13 @@
 # two groups a driver, tried in the first run of this stage, turned away
 # the third of the three late leaves from the only buffer at its channel's
 # end, 1.7 ps from its target.
+#
+# A group that stays on its parent is routed round the macro, which the
+# estimate does not see: three leaves in full-b896cac came 30 to 37 ps
+# late, and in the first try of full-2f1d47f a noc_clk leaf kept 18 ps from
+# its target came about 100 ps after its siblings once globally routed. So
+# the tolerance lies below those detours, and the bound only stops a feed
+# that moves the clock's spread by more than a few picoseconds.
 
 # Centre of an instance, in database units
 proc rss_across_centre {inst} {
@@ -251,7 +258,8 @@ proc rss_feed_across_macros {limit_um group_um candidates tolerance_ps bound_ps}
       foreach iterm [rss_across_inputs [[$one findITerm Y] getNet]] {
         if {[$iterm getInst] ni $group} {
           set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-          if {[string is double -strict $value]} {
+          # A pin without an arrival reads -INF, which would make the target
+          if {[string is double -strict $value] && abs($value) < 1e30} {
             lappend others $value
           }
         }

@@ -20,10 +20,10 @@ estimate_parasitics -placement
 # Leaves whose wire from their parent has to run more than 5 um over a
 # macro, in groups no wider than 30 um, get a buffer of their own where one
 # of the nearest 4 branch buffers that reach them round the macros brings
-# their inputs within 10 ps of their siblings' and keeps the clock's
-# earliest and latest leaf outputs within 3 ps of where they were
+# their inputs within 25 ps of their siblings' and keeps the clock's
+# earliest and latest leaf outputs within 5 ps of where they were
 # (flow/clock_tree_across.tcl)
-if {[rss_feed_across_macros 5 30 4 10 3] > 0} {
+if {[rss_feed_across_macros 5 30 4 25 5] > 0} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
