@@ -1126,12 +1126,12 @@ branch buffer of the parent's level or the one above whose L-shaped route
 to the group crosses no macro. In a channel between two macros that is a
 buffer at one of the channel's ends. Of the nearest four, the one that
 brings the group's leaf inputs closest to the mean input of the parent's
-other loads is taken, if it is within 25 ps and keeps the clock's
-earliest and latest leaf outputs within 5 ps of where they were before
-the feeds. A group left on its parent is routed round the macro, which
-costs more than that: 30 to 37 ps in full-b896cac, and about 100 ps for
-one noc_clk leaf in the first try of full-2f1d47f, whose limits of 10 and
-3 ps had turned its best feed (18 ps off) away. On
+other loads is taken, if it keeps the clock's earliest and latest leaf
+outputs within 5 ps of where they were before the feeds. A group left on
+its parent is routed round the macro, which the estimate does not see: 30
+to 37 ps late in full-b896cac, and about 100 and 110 ps late for a
+noc_clk and a core_clk leaf in the first try of full-2f1d47f, whose
+tolerance of 10 ps had turned their best feeds (18 and 56 ps off) away. On
 full-b896cac's scheduled tree (after the bypass and the SRAM clocks,
 placement parasitics) this found 19 groups of
 45 leaves and fed 8, among them the three late leaves, from a level-5

@@ -35,11 +35,10 @@
 # once, with one estimate of the placement parasitics a round: a trial a
 # group took 17 s on the full block. Of a group's candidates, the one whose
 # leaf inputs come closest to the mean input of the parent's other loads
-# is taken, at every corner loaded. A group is fed only where that is
-# within a tolerance and, with the feeds taken before it, its clock's
-# earliest and latest leaf buffer outputs stay within a bound of where
-# they were before any feed; otherwise it stays on its parent and is
-# listed. A parent left without loads is removed. Two trials on
+# is taken, at every corner loaded. A group is fed only where, with the
+# feeds taken before it, its clock's earliest and latest leaf buffer
+# outputs stay within a bound of where they were before any feed;
+# otherwise it stays on its parent and is listed. A parent left without loads is removed. Two trials on
 # full-b896cac's tree stage set these rules: without the bound, two groups
 # on one branch buffer of core_clk made its latest leaf output 16.8 ps
 # later, and groups that mixed parents put leaves from both sides of
@@ -50,10 +49,11 @@
 #
 # A group that stays on its parent is routed round the macro, which the
 # estimate does not see: three leaves in full-b896cac came 30 to 37 ps
-# late, and in the first try of full-2f1d47f a noc_clk leaf kept 18 ps from
-# its target came about 100 ps after its siblings once globally routed. So
-# the tolerance lies below those detours, and the bound only stops a feed
-# that moves the clock's spread by more than a few picoseconds.
+# late, and in the first try of full-2f1d47f a noc_clk leaf and a core_clk
+# leaf came about 100 and 110 ps late once globally routed. They had been
+# kept because their best feeds lay 18 and 56 ps from the target, beyond a
+# tolerance of 10 ps. So every group takes its best feed, and only the
+# bound, a few picoseconds on the clock's spread, keeps one on its parent.
 
 # Centre of an instance, in database units
 proc rss_across_centre {inst} {
@@ -139,6 +139,18 @@ proc rss_across_inputs {net} {
   return $loads
 }
 
+# Arrivals that are numbers: a pin without one reads -INF, which made the
+# target of eight groups -INF in the first try of full-2f1d47f
+proc rss_across_finite {values} {
+  set finite {}
+  foreach value $values {
+    if {[string is double -strict $value] && abs($value) < 1e30} {
+      lappend finite $value
+    }
+  }
+  return $finite
+}
+
 proc rss_across_mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -158,7 +170,7 @@ proc rss_across_spread {leaves_of} {
 set ::rss_feed_group_size 8
 
 # Feeds the groups; returns the number of buffers added
-proc rss_feed_across_macros {limit_um group_um candidates tolerance_ps bound_ps} {
+proc rss_feed_across_macros {limit_um group_um candidates bound_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$limit_um * $dbu}]
@@ -258,15 +270,13 @@ proc rss_feed_across_macros {limit_um group_um candidates tolerance_ps bound_ps}
       foreach iterm [rss_across_inputs [[$one findITerm Y] getNet]] {
         if {[$iterm getInst] ni $group} {
           set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-          # A pin without an arrival reads -INF, which would make the target
-          if {[string is double -strict $value] && abs($value) < 1e30} {
-            lappend others $value
-          }
+          lappend others $value
         }
       }
     }
+    set others [rss_across_finite $others]
     if {[llength $others] == 0} {
-      set others [lmap leaf [dict get $leaves_of $clock] {rss_branch_arrival [$leaf getName]/A}]
+      set others [rss_across_finite [lmap leaf [dict get $leaves_of $clock] {rss_branch_arrival [$leaf getName]/A}]]
     }
     set target [rss_across_mean $others]
     set before [lmap leaf $group {rss_branch_arrival [$leaf getName]/A}]
@@ -348,7 +358,7 @@ proc rss_feed_across_macros {limit_um group_um candidates tolerance_ps bound_ps}
     set work $updated
   }
   # The leaves go back to their parents, and then each group in turn
-  # takes its best candidate within the tolerance. The feed is kept only
+  # takes its best candidate. The feed is kept only
   # where its clock's earliest and latest leaf buffer outputs stay within
   # the bound of where they were before any feed, since a long wire on a
   # branch buffer slows all of its branch
@@ -379,11 +389,11 @@ proc rss_feed_across_macros {limit_um group_um candidates tolerance_ps bound_ps}
         $clock [join [dict get $item names]] $from [dict get $item depth] [$driver getName] \
         [expr {$distance / double($dbu)}] [join [lmap value [dict get $item before] {format %.1f $value}] /] \
         [join [lmap value $now {format %.1f $value}] /] [dict get $item target]]
-      if {$best eq "" && $cost <= $tolerance_ps} {
+      if {$best eq ""} {
         set best $trial
       }
     }
-    set verdict "no candidate within [format %.1f $tolerance_ps] ps of the target"
+    set verdict "no candidate"
     if {$best ne ""} {
       set driver [lindex $best 1]
       foreach leaf [dict get $item group] {

@@ -18,12 +18,12 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Leaves whose wire from their parent has to run more than 5 um over a
-# macro, in groups no wider than 30 um, get a buffer of their own where one
-# of the nearest 4 branch buffers that reach them round the macros brings
-# their inputs within 25 ps of their siblings' and keeps the clock's
-# earliest and latest leaf outputs within 5 ps of where they were
-# (flow/clock_tree_across.tcl)
-if {[rss_feed_across_macros 5 30 4 25 5] > 0} {
+# macro, in groups no wider than 30 um, get a buffer of their own, driven
+# by that one of the nearest 4 branch buffers that reach them round the
+# macros which brings their inputs closest to their siblings', where it
+# keeps the clock's earliest and latest leaf outputs within 5 ps of where
+# they were (flow/clock_tree_across.tcl)
+if {[rss_feed_across_macros 5 30 4 5] > 0} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
