@@ -190,6 +190,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - not read
      - :doc:`full-4139f0c`
+   * - full-2f1d47f
+     - clean checkout of ``2f1d47f`` (RTL of ``c4bbf21``)
+     - global route, then stopped: 142,822 cells synthesised, 6 clock feed buffers, 9,231 hold buffers at the tree stage; a noc_clk and a core_clk leaf buffer left on a parent across a macro routed round it, about 100 and 110 ps late; the tree stage then changed (``ce23f4a``, ``993c0bb``) and was started again
+     - +40.3 after global route and its Vt swap (estimate)
+     - 0
+     - -50.9 after global route (estimate), on scan inputs behind the late noc_clk leaf
+     - 0
+     - not run
+     - not read
+     - :doc:`full-2f1d47f`
    * - full-b896cac
      - ``443c9f6`` (clean checkout of ``b896cac``, views of ``b463707``)
      - GDS, views and the whole sign-off command: SIGNOFF FAIL on one item, core_clk port skew 62.2 ps against 58.8 at SS (28 checks pass); own clock check fails core_clk insertion 364.8 ps and skew 84.7 ps at SS, and u_pool_bank1's offset 58.7 ps against 80; three leaves 40 to 46 um from their parents are 25 to 35 ps late

@@ -1,0 +1,76 @@
+Layout run of the current RTL, first try stopped at detailed routing
+=====================================================================
+
+A clean clone of ``2f1d47f`` (RTL of ``c4bbf21``) in an empty build folder
+ran ``make final FLOW_CPUS=0-11`` from 22:00. It reached global route and
+was stopped one minute into detailed routing, because global route showed
+a clock leaf of noc_clk routed round a macro, which no later stage mends.
+The clock tree stage was changed (``ce23f4a``), the clone was pulled to
+that commit, and ``make final`` started again at 01:13. Make kept
+synthesis, floorplan and placement, whose inputs had not changed, and
+started at the clock tree stage (the second try below). Three cores of
+the machine ran other work beside the flow throughout.
+
+.. image:: full-2f1d47f.png
+   :alt: Global-route database of the first try: cell density in grey, macros in blue, pins in red
+
+First try
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - synthesis
+     - 9
+     - 142,822 cells, 29,782 um2
+   * - floorplan and placement
+     - 26
+     - timing-driven global placement at -1.29 ns on its own estimate,
+       as in full-4139f0c
+   * - clock tree stage
+     - 85.3
+     - 6 feed buffers for clock leaves behind a macro, 9,231 hold buffers;
+       setup -12.4 ps and hold +12.0 ps at the end (placement parasitics)
+   * - global route
+     - 57
+     - no overflow; slew repair at 30% under the limit found 464
+       violations and inserted 801 buffers in 420 nets; the timing
+       repair took setup to +0.1 ps and inserted 1,333 hold buffers, but
+       stopped at -51.2 ps (RSZ-0064); after the Vt swap (1,438 cells to
+       SL) setup +40.3 ps and hold -50.9 ps, on the router's parasitics
+
+The hold misses at global route lay on scan inputs of the AXI4 read path:
+-50.9 ps at ``u_axi_master.u_r_slice.output_data[134]``, -46.8 and
+-46.1 ps at two ``u_read_data_fifo.storage`` registers, all at FF. Their
+capture clock came through ``clkbuf_leaf_30`` of noc_clk, 327.5 ps at
+the register against 210.1 ps for the launching register on the
+neighbouring leaf. That leaf buffer stood at (22.8, 122.6) um, west of
+``u_node_a_lo``, and its parent ``clkbuf_4_6_0`` at (95.8, 119.3) um,
+east of it. The clock tree stage had found it across the macro, but its
+best feed came 17.9 ps from the target, and the tolerance was 10 ps, so
+it stayed on its parent. Global route took the wire round the macro's
+north edge: 87.7 ps of wire delay and 262 ps of input slew at FF. Clock
+latency at SS on the router's parasitics (``report_clock_latency``, SRAM
+clock pins included) was 253.3 to 434.1 ps for noc_clk, 277.4 to 382.9 ps
+for cfg_clk, and up to 452.5 ps for core_clk. The latest core_clk
+register hung on ``clkbuf_leaf_63``, another leaf that had stayed on its
+parent: its target read -INF, taken from a load pin without an arrival,
+so no feed could meet it. Leaves kept on a parent across a macro had come
+30 to 37 ps late in full-b896cac; here the detour cost about 100 ps.
+
+``ce23f4a`` sets the feed tolerance to 25 ps and the bound on each
+clock's leaf output spread to 5 ps, and leaves pins without an arrival out
+of the target (flow/clock_tree_across.tcl, and the specification's
+clocking section).
+
+Second try
+----------
+
+The clock tree stage of ``ce23f4a`` fed 14 groups (6 in the first try),
+among them noc_clk's ``clkbuf_leaf_30`` from ``clkbuf_4_5_0`` at 17.9 ps
+from its target. core_clk's leaf buffer outputs went from 319.5 to 392.3 ps
+before the feeds to 315.6 to 377.4 ps after them (320.7 to 392.3 ps in the
+first try), and noc_clk's from 285.2 to 347.5 ps to 281.8 to 347.5 ps.

@@ -22,17 +22,19 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The RTL, the constraints and one flow check have changed since the last
-layout. The spill, read-back, reset and release mends are listed below,
-and each domain's logic now takes a clocked reset, with the reset ports'
-exceptions cut back to the synchronisers. So the block is not laid out or
-signed off with the current RTL. Every layout figure in this section, and
-the views in `views/`, belong to the RTL of `443c9f6` and full-aff6711.
-A clean run of `4139f0c`, full-4139f0c (runs/full-4139f0c.rst), reached
-global route with no overflow, setup +40.0 ps and hold +13.7 ps on the
-router's estimate. It was then stopped in detailed routing. The sign-off
-crossings check failed its three reset items on that database, which
-`c4bbf21` mends, so the next run starts from there.
+The block is not laid out or signed off with the current RTL. The spill,
+read-back, reset and release mends listed below changed the RTL and the
+constraints after the last layout, so every layout figure in this
+section, and the views in `views/`, belong to the RTL of `443c9f6` and
+full-aff6711. Two runs of the mended RTL were stopped before detailed
+routing was done. full-4139f0c (runs/full-4139f0c.rst) failed the sign-off
+crossings check on its reset synchronisers, which `c4bbf21` mends.
+full-2f1d47f (runs/full-2f1d47f.rst) reached global route with no
+overflow and setup +40.3 ps, but a noc_clk and a core_clk leaf buffer
+left on a parent across a macro were routed round it, about 100 and 110
+ps late, with a hold miss of -50.9 ps that repair could not mend. The
+clock tree stage now feeds every such leaf group from its best branch
+buffer (`993c0bb`), and that run was restarted at the clock tree stage.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -149,9 +151,14 @@ Open:
 
 - the RTL and constraints changed after full-aff6711 (the mends listed
   under Targets and results), so the block is not yet laid out or signed
-  off with the current RTL; the run of `4139f0c` (runs/full-4139f0c.rst)
-  was stopped in detailed routing, and its RTL failed the crossings check
-  that `c4bbf21` mends;
+  off with the current RTL; full-4139f0c and full-2f1d47f were stopped
+  before detailed routing was done (runs/full-4139f0c.rst,
+  runs/full-2f1d47f.rst);
+- the clock tree stage's rule for leaves across a macro (`993c0bb`: each
+  group takes its best feed within a 5 ps bound on the clock's leaf
+  output spread) has not yet been seen through global route, and how far
+  the leaves that still stay on a parent are detoured by the router is
+  not measured; the tree stage's estimate cannot see such a detour;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736), so the specification limits the
   rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
@@ -238,27 +245,14 @@ databases come out bit-identical. `.ci/run` gives the flow the CPUs that
 the job runs on.
 
 A run of `.ci/run` from a clean clone of commit `b940b3f`, with the
-twelve bench runs of the mended RTL and the reset structure check, took
-18.8 minutes on 12 cores of an otherwise idle machine and passed every
-step; the mutant check alone took 6.7 minutes of it. One of `b463563`, with
-the earlier ten runs, took 9.6 minutes (578 s) on the same cores.
-A run from a clean clone of commit `b896cac`, on a replaced
-machine, pinned to 3 cores while placement and the clock tree stage of a
-full run used 12 others, took 14.6 minutes (876 s) and passed every step.
-One from a clean clone of commit `986150a`, pinned to 3
-cores while synthesis and placement of a full run used 12 others, took
-14.2 minutes (850 s) and passed every step; one of `9762788` on the same
-3 cores, beside a detailed route that used swap, took 24.8 minutes
-(1,486 s) and passed. A run from a clean clone of
-`1e5ad52`, pinned to 3 cores while a detailed route ran on the others,
-took 13.3 minutes (795 s) and passed every step. A run from a clean clone of `fd275a2` on 3 cores,
-beside a hold ECO whose detailed route was using swap, took 23.4 minutes
-(1,402 s) and passed; the difference is the load on the machine. A run
-from a clean clone of `7769265` on 3 cores, beside a clock tree stage on
-the other cores, took 24.1 minutes (1,446 s) and passed. The step times below come from an earlier
-clean-clone run on 4 cores, of commit `1695df9` with the same changes to
-CI, which took 12.5 minutes; the same checks one after another took 28.0
-minutes on those cores.
+twelve bench runs and the reset structure check, took 18.8 minutes on 12
+cores of an otherwise idle machine and passed every step; the mutant check
+alone took 6.7 minutes of it. Pinned to 3 cores beside a detailed route
+that used swap, a clean-clone run of `9762788` took 24.8 minutes and
+passed, so a loaded machine stays well inside CI's 180 minutes. The step
+times below come from a clean-clone run of `1695df9` on 4 cores, with the
+earlier ten bench runs, which took 12.5 minutes; the same checks one after
+another took 28.0 minutes on those cores.
 
 | Step (minutes) | One after another | `make ci` |
 |---|---|---|
