@@ -1127,7 +1127,9 @@ to the group crosses no macro. In a channel between two macros that is a
 buffer at one of the channel's ends. Of the nearest four, the one that
 brings the group's leaf inputs closest to the mean input of the parent's
 other loads is taken, if it keeps the clock's earliest and latest leaf
-outputs within 5 ps of where they were before the feeds. A group left on
+outputs within 5 ps of where they were before the feeds. The groups are
+taken in the order of their best feed's distance from the target, so that
+far ones do not use up the bound before near ones. A group left on
 its parent is routed round the macro, which the estimate does not see: 30
 to 37 ps late in full-b896cac, and about 100 and 110 ps late for a
 noc_clk and a core_clk leaf in the first try of full-2f1d47f, whose

@@ -361,7 +361,17 @@ proc rss_feed_across_macros {limit_um group_um candidates bound_ps} {
   # takes its best candidate. The feed is kept only
   # where its clock's earliest and latest leaf buffer outputs stay within
   # the bound of where they were before any feed, since a long wire on a
-  # branch buffer slows all of its branch
+  # branch buffer slows all of its branch. The groups whose best feed
+  # lies nearest its target go first: in the third try of full-2f1d47f,
+  # taken in the order found, groups 41 to 77 ps off used up the bound and
+  # turned away one 3.2 ps off
+  set ranked {}
+  foreach item $work {
+    set costs [lmap trial [dict get $item tried] {lindex $trial 0}]
+    set best [expr {[llength $costs] ? [tcl::mathfunc::min {*}$costs] : 1e9}]
+    lappend ranked [list $best $item]
+  }
+  set work [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
   foreach item $work {
     set feed [dict get $item feed]
     if {[[$feed findITerm A] getNet] ne "NULL"} {
