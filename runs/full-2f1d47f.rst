@@ -4,12 +4,13 @@ Layout run of the current RTL, first try stopped at detailed routing
 A clean clone of ``2f1d47f`` (RTL of ``c4bbf21``) in an empty build folder
 ran ``make final FLOW_CPUS=0-11`` from 22:00. It reached global route and
 was stopped one minute into detailed routing, because global route showed
-a clock leaf of noc_clk routed round a macro, which no later stage mends.
-The clock tree stage was changed (``ce23f4a``), the clone was pulled to
-that commit, and ``make final`` started again at 01:13. Make kept
-synthesis, floorplan and placement, whose inputs had not changed, and
-started at the clock tree stage (the second try below). Three cores of
-the machine ran other work beside the flow throughout.
+a noc_clk leaf and a core_clk leaf routed round a macro, which no later
+stage mends. The clock tree stage was changed three times after that
+(``ce23f4a``, ``993c0bb``, ``e9f9c7f``). Make kept synthesis, floorplan
+and placement, whose inputs had not changed, and each later try started
+at the clock tree stage. Three cores of the machine ran other work beside
+the flow throughout. No try reached detailed routing, so there are no
+routed figures, GDS, views or sign-off for this RTL.
 
 .. image:: full-2f1d47f.png
    :alt: Global-route database of the first try: cell density in grey, macros in blue, pins in red
@@ -69,8 +70,30 @@ clocking section).
 Second try
 ----------
 
-The clock tree stage of ``ce23f4a`` fed 14 groups (6 in the first try),
-among them noc_clk's ``clkbuf_leaf_30`` from ``clkbuf_4_5_0`` at 17.9 ps
-from its target. core_clk's leaf buffer outputs went from 319.5 to 392.3 ps
-before the feeds to 315.6 to 377.4 ps after them (320.7 to 392.3 ps in the
-first try), and noc_clk's from 285.2 to 347.5 ps to 281.8 to 347.5 ps.
+``ce23f4a`` set the feed tolerance to 25 ps and the bound on each clock's
+leaf output spread to 5 ps, and left pins without an arrival out of the
+target. Its clock tree stage, started at 01:13, fed 14 groups, among them
+noc_clk's ``clkbuf_leaf_30`` from ``clkbuf_4_5_0`` 17.9 ps from its
+target. core_clk's leaf buffer outputs went from 319.5 to 392.3 ps before
+the feeds to 315.6 to 377.4 ps after them on the stage's estimate. But
+``clkbuf_leaf_37`` and ``clkbuf_leaf_63`` still stayed on their parents:
+their parents drive no other leaf with an arrival, the fallback target
+over all leaves still took -INF, and their best feeds lay about 56 ps off.
+The try was stopped in the stage at 02:31.
+
+Third try
+---------
+
+``993c0bb`` drops the tolerance, so that every group takes its best feed
+unless the 5 ps bound stops it, and filters the fallback target too. Its
+clock tree stage started at 02:31 and fed 23 groups (of 29 groups of 83
+leaves across a macro), among them ``clkbuf_leaf_37`` and
+``clkbuf_leaf_63``, 50.1 and 60.8 ps from their targets. core_clk's leaf
+buffer outputs went from 319.5 to 392.3 ps to 315.6 to 395.6 ps, and
+noc_clk's from 285.2 to 347.5 ps to 281.8 to 347.5 ps, on the stage's
+estimate. The groups were taken in the order found, so feeds 41 to 77 ps
+off came first and used up the bound on core_clk's latest leaf output.
+The group of ``clkbuf_leaf_71``, 72 and 87, whose best feed lay 3.2 ps
+from its target, would then have taken it to 403.1 ps and stayed on its
+parent across the macro (it was fed in the first two tries). ``e9f9c7f``
+takes the groups nearest-first; it has not been run.

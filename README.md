@@ -34,7 +34,8 @@ overflow and setup +40.3 ps, but a noc_clk and a core_clk leaf buffer
 left on a parent across a macro were routed round it, about 100 and 110
 ps late, with a hold miss of -50.9 ps that repair could not mend. The
 clock tree stage now feeds every such leaf group from its best branch
-buffer (`993c0bb`), and that run was restarted at the clock tree stage.
+buffer, nearest-first (`993c0bb`, `e9f9c7f`), and the next run starts at
+that stage.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -154,11 +155,12 @@ Open:
   off with the current RTL; full-4139f0c and full-2f1d47f were stopped
   before detailed routing was done (runs/full-4139f0c.rst,
   runs/full-2f1d47f.rst);
-- the clock tree stage's rule for leaves across a macro (`993c0bb`: each
-  group takes its best feed within a 5 ps bound on the clock's leaf
-  output spread) has not yet been seen through global route, and how far
-  the leaves that still stay on a parent are detoured by the router is
-  not measured; the tree stage's estimate cannot see such a detour;
+- the clock tree stage's rule for leaves across a macro (`993c0bb` and
+  `e9f9c7f`: each group takes its best feed, nearest-first, within a 5 ps
+  bound on the clock's leaf output spread) has not been seen through
+  global route, and `e9f9c7f` has not been run at all; how far the leaves
+  that still stay on a parent are detoured by the router is not measured,
+  since the tree stage's estimate cannot see such a detour;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736), so the specification limits the
   rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
