@@ -62,11 +62,6 @@ parent: its target read -INF, taken from a load pin without an arrival,
 so no feed could meet it. Leaves kept on a parent across a macro had come
 30 to 37 ps late in full-b896cac; here the detour cost about 100 ps.
 
-``ce23f4a`` sets the feed tolerance to 25 ps and the bound on each
-clock's leaf output spread to 5 ps, and leaves pins without an arrival out
-of the target (flow/clock_tree_across.tcl, and the specification's
-clocking section).
-
 Second try
 ----------
 

@@ -192,7 +192,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`full-4139f0c`
    * - full-2f1d47f
      - clean checkout of ``2f1d47f`` (RTL of ``c4bbf21``)
-     - global route, then stopped: 142,822 cells synthesised, 6 clock feed buffers, 9,231 hold buffers at the tree stage; a noc_clk and a core_clk leaf buffer left on a parent across a macro routed round it, about 100 and 110 ps late; the tree stage then changed (``ce23f4a``, ``993c0bb``) and was started again
+     - global route, then stopped: 142,822 cells synthesised, 6 clock feed buffers, 9,231 hold buffers at the tree stage; a noc_clk and a core_clk leaf buffer left on a parent across a macro routed round it, about 100 and 110 ps late; the tree stage then changed (``ce23f4a``, ``993c0bb``, ``e9f9c7f``); two more tries of that stage were stopped, and none reached detailed routing
      - +40.3 after global route and its Vt swap (estimate)
      - 0
      - -50.9 after global route (estimate), on scan inputs behind the late noc_clk leaf
