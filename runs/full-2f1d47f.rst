@@ -58,7 +58,7 @@ latency at SS on the router's parasitics (``report_clock_latency``, SRAM
 clock pins included) was 253.3 to 434.1 ps for noc_clk, 277.4 to 382.9 ps
 for cfg_clk, and up to 452.5 ps for core_clk. The latest core_clk
 register hung on ``clkbuf_leaf_63``, another leaf that had stayed on its
-parent: its target read -INF, taken from a load pin without an arrival,
+parent: its target read -INF, since a pin without an arrival entered it,
 so no feed could meet it. Leaves kept on a parent across a macro had come
 30 to 37 ps late in full-b896cac; here the detour cost about 100 ps.
 
