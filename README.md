@@ -249,9 +249,10 @@ the job runs on.
 A run of `.ci/run` from a clean clone of commit `b940b3f`, with the
 twelve bench runs and the reset structure check, took 18.8 minutes on 12
 cores of an otherwise idle machine and passed every step; the mutant check
-alone took 6.7 minutes of it. Pinned to 3 cores beside a detailed route
-that used swap, a clean-clone run of `9762788` took 24.8 minutes and
-passed, so a loaded machine stays well inside CI's 180 minutes. The step
+alone took 6.7 minutes of it. Pinned to 3 cores beside a clock tree
+stage on the other cores, a clean-clone run of `1574a3f` took 34 minutes
+and passed every step (the mutant check 26 minutes of it), so a loaded
+machine stays well inside CI's 180 minutes. The step
 times below come from a clean-clone run of `1695df9` on 4 cores, with the
 earlier ten bench runs, which took 12.5 minutes; the same checks one after
 another took 28.0 minutes on those cores.
