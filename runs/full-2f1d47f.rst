@@ -91,4 +91,7 @@ off came first and used up the bound on core_clk's latest leaf output.
 The group of ``clkbuf_leaf_71``, 72 and 87, whose best feed lay 3.2 ps
 from its target, would then have taken it to 403.1 ps and stayed on its
 parent across the macro (it was fed in the first two tries). ``e9f9c7f``
-takes the groups nearest-first; it has not been run.
+takes the groups nearest-first; it has not been run. The third try was
+stopped at 03:50 in the stage's hold repair. Before its repairs it read
+setup -72.4 ps and hold -73.1 ps on placement parasitics, against -75.8
+and -66.0 ps at the same point of the first try.
