@@ -62,6 +62,28 @@ parent: its target read -INF, since a pin without an arrival entered it,
 so no feed could meet it. Leaves kept on a parent across a macro had come
 30 to 37 ps late in full-b896cac; here the detour cost about 100 ps.
 
+The flow's log of global route, after the repair and the Vt swap::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1333 hold buffers.
+    global route: 1438 cells swapped to SL
+    worst slack max 40.34
+    worst slack min -50.89
+
+The worst hold path's capture clock at FF, on the router's parasitics
+(``report_checks -path_delay min -format full_clock_expanded``)::
+
+     9   62.0   14.6   20.9  211.7 ^ clkbuf_4_6_0_u_noc_clock_mux_root_net/Y (BUFx12_ASAP7_75t_SL)
+                262.0   87.7  299.4 ^ clkbuf_leaf_30_u_noc_clock_mux_root_net/A (BUFx12_ASAP7_75t_SL)
+     8    6.4   23.6   27.8  327.2 ^ clkbuf_leaf_30_u_noc_clock_mux_root_net/Y (BUFx12_ASAP7_75t_SL)
+                             -50.9   slack (VIOLATED)
+
+The clock tree stage's own summary of its feeds in the first try::
+
+    clock feeds of core_clk: leaf buffer outputs 319.5 to 392.3 ps before, 320.7 to 392.3 ps after
+    clock feeds of noc_clk: leaf buffer outputs 285.2 to 347.5 ps before, 285.2 to 347.5 ps after
+    clock feeds: 6 buffers added
+
 Second try
 ----------
 
