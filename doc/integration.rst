@@ -91,7 +91,7 @@ gives that time in cycles of the reset's own clock.
    * - ``cfg_rst_n``
      - cfg_clk
      - 37.7 ns (16 ``cfg_clk`` cycles)
-     - The AXI4-Lite ready signals are 1 within four ``cfg_clk`` edges.
+     - The AXI4-Lite ready signals are 1 within six ``cfg_clk`` edges.
    * - ``noc_rst_n``
      - noc_clk
      - 37.7 ns (37 ``noc_clk`` cycles)

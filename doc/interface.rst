@@ -977,7 +977,7 @@ A port whose domain was reset stays not ready until its domain has released
 its synchroniser and the handshake with the other domain is complete.
 
 - After ``cfg_rst_n`` rises, ``s_axil_awready``, ``s_axil_wready`` and
-  ``s_axil_arready`` are 1 within four cfg_clk edges.
+  ``s_axil_arready`` are 1 within six cfg_clk edges.
 - After ``noc_rst_n`` rises, the crossing is up again within 32 core
   cycles, and the AXI4 master then issues the retries.
 - After ``core_rst_n`` rises, the crossing comes back only once the noc

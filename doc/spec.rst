@@ -738,7 +738,9 @@ so ``QUEUES`` must stay at 32 where that rate is needed. Larger values build
 and work at a lower rate. At 96 entries (seed 1) the pool was below its
 low-water mark in 59% of the window, against 38% in the reference model,
 and the cause has not been found. The bench's sustained workload gave these rates with the
-RTL of ``4139f0c`` (``tests/rate/rates.sh``, seeds from 1).
+RTL of ``4139f0c`` (``tests/rate/rates.sh``, seeds from 1). They are the
+spread of these seeds, not a bound: other random draws of the same workload
+fall lower, and 764 in and 732 out were seen at 96.
 
 .. list-table::
    :header-rows: 1

@@ -103,7 +103,8 @@ module rss_tb_axil_master
       edges_since_reset++;
     end
 
-    // Ready: 1 when idle, 0 from a handshake until its response is taken; within four edges of a cfg reset
+    // Ready: 1 when idle, 0 from a handshake until its response is taken; after a cfg reset, loaded by the fifth edge and
+    // so sampled 1 within six edges
     if (!reset_at_edge && edges_since_reset > 4 && cfg_cycle > 4) begin
       if (awready !== !slave_aw_busy || wready !== !slave_w_busy || arready !== !slave_ar_busy) begin
         fail($sformatf("s_axil ready awready %0d wready %0d arready %0d, expected %0d %0d %0d (Interface, AXI4-Lite slave)", awready,

@@ -85,7 +85,7 @@ for it. Changes since:
 |---|---|---|---|
 | sustained workload, rays in | at least 800 per 1,000 cycles | 855 to 872 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
 | sustained workload, rays out | at least 800 per 1,000 cycles | 812 to 829 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
-| sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c` |
+| sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8; other draws fall lower, 764 in and 732 out seen at 96); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
 | bench runs passing | all | 18 of 18 items in 12 runs, with the runs for the spill, read-back, reset and release defects (runs/bench.rst) | sign-off function checks on `4139f0c` with the bench of `a624b73` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control; the one survivor, mutant 28, argued in runs/bench.rst | sign-off function checks on `4139f0c` with the bench of `a624b73` |
@@ -162,7 +162,8 @@ Open:
   that still stay on a parent are detoured by the router is not measured,
   since the tree stage's estimate cannot see such a detour;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
-  64 and 96 (lowest 783, 770 and 736), so the specification limits the
+  64 and 96 (lowest 783, 770 and 736 over seeds 1 to 8, and 732 with
+  another draw at 96), so the specification limits the
   rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
   reference model's 38% (one seed), and the cause is not found;
 - at the first noc edge of a noc reset the RTL takes a B response and the
