@@ -348,17 +348,27 @@ with the lowest occupancy, with ties going to the lower index. A
 three-stage register tree finds both, so its results can be four cycles
 old. Every user checks them again when acting: the stage that makes an
 entry next checks that it is still ACTIVE in that cycle, as the spill claim
-does.
+does, and the queue table neither frees nor evicts an entry in the cycle in
+which the choice makes it next. Eviction waits while a choice is pending
+(no next stream, a buffer free and an entry named), so that it cannot take
+the entries that the ranking names one after another.
 
 When a buffer is free and there is no next stream, the best entry becomes
 next. If its nodes are still loaded in the idle buffer, no fetch is made.
 Otherwise a fetch request (buffer and address) is written into the node fetch
-FIFO. From the edge at which a count change makes an entry the best to the
-edge at which its fetch request is written into the FIFO, at most eight core
-cycles pass: three for ranking, one for the choice and two for the address
-and the FIFO write, with two to spare. The bound holds when a buffer is free,
-the core is enabled and the crossing is up (``link_up`` is 1), and an RTL
-assertion checks it. The fetch FIFO has two entries of its own, and the
+FIFO. An entry that the ranking names may have been claimed, evicted or
+freed since its result was sampled; the choice then rejects it and takes a
+later result. The bound therefore runs from the edge at which the entry
+that is best becomes the best, whether by a change of its own count or age
+or by a change of another entry (a count, a claim, an eviction or a free),
+or from the edge from which a choice can be made, if that is later: a
+buffer free, no next stream, the core enabled and the crossing up
+(``link_up`` is 1). From there to the edge at which its fetch request is
+written into the FIFO, at most eight core cycles pass: four for the score
+register and the three tree stages, one for the choice and two for the
+address and the FIFO write, with one to spare. An RTL assertion checks it:
+it ranks the entries as the scheduler does on each cycle's values and
+counts from the edge at which that best last changed. The fetch FIFO has two entries of its own, and the
 noc side serves it first on AR, so read-back never delays a fetch.
 
 A fetch, once issued, is never retargeted, and its treelet stays the next

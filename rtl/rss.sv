@@ -348,6 +348,7 @@ module rss #(
   logic entry_pressure;
   logic new_block_bank;
   logic next_choose_valid;
+  logic choice_pending;
   logic [INDEX_WIDTH-1:0] next_choose_entry;
   logic [255:0] spilled_map;
   logic map_clear_valid;
@@ -824,6 +825,9 @@ module rss #(
     .current_entry            (current_entry),
     .next_valid               (next_valid),
     .next_entry               (next_entry),
+    .next_choose_valid        (next_choose_valid),
+    .next_choose_entry        (next_choose_entry),
+    .choice_pending           (choice_pending),
     .age_clear_valid          (age_clear_valid),
     .age_clear_entry          (age_clear_entry),
     .readback_busy            (readback_busy),
@@ -1089,6 +1093,7 @@ module rss #(
     .release_cycles      (core_release_cycles),
     .stream_min          (core_stream_min),
     .age_limit           (core_age_limit),
+    .full_start          (full_start),
     .best_valid          (best_valid),
     .best_entry          (best_entry),
     .best_treelet        (best_treelet),
@@ -1109,6 +1114,7 @@ module rss #(
     .next_fetch_issued   (next_fetch_issued),
     .next_choose_valid   (next_choose_valid),
     .next_choose_entry   (next_choose_entry),
+    .choice_pending      (choice_pending),
     .stream_start        (stream_start),
     .idle_loaded_valid   (idle_loaded_valid),
     .idle_loaded_treelet (idle_loaded_treelet),

@@ -23,6 +23,9 @@ module rss_prefetch #(
   input  logic [9:0] stream_min,
   input  logic [7:0] age_limit,
 
+  // low-pool start, for the check of the eight-cycle bound
+  input  logic full_start,
+
   // scheduler
   input  logic best_valid,
   input  logic [INDEX_WIDTH-1:0] best_entry,
@@ -50,6 +53,7 @@ module rss_prefetch #(
   output logic next_fetch_issued,
   output logic next_choose_valid,
   output logic [INDEX_WIDTH-1:0] next_choose_entry,
+  output logic choice_pending,
   output logic stream_start,
   output logic idle_loaded_valid,
   output logic [7:0] idle_loaded_treelet,
@@ -163,6 +167,8 @@ module rss_prefetch #(
   assign choose_loaded = buffer_match != 2'b00;
   assign next_choose_valid = choose_valid;
   assign next_choose_entry = best_entry;
+  // a choice waits on the ranking: no next stream, a buffer free and a name
+  assign choice_pending = run_enable && !next_valid && best_valid && buffer_free != 2'b00;
   assign choose_buffer = choose_loaded ? !buffer_match[0] : !buffer_free[0];
 
   // end of a fill
@@ -292,44 +298,101 @@ module rss_prefetch #(
   assign fetch_done = fill_end && !fill_bad;
   assign fetch_failed = fill_end && fill_bad;
 
-  // eight-cycle bound from a count change to the fetch FIFO write
+  // Eight-cycle bound to the fetch FIFO write. The ranking's results can be
+  // four cycles old, so the bound runs from the edge at which the entry that
+  // is best now became the best: by a change of its own count or age, or by
+  // a change of another entry (a count, a claim, an eviction or a free) that
+  // leaves it the best. The check ranks the entries as the scheduler does, on
+  // this cycle's values, and restarts its count whenever that best changes
+  // while no next stream is set and a choice can be made (a buffer free, the
+  // core enabled and the crossing up). Once the next stream is set, the count
+  // runs on until its fetch request is written. Simulation only.
+  logic model_best_valid;
+  logic [INDEX_WIDTH-1:0] model_best_entry;
+  logic [7:0] model_best_treelet;
+  logic [17:0] model_best_key;
+  logic model_choice_open;
+  logic model_fetch_open;
+  logic model_fetch_written;
+  logic model_restart;
   logic [3:0] fetch_wait;
-  logic eligible_exists;
+  logic [3:0] fetch_wait_now;
+  logic model_choice_open_q;
+  logic [INDEX_WIDTH-1:0] model_best_entry_q;
+  logic [7:0] model_best_treelet_q;
 
   always_comb begin
-    eligible_exists = 1'b0;
+    model_best_valid = 1'b0;
+    model_best_entry = '0;
+    model_best_treelet = '0;
+    model_best_key = '0;
     for (int entry = 0; entry < QUEUES; entry++) begin
       logic [12:0] total;
+      logic [9:0] occupancy;
+      logic eligible;
       total = 13'(entry_resident[entry]) + 13'(entry_spilled[entry]);
-      if (entry_state[entry] == 2'd1
-          && !(current_valid && current_entry == INDEX_WIDTH'(entry))
-          && total != 13'd0
-          && (total >= 13'(stream_min) || entry_age[entry] >= age_limit)) begin
-        eligible_exists = 1'b1;
+      occupancy = (total > 13'd1023) ? 10'd1023 : total[9:0];
+      eligible = entry_state[entry] == 2'd1
+                 && !(current_valid && current_entry == INDEX_WIDTH'(entry))
+                 && !(next_valid && next_entry == INDEX_WIDTH'(entry))
+                 && occupancy != 10'd0
+                 && (occupancy >= stream_min
+                     || entry_age[entry] >= age_limit
+                     || full_start
+                     || (idle_loaded_valid && idle_loaded_treelet == entry_treelet[entry]));
+      // ties go to the lower index
+      if (eligible && (!model_best_valid || {occupancy, entry_age[entry]} > model_best_key)) begin
+        model_best_valid = 1'b1;
+        model_best_entry = INDEX_WIDTH'(entry);
+        model_best_treelet = entry_treelet[entry];
+        model_best_key = {occupancy, entry_age[entry]};
+      end
+    end
+  end
+
+  assign model_choice_open = run_enable && link_up && !next_valid && buffer_free != 2'b00 && model_best_valid;
+  assign model_fetch_written = fetch_req_valid && fetch_req_ready && fetch_req_buffer == next_buffer;
+  assign model_fetch_open = run_enable && link_up && next_valid
+                            && (fetch_pending[next_buffer] || (fetch_req_valid && fetch_req_buffer == next_buffer));
+  assign model_restart = model_choice_open
+                         && !(model_choice_open_q && model_best_entry == model_best_entry_q
+                              && model_best_treelet == model_best_treelet_q);
+  // cycles since the bound's edge, this one included
+  assign fetch_wait_now = model_restart ? 4'd1 : (fetch_wait == 4'hf ? 4'hf : fetch_wait + 4'd1);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fetch_wait <= '0;
+      model_choice_open_q <= 1'b0;
+      model_best_entry_q <= '0;
+      model_best_treelet_q <= '0;
+    end else begin
+      model_choice_open_q <= model_choice_open;
+      model_best_entry_q <= model_best_entry;
+      model_best_treelet_q <= model_best_treelet;
+      if ((model_choice_open || model_fetch_open) && !model_fetch_written) begin
+        fetch_wait <= fetch_wait_now;
+      end else begin
+        fetch_wait <= '0;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      fetch_wait <= '0;
-    end else if (run_enable && link_up && !(fetch_req_valid && fetch_req_ready)
-                 && ((!next_valid && buffer_free != 2'b00 && eligible_exists)
-                     || (next_valid && (fetch_pending[next_buffer]
-                                        || (fetch_req_valid && fetch_req_buffer == next_buffer))))) begin
-      fetch_wait <= fetch_wait + 4'd1;
-    end else begin
-      fetch_wait <= '0;
-    end
-  end
-
-  always_ff @(posedge clock) begin
     if (!reset) begin
-      assert (fetch_wait <= 4'd8)
-        else $error("node fetch not requested within eight cycles of a count change");
+      if (model_choice_open || model_fetch_open) begin
+        assert (fetch_wait_now <= 4'd8)
+          else $error("node fetch request not written within eight cycles of its entry becoming the best");
+      end
       if (next_valid) begin
         assert (buffer_state[next_buffer] != BUFFER_FREE)
           else $error("next stream without a buffer");
+        assert (entry_state[next_entry] != 2'd0 && entry_treelet[next_entry] == next_treelet)
+          else $error("next stream's entry freed or holding another treelet");
+      end
+      if (current_valid) begin
+        assert (entry_state[current_entry] != 2'd0 && entry_treelet[current_entry] == current_treelet)
+          else $error("current stream's entry freed or holding another treelet");
       end
       if (current_valid) begin
         assert (buffer_state[current_buffer] == BUFFER_LOADED)

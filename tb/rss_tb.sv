@@ -272,6 +272,7 @@ module rss_tb;
   // Run settings
   string test_name = "workload";
   int unsigned seed = 1;
+  int unsigned stale_ranking_seed = 18;
   real noc_phase = 0.37;
   real watchdog_ns = 200000.0;
 
@@ -1387,6 +1388,67 @@ module rss_tb;
     core_cycles(500);
     drain(60000);
     check_counters();
+
+    // The eight-cycle fetch bound while ranking results name entries that were evicted or reused meanwhile
+    if (!stopping()) begin
+      u_lite.response_ready_permille = 700;
+      u_lite.delay_max = 3;
+      traffic_defaults();
+      fresh_core();
+      stale_ranking_trial(stale_ranking_seed, 14000);
+    end
+  endtask
+
+  // Two hot treelets take 70% of the rays and the other 30% are spread over all 256, one at every edge, while the fabric
+  // holds AR, AW or W, or leaves long gaps between R beats, for phases of 1,000 to 4,000 cycles. The pool runs low, many
+  // cold treelets hold a few rays, mostly in memory, and the queue table evicts them to keep an entry free, so ranking
+  // results often name an entry that was evicted or reused since they were sampled. The draw has a seed of its own, so
+  // that the trial does not depend on the runs before it. With seed 18 the queue table once evicted an entry in the
+  // cycle in which the stream choice made it next, reused it for a treelet with rays in memory, and the next stream
+  // then read those rays back and sent them out under its own treelet (scoreboard: "left with tag 3, entered with
+  // 181"); +stale_ranking_seed=N draws another trial.
+  task automatic stale_ranking_trial(longint unsigned trial_seed, int unsigned cycles);
+    int unsigned ran;
+    int unsigned phase;
+    seed_random(trial_seed);
+    configure(40, 3, 64, 40);
+    write_register(REG_SPILL_MAX, 40);
+    enable_block();
+    treelet_set.delete();
+    for (int treelet = 0; treelet < 256; treelet++) begin
+      treelet_set.push_back(8'(treelet));
+    end
+    for (int copy = 0; copy < 299; copy++) begin
+      treelet_set.push_back(8'd1);
+      treelet_set.push_back(8'd2);
+    end
+    sink_hold = 0;
+    sink_ready_permille = 1000;
+    source_mode = SOURCE_SET;
+    source_offer_permille = 1000;
+    ran = 0;
+    while (ran < cycles && !stopping()) begin
+      phase = random_range(1000, 4000);
+      memory_read_latency = random_range(16, 160);
+      memory_ar_ready_permille = 1000;
+      memory_aw_ready_permille = 1000;
+      memory_w_ready_permille = 1000;
+      memory_r_valid_permille = 1000;
+      case (random_below(5))
+        1: memory_ar_ready_permille = 0;
+        2: memory_aw_ready_permille = 0;
+        3: memory_w_ready_permille = 0;
+        4: memory_r_valid_permille = 30;
+        default: ;
+      endcase
+      core_cycles(phase);
+      ran += phase;
+    end
+    note($sformatf("stale ranking trial, seed %0d: %0d rays in, %0d out, %0d node fetches", trial_seed, rays_in_total,
+                   rays_out_total, expect_node_fetches));
+    traffic_defaults();
+    drain(80000);
+    check_counters();
   endtask
 
   task automatic test_errors();
@@ -2317,6 +2379,9 @@ module rss_tb;
     trace_progress = $test$plusargs("trace_progress");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("stale_ranking_seed=%d", stale_ranking_seed)) begin
+      stale_ranking_seed = 18;
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;

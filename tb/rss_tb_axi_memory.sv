@@ -805,7 +805,12 @@ module rss_tb_axi_memory
       take_ar();
     end
 
-    // Read data
+    // Read data. A read outstanding while beats are held back at random is not offered at every edge.
+    if (memory_r_valid_permille != 1000) begin
+      foreach (reads[i]) begin
+        reads[i].alone = 0;
+      end
+    end
     if (!r_busy) begin
       int index;
       rvalid = 0;
