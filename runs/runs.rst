@@ -190,6 +190,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - not read
      - :doc:`full-4139f0c`
+   * - grt-6bd44ef
+     - ``c4bbf21`` (flow of ``e9f9c7f`` on full-2f1d47f's placement)
+     - global route
+     - +41.3 (router's parasitics, after the Vt swap)
+     - 0
+     - -6.6 (FF, scan shift path under a leaf group kept across a macro)
+     - 0
+     - not run
+     - not read
+     - :doc:`grt-6bd44ef`
    * - full-2f1d47f
      - clean checkout of ``2f1d47f`` (RTL of ``c4bbf21``)
      - global route, then stopped: 142,822 cells synthesised, 6 clock feed buffers, 9,231 hold buffers at the tree stage; a noc_clk and a core_clk leaf buffer left on a parent across a macro routed round it, about 100 and 110 ps late; the tree stage then changed (``ce23f4a``, ``993c0bb``, ``e9f9c7f``); two more tries of that stage were stopped, and none reached detailed routing

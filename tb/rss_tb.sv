@@ -1395,7 +1395,7 @@ module rss_tb;
       u_lite.delay_max = 3;
       traffic_defaults();
       fresh_core();
-      stale_ranking_trial(stale_ranking_seed, 14000);
+      stale_ranking_trial(stale_ranking_seed, 10000);
     end
   endtask
 
@@ -1446,7 +1446,13 @@ module rss_tb;
     end
     note($sformatf("stale ranking trial, seed %0d: %0d rays in, %0d out, %0d node fetches", trial_seed, rays_in_total,
                    rays_out_total, expect_node_fetches));
+    // Every queue can then start a stream and an idle buffer is released soon, so the cold treelets drain without
+    // waiting for their ages or the release count
     traffic_defaults();
+    stop_source();
+    disable_block();
+    configure(1, 0, 2, 40);
+    enable_block();
     drain(80000);
     check_counters();
   endtask

@@ -23,8 +23,8 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 ## Targets and results
 
 The block is not laid out or signed off with the current RTL. The spill,
-read-back, reset and release mends listed below changed the RTL and the
-constraints after the last layout, so every layout figure in this
+read-back, reset, release and stream-choice mends listed below changed the
+RTL and the constraints after the last layout, so every layout figure in this
 section, and the views in `views/`, belong to the RTL of `443c9f6` and
 full-aff6711. Two runs of the mended RTL were stopped before detailed
 routing was done. full-4139f0c (runs/full-4139f0c.rst) failed the sign-off
@@ -34,8 +34,9 @@ overflow and setup +40.3 ps, but a noc_clk and a core_clk leaf buffer
 left on a parent across a macro were routed round it, about 100 and 110
 ps late, with a hold miss of -50.9 ps that repair could not mend. The
 clock tree stage now feeds every such leaf group from its best branch
-buffer, nearest-first (`993c0bb`, `e9f9c7f`), and the next run starts at
-that stage.
+buffer, nearest-first (`993c0bb`, `e9f9c7f`); on full-2f1d47f's placement
+that took hold at global route to -6.6 ps (runs/grt-6bd44ef.rst). A full
+run of the current RTL from synthesis has not yet reached global route.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -61,6 +62,16 @@ RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 in its commit message the report, review finding or failing test that calls
 for it. Changes since:
 
+- `9d851f0`: the queue table no longer evicts an entry in the cycle in
+  which the stream choice makes it next, nor while a choice is pending,
+  and the eight-cycle fetch assertion counts from the edge at which its
+  entry became the best, as the specification now states. Before it, a
+  next stream's entry could be evicted and reused for a treelet with rays
+  in memory, whose rays then left under the next stream's treelet (the
+  backpressure run's stale-ranking trial, seed 18: "ray 2665 left with
+  tag 3, entered with 181"; 3 of 2,480 trial seeds failed so, 0 of 301
+  after it). The old assertion's failure on legal input was not
+  reproduced by the bench in those 2,480 seeds;
 - `443c9f6`: the request FIFOs carry no aligned address bits, and the
   scheduler's stage registers hold no index bits that their position
   fixes, for the sign-off rtl check;
@@ -152,15 +163,18 @@ Open:
 
 - the RTL and constraints changed after full-aff6711 (the mends listed
   under Targets and results), so the block is not yet laid out or signed
-  off with the current RTL; full-4139f0c and full-2f1d47f were stopped
+  off with the current RTL (`9d851f0`); full-4139f0c and full-2f1d47f were stopped
   before detailed routing was done (runs/full-4139f0c.rst,
   runs/full-2f1d47f.rst);
 - the clock tree stage's rule for leaves across a macro (`993c0bb` and
   `e9f9c7f`: each group takes its best feed, nearest-first, within a 5 ps
-  bound on the clock's leaf output spread) has not been seen through
-  global route, and `e9f9c7f` has not been run at all; how far the leaves
-  that still stay on a parent are detoured by the router is not measured,
-  since the tree stage's estimate cannot see such a detour;
+  bound on the clock's leaf output spread) reached global route once, on
+  the RTL before `9d851f0` (runs/grt-6bd44ef.rst): hold -6.6 ps against
+  -50.9 ps before, setup +41.3 ps, core_clk latency up to 412.3 ps at SS.
+  One core_clk group of eight leaves stayed on a parent across a macro,
+  since its best feed passed the bound, and the router took that wire
+  round the macro (106.6 ps to the leaf's output against 19.2 ps next to
+  it); that miss is left to the routed hold ECO;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736 over seeds 1 to 8, and 732 with
   another draw at 96), so the specification limits the
