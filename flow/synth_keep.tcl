@@ -8,3 +8,8 @@
 # the synthesised netlist). Registers whose next state is a constant are
 # still removed.
 setattr -set keep 1 {t:$dff} {t:$aldff}
+# The RTL's own checks hold their state in registers named check_*, which
+# only assertions read. They are not kept, so synthesis removes them and
+# the logic that only they read (on rss_prefetch alone: 1,257 cells with
+# them kept, 274 without).
+setattr -unset keep w:check_* %ci1 t:$dff %i

@@ -306,7 +306,9 @@ module rss_prefetch #(
   // this cycle's values, and restarts its count whenever that best changes
   // while no next stream is set and a choice can be made (a buffer free, the
   // core enabled and the crossing up). Once the next stream is set, the count
-  // runs on until its fetch request is written. Simulation only.
+  // runs on until its fetch request is written. Simulation only: its
+  // registers are named check_*, which synthesis does not keep, so they and
+  // the ranking copy that only they read are removed.
   logic model_best_valid;
   logic [INDEX_WIDTH-1:0] model_best_entry;
   logic [7:0] model_best_treelet;
@@ -315,11 +317,11 @@ module rss_prefetch #(
   logic model_fetch_open;
   logic model_fetch_written;
   logic model_restart;
-  logic [3:0] fetch_wait;
-  logic [3:0] fetch_wait_now;
-  logic model_choice_open_q;
-  logic [INDEX_WIDTH-1:0] model_best_entry_q;
-  logic [7:0] model_best_treelet_q;
+  logic [3:0] check_wait;
+  logic [3:0] check_wait_now;
+  logic check_choice_open_q;
+  logic [INDEX_WIDTH-1:0] check_best_entry_q;
+  logic [7:0] check_best_treelet_q;
 
   always_comb begin
     model_best_valid = 1'b0;
@@ -355,25 +357,25 @@ module rss_prefetch #(
   assign model_fetch_open = run_enable && link_up && next_valid
                             && (fetch_pending[next_buffer] || (fetch_req_valid && fetch_req_buffer == next_buffer));
   assign model_restart = model_choice_open
-                         && !(model_choice_open_q && model_best_entry == model_best_entry_q
-                              && model_best_treelet == model_best_treelet_q);
+                         && !(check_choice_open_q && model_best_entry == check_best_entry_q
+                              && model_best_treelet == check_best_treelet_q);
   // cycles since the bound's edge, this one included
-  assign fetch_wait_now = model_restart ? 4'd1 : (fetch_wait == 4'hf ? 4'hf : fetch_wait + 4'd1);
+  assign check_wait_now = model_restart ? 4'd1 : (check_wait == 4'hf ? 4'hf : check_wait + 4'd1);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      fetch_wait <= '0;
-      model_choice_open_q <= 1'b0;
-      model_best_entry_q <= '0;
-      model_best_treelet_q <= '0;
+      check_wait <= '0;
+      check_choice_open_q <= 1'b0;
+      check_best_entry_q <= '0;
+      check_best_treelet_q <= '0;
     end else begin
-      model_choice_open_q <= model_choice_open;
-      model_best_entry_q <= model_best_entry;
-      model_best_treelet_q <= model_best_treelet;
+      check_choice_open_q <= model_choice_open;
+      check_best_entry_q <= model_best_entry;
+      check_best_treelet_q <= model_best_treelet;
       if ((model_choice_open || model_fetch_open) && !model_fetch_written) begin
-        fetch_wait <= fetch_wait_now;
+        check_wait <= check_wait_now;
       end else begin
-        fetch_wait <= '0;
+        check_wait <= '0;
       end
     end
   end
@@ -381,7 +383,7 @@ module rss_prefetch #(
   always_ff @(posedge clock) begin
     if (!reset) begin
       if (model_choice_open || model_fetch_open) begin
-        assert (fetch_wait_now <= 4'd8)
+        assert (check_wait_now <= 4'd8)
           else $error("node fetch request not written within eight cycles of its entry becoming the best");
       end
       if (next_valid) begin
