@@ -12,4 +12,4 @@ setattr -set keep 1 {t:$dff} {t:$aldff}
 # only assertions read. They are not kept, so synthesis removes them and
 # the logic that only they read (on rss_prefetch alone: 1,257 cells with
 # them kept, 274 without).
-setattr -unset keep w:check_* %ci1 t:$dff %i
+setattr -unset keep {w:check_*} %ci1 {t:$dff} %i

@@ -309,3 +309,36 @@ Misses and weaknesses of these runs:
   bench's limit of 60,000, so another seed could fail with no defect;
 - the 1,000-cycle bound in ``stops`` and the floor of 2,040 rays in the
   ring are the bench's own choices, not limits of the specification.
+
+Stale ranking results and the stream choice
+-------------------------------------------
+
+The ``backpressure`` run now ends with a trial of its own seed
+(``+stale_ranking_seed``, 18 by default): two hot treelets take 70% of the
+rays and the rest are spread over all 256, one at every edge, while the
+fabric holds AR, AW or W at 0 or leaves R beats at random, for phases of
+1,000 to 4,000 cycles, over 10,000 cycles; the block then drains with
+STREAM_MIN 1, AGE_LIMIT 0 and RELEASE 2. With Verilator builds of the
+bench outside the sign-off command:
+
+- on the RTL of ``6bd44ef``, trial seed 18 fails at 27,392 ns: "ray 2665
+  left with tag 3, entered with 181". The queue table evicted entry 10
+  (treelet 3, two rays in memory) in the cycle in which the stream choice
+  made it next; treelet 181 claimed the free entry, the next stream's
+  read-back brought 181's rays into it, and they left as treelet 3.
+  Over trial seeds 1 to 2,480 (14,000-cycle trials) three seeds failed so
+  (4, 18, 1,737), and none failed the eight-cycle fetch assertion of that
+  RTL;
+- on the RTL of ``9d851f0``, trial seeds 1 to 300 and 1,737 pass
+  (14,000-cycle trials), and 1 to 150 pass with the 10,000-cycle trial
+  and quick drain; every one of the twelve runs passes at seed 1. The
+  backpressure run takes 57,445 cycles (14,395 before the trial).
+
+Misses and weaknesses of this trial:
+
+- the failure of the earlier eight-cycle assertion on legal input was not
+  reproduced, so no run shows that the assertion's new starting edge was
+  needed; the new assertion has not been seen to fail on a bad input;
+- the corruption shows in about one trial seed in 800, and the default
+  seed reproduces it only because the trial's own draws and the core's
+  reset leave it independent of the runs before it.
