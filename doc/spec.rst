@@ -761,8 +761,8 @@ fall lower, and 764 in and 732 out were seen at 96.
      - rays out per 1,000 cycles
    * - 32
      - 12
-     - 855 to 872
-     - 812 to 829
+     - 849 to 871 (``2c8dd5d``)
+     - 806 to 828 (``2c8dd5d``)
    * - 48
      - 8
      - 822 to 853

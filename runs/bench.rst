@@ -338,7 +338,11 @@ Misses and weaknesses of this trial:
 
 - the failure of the earlier eight-cycle assertion on legal input was not
   reproduced, so no run shows that the assertion's new starting edge was
-  needed; the new assertion has not been seen to fail on a bad input;
+  needed. The new assertion was seen to fail on a bad design: a copy of
+  the RTL of ``2c8dd5d`` whose choice may act only in one cycle of four
+  stops the workload run at 8,278 ns and the backpressure run at
+  17,428 ns with "node fetch request not written within eight cycles of
+  its entry becoming the best";
 - the corruption shows in about one trial seed in 800, and the default
   seed reproduces it only because the trial's own draws and the core's
   reset leave it independent of the runs before it.

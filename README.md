@@ -94,8 +94,8 @@ for it. Changes since:
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 855 to 872 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 812 to 829 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `4139f0c` |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 849 to 871 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `2c8dd5d` (855 to 872 on `4139f0c`) |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 806 to 828 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `2c8dd5d` (812 to 829 on `4139f0c`) |
 | sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8; other draws fall lower, 764 in and 732 out seen at 96); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
 | bench runs passing | all | 18 of 18 items in 12 runs, with the runs for the spill, read-back, reset and release defects (runs/bench.rst) | sign-off function checks on `4139f0c` with the bench of `a624b73` |
