@@ -349,9 +349,7 @@ three-stage register tree finds both, so its results can be four cycles
 old. Every user checks them again when acting: the stage that makes an
 entry next checks that it is still ACTIVE in that cycle, as the spill claim
 does, and the queue table neither frees nor evicts an entry in the cycle in
-which the choice makes it next. Eviction waits while a choice is pending
-(no next stream, a buffer free and an entry named), so that it cannot take
-the entries that the ranking names one after another.
+which the choice makes it next.
 
 When a buffer is free and there is no next stream, the best entry becomes
 next. If its nodes are still loaded in the idle buffer, no fetch is made.

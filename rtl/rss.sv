@@ -348,7 +348,6 @@ module rss #(
   logic entry_pressure;
   logic new_block_bank;
   logic next_choose_valid;
-  logic choice_pending;
   logic [INDEX_WIDTH-1:0] next_choose_entry;
   logic [255:0] spilled_map;
   logic map_clear_valid;
@@ -827,7 +826,6 @@ module rss #(
     .next_entry               (next_entry),
     .next_choose_valid        (next_choose_valid),
     .next_choose_entry        (next_choose_entry),
-    .choice_pending           (choice_pending),
     .age_clear_valid          (age_clear_valid),
     .age_clear_entry          (age_clear_entry),
     .readback_busy            (readback_busy),
@@ -1114,7 +1112,6 @@ module rss #(
     .next_fetch_issued   (next_fetch_issued),
     .next_choose_valid   (next_choose_valid),
     .next_choose_entry   (next_choose_entry),
-    .choice_pending      (choice_pending),
     .stream_start        (stream_start),
     .idle_loaded_valid   (idle_loaded_valid),
     .idle_loaded_treelet (idle_loaded_treelet),

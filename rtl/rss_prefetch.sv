@@ -53,7 +53,6 @@ module rss_prefetch #(
   output logic next_fetch_issued,
   output logic next_choose_valid,
   output logic [INDEX_WIDTH-1:0] next_choose_entry,
-  output logic choice_pending,
   output logic stream_start,
   output logic idle_loaded_valid,
   output logic [7:0] idle_loaded_treelet,
@@ -167,8 +166,6 @@ module rss_prefetch #(
   assign choose_loaded = buffer_match != 2'b00;
   assign next_choose_valid = choose_valid;
   assign next_choose_entry = best_entry;
-  // a choice waits on the ranking: no next stream, a buffer free and a name
-  assign choice_pending = run_enable && !next_valid && best_valid && buffer_free != 2'b00;
   assign choose_buffer = choose_loaded ? !buffer_match[0] : !buffer_free[0];
 
   // end of a fill

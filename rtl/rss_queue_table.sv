@@ -79,7 +79,6 @@ module rss_queue_table #(
   input  logic [INDEX_WIDTH-1:0] next_entry,
   input  logic next_choose_valid,
   input  logic [INDEX_WIDTH-1:0] next_choose_entry,
-  input  logic choice_pending,
   input  logic age_clear_valid,
   input  logic [INDEX_WIDTH-1:0] age_clear_entry,
   input  logic readback_busy,
@@ -204,10 +203,7 @@ module rss_queue_table #(
   // spilled ray the entry is freed and its tail released. With spilled rays
   // it gives up its empty tail and stays, or goes back to the spilled map
   // when it has no block and a ray waits for an entry.
-  // Eviction keeps one entry free ahead of the next new treelet. It waits
-  // while a stream choice is pending, so that it never takes the entries
-  // that the ranking names one after another, and the choice is made from
-  // a result no older than the wait.
+  // Eviction keeps one entry free ahead of the next new treelet.
   assign evict_wanted = entry_wait || !free_low_q_valid;
   assign drain_spilled = entry_spilled[drain_candidate] != '0;
   assign drain_keep = drain_spilled && entry_has_blocks[drain_candidate];
@@ -215,7 +211,7 @@ module rss_queue_table #(
                       && !(append_delayed_valid && append_delayed_entry == drain_candidate)
                       && entry_state[drain_candidate] == STATE_ACTIVE
                       && entry_resident[drain_candidate] == '0
-                      && (!drain_spilled || entry_has_blocks[drain_candidate] || (evict_wanted && !spill_end_free && !choice_pending))
+                      && (!drain_spilled || entry_has_blocks[drain_candidate] || (evict_wanted && !spill_end_free))
                       && !(current_valid && current_entry == drain_candidate)
                       && !(next_valid && next_entry == drain_candidate)
                       && !(next_choose_valid && next_choose_entry == drain_candidate)
