@@ -62,16 +62,18 @@ RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 in its commit message the report, review finding or failing test that calls
 for it. Changes since:
 
-- `9d851f0`: the queue table no longer evicts an entry in the cycle in
-  which the stream choice makes it next, nor while a choice is pending,
-  and the eight-cycle fetch assertion counts from the edge at which its
-  entry became the best, as the specification now states. Before it, a
-  next stream's entry could be evicted and reused for a treelet with rays
-  in memory, whose rays then left under the next stream's treelet (the
-  backpressure run's stale-ranking trial, seed 18: "ray 2665 left with
-  tag 3, entered with 181"; 3 of 2,480 trial seeds failed so, 0 of 301
-  after it). The old assertion's failure on legal input was not
-  reproduced by the bench in those 2,480 seeds;
+- `9d851f0` and `d8f9af0`: the queue table no longer evicts an entry in
+  the cycle in which the stream choice makes it next, and the eight-cycle
+  fetch assertion counts from the edge at which its entry became the
+  best, as the specification now states. Before it, a next stream's entry
+  could be evicted and reused for a treelet with rays in memory, whose
+  rays then left under the next stream's treelet (the backpressure run's
+  stale-ranking trial, seed 18: "ray 2665 left with tag 3, entered with
+  181"; 3 of 2,480 trial seeds failed so). The old assertion's failure on
+  legal input was not reproduced by the bench in those 2,480 seeds.
+  `9d851f0` also held evictions back while a choice was pending; that
+  cost rate at QUEUES 96 (seed 4: 661 rays out per 1,000 cycles against
+  768 without it) and `d8f9af0` takes it out again;
 - `443c9f6`: the request FIFOs carry no aligned address bits, and the
   scheduler's stage registers hold no index bits that their position
   fixes, for the sign-off rtl check;
