@@ -746,7 +746,9 @@ so ``QUEUES`` must stay at 32 where that rate is needed. Larger values build
 and work at a lower rate. At 96 entries (seed 1) the pool was below its
 low-water mark in 59% of the window, against 38% in the reference model,
 and the cause has not been found. The bench's sustained workload gave these rates with the
-RTL of ``4139f0c`` (``tests/rate/rates.sh``, seeds from 1). They are the
+RTL of ``4139f0c``, and at 32 entries with that of ``d8f9af0``
+(``tests/rate/rates.sh``, seeds from 1); at 96 entries ``d8f9af0`` gives
+the same figures, seed for seed. They are the
 spread of these seeds, not a bound: other random draws of the same workload
 fall lower, and 764 in and 732 out were seen at 96.
 
@@ -759,8 +761,8 @@ fall lower, and 764 in and 732 out were seen at 96.
      - rays out per 1,000 cycles
    * - 32
      - 12
-     - 849 to 871 (``2c8dd5d``)
-     - 806 to 828 (``2c8dd5d``)
+     - 854 to 870 (``d8f9af0``)
+     - 812 to 827 (``d8f9af0``)
    * - 48
      - 8
      - 822 to 853

@@ -190,6 +190,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - not read
      - :doc:`full-4139f0c`
+   * - full-b26ea78
+     - ``d8f9af0`` (clean clone of ``b26ea78``)
+     - started; see the record for the stage reached
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 29,796 after synthesis (143,252 cells, start of ``5d33ac3``)
+     - :doc:`full-b26ea78`
    * - grt-6bd44ef
      - ``c4bbf21`` (flow of ``e9f9c7f`` on full-2f1d47f's placement)
      - global route

@@ -96,9 +96,9 @@ for it. Changes since:
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sustained workload, rays in | at least 800 per 1,000 cycles | 849 to 871 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `2c8dd5d` (855 to 872 on `4139f0c`) |
-| sustained workload, rays out | at least 800 per 1,000 cycles | 806 to 828 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `2c8dd5d` (812 to 829 on `4139f0c`) |
-| sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8; other draws fall lower, 764 in and 732 out seen at 96); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c` |
+| sustained workload, rays in | at least 800 per 1,000 cycles | 854 to 870 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `d8f9af0` |
+| sustained workload, rays out | at least 800 per 1,000 cycles | 812 to 827 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `d8f9af0` |
+| sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8; other draws fall lower, 764 in and 732 out seen at 96); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c`; at 96 the same figures, seed for seed, with the RTL of `d8f9af0` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
 | bench runs passing | all | 18 of 18 items in 12 runs, with the runs for the spill, read-back, reset and release defects (runs/bench.rst) | sign-off function checks on `4139f0c` with the bench of `a624b73` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control; the one survivor, mutant 28, argued in runs/bench.rst | sign-off function checks on `4139f0c` with the bench of `a624b73` |
@@ -177,6 +177,19 @@ Open:
   since its best feed passed the bound, and the router took that wire
   round the macro (106.6 ps to the leaf's output against 19.2 ps next to
   it); that miss is left to the routed hold ECO;
+- the stream choice rejects a ranking result that names an entry evicted
+  or reused since it was sampled and waits for a later one; the
+  eight-cycle bound holds from the edge at which the best entry became
+  the best, but evictions in a row can make the choice wait longer than
+  eight cycles from the first cycle in which it could act. Holding
+  evictions back while a choice is pending removes that, at a rate cost
+  at QUEUES 96 (`9d851f0`, taken out by `d8f9af0`); no run has shown such
+  a wait;
+- the sign-off rtl check, run early on the global placement of the
+  `5d33ac3` start (runs/full-b26ea78.rst), failed its random comparison
+  with 134 differences at `u_pool_bank1`'s write data in cycle 0, while
+  its proofs passed; on full-2f1d47f's placement with the RTL of
+  `6bd44ef` it passed. The cause is not found;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736 over seeds 1 to 8, and 732 with
   another draw at 96), so the specification limits the
