@@ -5,6 +5,9 @@ A clone of ``b26ea78`` (RTL of ``d8f9af0``) in an empty build folder ran
 ``make grt FLOW_CPUS=0-7`` from 19:25, to go on with ``make final
 FLOW_CPUS=0-11`` and ``make -j6 views``. This record gives what it had
 reached when the session ended; the run stops with the session.
+Synthesis, floorplan and placement were done by 20:02 (3_place.odb); the
+clock tree stage was running, at its feed step, when the session ended,
+so there is no timing of this run to report.
 
 Two earlier starts of the same run were stopped and are not layout
 results: the one of ``9d851f0`` after synthesis showed 147,737 cells and
@@ -28,3 +31,6 @@ random runs of 20000 cycles: u_pool_bank1.u_macro/wd_in[11] in cycle 0"
 and more at that macro's write data. The same check on full-2f1d47f's
 global placement with the RTL of ``6bd44ef`` passed all seven items. The
 cause is not found.
+
+The same rtl check on this run's floorplan database (RTL of ``d8f9af0``)
+was started at 19:56 and had not ended when the session ended.

@@ -192,7 +192,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`full-4139f0c`
    * - full-b26ea78
      - ``d8f9af0`` (clean clone of ``b26ea78``)
-     - started; see the record for the stage reached
+     - placement done; stopped in the clock tree stage with the session
      - not read
      - not read
      - not read
