@@ -346,3 +346,30 @@ Misses and weaknesses of this trial:
 - the corruption shows in about one trial seed in 800, and the default
   seed reproduces it only because the trial's own draws and the core's
   reset leave it independent of the runs before it.
+
+Sustained workload with and without the eviction hold-off
+(``tests/rate/rates.sh``, seeds 1 to 8 at QUEUES 96, 1 to 12 at 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - QUEUES
+     - rays in per 1,000 cycles
+     - rays out per 1,000 cycles
+   * - ``2c8dd5d`` (eviction held while a choice is pending)
+     - 96
+     - 690 to 820 (seed 4: 690)
+     - 661 to 782 (seed 4: 661)
+   * - ``2c8dd5d`` with that condition taken out (as ``d8f9af0``)
+     - 96
+     - 771 to 823
+     - 736 to 786
+   * - ``2c8dd5d``
+     - 32
+     - 849 to 871
+     - 806 to 828
+   * - ``d8f9af0``
+     - 32
+     - 854 to 870
+     - 812 to 827
