@@ -61,6 +61,7 @@ $(eval $(call content_stamp,sdc,$(FLOW_SDC)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,place_gp,$(PLACE_SCRIPTS) flow/layout.mk))
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(FLOW_SDC) flow/rss_shift.sdc))
+$(eval $(call content_stamp,branches,flow/clock_tree_branches.tcl flow/eco_procs.tcl $(FLOW_SDC)))
 $(eval $(call content_stamp,route,flow/backend.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/vt_swap.tcl))
 $(eval $(call content_stamp,eco,$(ECO_SCRIPTS) $(FLOW_SDC)))
 $(eval $(call content_stamp,touch,$(TOUCH_SCRIPTS) $(FLOW_SDC) flow/rss_shift.sdc))
@@ -116,13 +117,23 @@ flow_ci: check_floorplan check_resets
 # Clock tree, routing and final views
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
-	rm -f $(FLOW_RESULTS)/4_2_cts_shift.odb
+# The tree stage and its shift-mode hold repair write 4_2_cts_shift.odb; the
+# stock stage's own copy, 4_cts.odb, is then replaced by the result of the
+# branch moves (flow/clock_tree_branches.tcl), which global route reads.
+# The moves have a stamp of their own, so that a change to them does not
+# build the tree again.
+$(FLOW_RESULTS)/4_2_cts_shift.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
+	rm -f $@
 	$(ORFS) do-cts
-	$(call sdc_matches,$(FLOW_LOGS)/4_1_cts.log,$@)
+	$(call sdc_matches,$(FLOW_LOGS)/4_1_cts.log,$(FLOW_RESULTS)/4_cts.odb)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_shift.tcl) RUN_LOG_NAME_STEM=4_2_cts_shift
-	if [ ! -f $(FLOW_RESULTS)/4_2_cts_shift.odb ]; then rm -f $@; false; fi
-	mv $(FLOW_RESULTS)/4_2_cts_shift.odb $@
+	test -f $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts_shift.odb $(FLOW_STAMPS)/branches.md5
+	rm -f $(FLOW_RESULTS)/4_3_cts_branches.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_tree_branches.tcl) RUN_LOG_NAME_STEM=4_3_cts_branches RSS_BRANCH_STAGE=1
+	test -f $(FLOW_RESULTS)/4_3_cts_branches.odb
+	cp $(FLOW_RESULTS)/4_3_cts_branches.odb $@
 
 # Global route and detailed route are saved apart, so that a stopped run
 # starts again at detailed routing
