@@ -1166,6 +1166,26 @@ meets the 350 ps limit but not the 330 ps aim. The latest registers now
 hang on eight leaves west of the node cache SRAMs that share one parent
 across the macro, and arrive together (runs/full-aff6711.rst).
 
+The fifth measure moves branch buffers to their leaves. The tree builder
+puts each level's buffers at its H-tree's branch points, not at the centre
+of the loads that it gives them. In full-b26ea78, clkbuf_6_21__f of
+core_clk stood between ``u_node_a_lo`` and ``u_node_b_lo`` and drove nine
+leaf buffers of the ray_in port registers in the channel above
+``u_node_a_lo``, 63 to 86 um to the west. The tree stage's estimate put
+50 ps on that wire; globally routed, it read 339 to 367 ps of slew at the
+leaf inputs and 102 to 122 ps of wire delay at SS, and those registers came
+about 50 ps after any other core_clk register. A stage after the tree and
+its shift-mode hold repair (flow/clock_tree_branches.tcl) moves each buffer
+whose loads are all leaf buffers to the centre of the box round those
+loads, where it stands more than 40 um from that centre, and off any macro
+by 2 um. Its input wire then carries the distance to one buffer input
+rather than its output wire to all its loads. Higher levels are left in
+place, since they also drive the SRAM clocks' scheduled buffers. On
+full-b26ea78's tree it moved seven buffers (four of core_clk, two of
+noc_clk, one of cfg_clk), and on the global router's parasitics core_clk's
+latest register arrival (mean of early and late, latest corner) went from
+407.1 to 344.4 ps and its 99th percentile from 402.5 to 339.9 ps.
+
 Early SRAM clocks
 ~~~~~~~~~~~~~~~~~
 

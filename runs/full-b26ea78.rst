@@ -1,13 +1,14 @@
-Layout run of the stream-choice RTL, started
-============================================
+Layout run of the stream-choice RTL
+===================================
 
 A clone of ``b26ea78`` (RTL of ``d8f9af0``) in an empty build folder ran
-``make grt FLOW_CPUS=0-7`` from 19:25, to go on with ``make final
-FLOW_CPUS=0-11`` and ``make -j6 views``. This record gives what it had
-reached when the session ended; the run stops with the session.
-Synthesis, floorplan and placement were done by 20:02 (3_place.odb); the
-clock tree stage was running, at its feed step, when the session ended,
-so there is no timing of this run to report.
+``make grt FLOW_CPUS=0-7`` from 19:25 on the first day, to go on with
+``make final FLOW_CPUS=0-11`` and ``make -j6 views``. Synthesis, floorplan
+and placement were done by 20:02 (3_place.odb); the session ended in the
+clock tree stage. In the next session the same clone, brought to
+``ce99378`` (documents and bench only since ``b26ea78``; ``rtl/`` and
+``flow/`` unchanged), started again from the saved placement with ``make
+grt FLOW_CPUS=0-11``.
 
 Two earlier starts of the same run were stopped and are not layout
 results: the one of ``9d851f0`` after synthesis showed 147,737 cells and
@@ -23,14 +24,80 @@ was taken out for its rate cost (``d8f9af0``).
 The picture is the placed database of the ``5d33ac3`` start; the RTL of
 ``d8f9af0`` differs from it only by the eviction condition.
 
-The sign-off command's rtl check, run early with ``files.odb`` set to
-that start's global placement (``signoff run ... --only rtl``), passed
-its ports, outputs, registers, clocks, resets and macro inputs by proof,
-but failed its random comparison: "134 differences from the RTL in 64
-random runs of 20000 cycles: u_pool_bank1.u_macro/wd_in[11] in cycle 0"
-and more at that macro's write data. The same check on full-2f1d47f's
-global placement with the RTL of ``6bd44ef`` passed all seven items. The
-cause is not found.
+First try: tree, global route, stopped in detailed routing
+----------------------------------------------------------
 
-The same rtl check on this run's floorplan database (RTL of ``d8f9af0``)
-was started at 19:56 and had not ended when the session ended.
+The tree stage took 83 minutes (to 22:36) and its shift-mode hold repair
+4 more; global route with its repair ended at 23:48 (67 minutes), with:
+
+- no overflow (M2 42.9%, M3 37.5%, M4 28.5% used);
+- setup +40.58 ps after the Vt swap (1,322 cells to SLVT; -5.56 ps
+  before it), hold -10.27 ps; the stock repair added 594 hold buffers and
+  stopped with "Unable to repair all hold checks within margin" at
+  ``u_ingress.skid_main_data[123]$_DFFE_PP_/SI`` (-11.4 ps);
+- core_clk's latest register clock at 493.3 ps at SS with the late
+  derate (``report_clock_latency``), against 391.0 ps on the tree
+  stage's estimate.
+
+Read from the worst hold path at FF (a probe session on 5_1_grt.odb with
+the global router's parasitics)::
+
+    Startpoint: u_ingress.skid_main_data[132]$_DFFE_PP_  clock at 232.4 ps
+    Endpoint:   u_ingress.skid_main_data[123]$_DFFE_PP_  clock at 366.2 ps
+    seven hold buffers, 355.5 ps arrival, 364.1 ps required, -8.6 ps
+
+and on the late clock path at SS::
+
+    Fanout  Cap   Slew  Delay   Time
+         9  42.3  16.1   21.8  270.2 ^ clkbuf_6_21__f_u_core_clock_mux_root_net/Y
+               339.2  102.0  372.2 ^ clkbuf_leaf_75_u_core_clock_mux_root_net/A
+        30  17.9  42.3   49.5  421.7 ^ clkbuf_leaf_75_u_core_clock_mux_root_net/Y
+
+clkbuf_6_21__f stood at (95.3, 134.2) um, at its H-tree branch point
+between ``u_node_a_lo`` and ``u_node_b_lo``, next to its own parent, and
+drove nine leaf buffers (leaf_72 to leaf_79 and leaf_84) of the ray_in
+skid and window registers at x 9 to 32 um, y 163 to 172 um, in the
+channel above ``u_node_a_lo``. The clock tree stage's rule for leaves
+across a macro did not take them, since one L-shaped route (north in the
+gap between the two macros, then west above ``u_node_a_lo``) crosses no
+macro; four other leaves of the same parent had been fed from another
+branch buffer by that rule. Over the core_clk registers (mean of early
+and late arrival, latest corner, global router's parasitics) those nine
+leaves' registers came at 399.7 to 407.1 ps, the next leaves at 350.5 to
+358.1 ps and the median register at 275.1 ps. Such port registers also
+set the sign-off command's port skew, so this tree could not pass.
+
+The detailed route had run 73 minutes (60,943 violations after the first
+pass, 46,359 at 30% of the second, 45 GB) when it was stopped for the
+change below.
+
+The branch stage
+----------------
+
+``7d1f5e1`` adds a stage after the tree and its shift-mode hold repair
+(flow/clock_tree_branches.tcl, specification, Clocking): each buffer
+whose loads are all leaf buffers and that stands more than 40 um from the
+centre of its loads' box is moved to that centre, 2 um off any macro.
+On this run's tree it moved seven buffers::
+
+    clkbuf_6_7__f  (core_clk)  7 loads,  67.5 um, (95.2, 50.1) -> (107.7, 90.2) um
+    clkbuf_6_22__f (core_clk)  4 loads,  62.8 um, (92.6, 157.0) -> (42.0, 169.3) um
+    clkbuf_6_21__f (core_clk)  9 loads, 108.3 um, (95.7, 134.3) -> (20.9, 167.8) um
+    clkbuf_6_15__f (core_clk) 11 loads,  54.6 um, (179.0, 77.6) -> (202.1, 109.1) um
+    clkbuf_1_1_0   (cfg_clk)   4 loads,  70.1 um, (324.2, 113.5) -> (337.0, 170.8) um
+    clkbuf_4_8__f  (noc_clk)  10 loads,  47.8 um, (263.8, 144.9) -> (294.5, 162.0) um
+    clkbuf_4_1__f  (noc_clk)  12 loads,  42.0 um, (39.0, 85.2) -> (21.0, 109.2) um
+
+A probe that ran the global router alone (no repair) on the result read
+core_clk's latest register at 344.4 ps (mean of early and late, latest
+corner) against 407.1 ps, and the 99th percentile at 339.9 ps against
+402.5 ps; the median stayed at 274.5 ps. On the tree stage's placement
+estimate the latest moved only from 391.0 to 384.7 ps with the late
+derate, since that estimate draws the long wire as a straight M5 line.
+
+Second try: from the tree with the branch stage
+-----------------------------------------------
+
+The clone, brought to ``7d1f5e1``, kept the tree stage's database
+(renamed 4_2_cts_shift.odb, as the new rule names it) and ran the branch
+stage from 01:11, then global route.

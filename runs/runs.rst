@@ -191,13 +191,13 @@ only, so every figure that includes a macro path is an estimate.
      - not read
      - :doc:`full-4139f0c`
    * - full-b26ea78
-     - ``d8f9af0`` (clean clone of ``b26ea78``)
-     - placement done; stopped in the clock tree stage with the session
-     - not read
-     - not read
-     - not read
-     - not run
-     - not run
+     - ``d8f9af0`` (clean clone of ``b26ea78``; from the tree, ``7d1f5e1``)
+     - first try: global route, then detailed routing stopped after 73 minutes, since one core_clk branch buffer 63 to 86 um from its nine leaves put those port registers 50 ps after any other (407.1 ps mean arrival on the router's parasitics); second try from the tree with the branch stage (seven buffers moved, latest 344.4 ps on a router-only probe) in global route at the end of the record
+     - +40.6 (first try, router's parasitics, after the Vt swap)
+     - 0 (first try)
+     - -10.3 (first try, FF; repair stopped at a port register's scan input)
+     - 0 (first try)
+     - stopped (first try)
      - 29,796 after synthesis (143,252 cells, start of ``5d33ac3``)
      - :doc:`full-b26ea78`
    * - grt-6bd44ef

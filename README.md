@@ -35,8 +35,17 @@ left on a parent across a macro were routed round it, about 100 and 110
 ps late, with a hold miss of -50.9 ps that repair could not mend. The
 clock tree stage now feeds every such leaf group from its best branch
 buffer, nearest-first (`993c0bb`, `e9f9c7f`); on full-2f1d47f's placement
-that took hold at global route to -6.6 ps (runs/grt-6bd44ef.rst). A full
-run of the current RTL from synthesis has not yet reached global route.
+that took hold at global route to -6.6 ps (runs/grt-6bd44ef.rst).
+full-b26ea78 (runs/full-b26ea78.rst), the RTL of `d8f9af0` from
+synthesis, reached global route with no overflow, setup +40.6 ps and
+hold -10.3 ps, but one core_clk branch buffer left at its H-tree point
+drove nine leaves of the ray_in port registers 63 to 86 um away, and
+those registers came about 50 ps after any other (407.1 ps mean arrival
+on the global router's parasitics); its detailed route was stopped. A
+stage after the tree now moves such buffers to their leaves (`7d1f5e1`,
+flow/clock_tree_branches.tcl); on that tree the latest arrival fell to
+344.4 ps. The run goes on from the tree with that stage; no routed
+result of the current RTL exists yet.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -176,7 +185,10 @@ Open:
   One core_clk group of eight leaves stayed on a parent across a macro,
   since its best feed passed the bound, and the router took that wire
   round the macro (106.6 ps to the leaf's output against 19.2 ps next to
-  it); that miss is left to the routed hold ECO;
+  it); that miss is left to the routed hold ECO. Branch buffers left at
+  their H-tree points far from their leaves are moved to them by the
+  stage after the tree (`7d1f5e1`); that stage has run on one tree and
+  has not yet reached a routed result;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
@@ -189,7 +201,9 @@ Open:
   `5d33ac3` start (runs/full-b26ea78.rst), failed its random comparison
   with 134 differences at `u_pool_bank1`'s write data in cycle 0, while
   its proofs passed; on full-2f1d47f's placement with the RTL of
-  `6bd44ef` it passed. The cause is not found;
+  `6bd44ef` it passed, and so it did on full-b26ea78's floorplan and
+  placed databases (RTL of `d8f9af0`, 7 of 7 items each). The cause of the
+  one failure is not found;
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736 over seeds 1 to 8, and 732 with
   another draw at 96), so the specification limits the
