@@ -101,3 +101,26 @@ Second try: from the tree with the branch stage
 The clone, brought to ``7d1f5e1``, kept the tree stage's database
 (renamed 4_2_cts_shift.odb, as the new rule names it) and ran the branch
 stage from 01:11, then global route.
+Global route ended at 02:10, 59 minutes after the branch stage began:
+
+- no overflow (M2 42.6%, M3 37.1%, M4 28.2% used), 1,478,196 um of
+  global-route wire;
+- setup +0.14 ps before the Vt swap and +40.01 ps after it (1,395 cells
+  to SLVT), hold +3.78 ps; the stock repair added 638 hold buffers and
+  ended at +2.99 ps, under its 15 ps margin, at
+  ``u_ingress.beat_data[178]$_DFFE_PP_/D``;
+- core_clk's register clock arrivals (mean of early and late, latest
+  corner, the global router's parasitics, probe session on 5_1_grt.odb):
+  252.1 ps earliest, 274.0 ps median, 351.7 ps at the 99th percentile and
+  355.7 ps latest, at leaf_63; the nine leaves of clkbuf_6_21__f are no
+  longer among the 25 latest. The latest leaves (leaf_51 to leaf_68, 350 to
+  356 ps) read 337 to 344 ps in the router-only probe and stand where they
+  stood in the first try; they are the ones to read on the routed
+  database, against the 350 ps insertion limit.
+
+.. image:: full-b26ea78.png
+   :alt: Global-route database of the second try: cell density in grey, macros in blue, pins in red
+
+Detailed routing began at 02:10 with ``make final FLOW_CPUS=0-11``; the
+record ends there. Its stage database 5_1_grt.odb is kept in the build
+folder, and a later ``make final`` starts at detailed routing.

@@ -43,9 +43,11 @@ drove nine leaves of the ray_in port registers 63 to 86 um away, and
 those registers came about 50 ps after any other (407.1 ps mean arrival
 on the global router's parasitics); its detailed route was stopped. A
 stage after the tree now moves such buffers to their leaves (`7d1f5e1`,
-flow/clock_tree_branches.tcl); on that tree the latest arrival fell to
-344.4 ps. The run goes on from the tree with that stage; no routed
-result of the current RTL exists yet.
+flow/clock_tree_branches.tcl). Run again from the tree with that stage,
+global route had no overflow, setup +40.0 ps and hold +3.8 ps, and
+core_clk's latest register arrival fell to 355.7 ps on the router's
+parasitics; its detailed route had just begun when this record was
+written, so no routed result of the current RTL exists yet.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
@@ -187,8 +189,10 @@ Open:
   round the macro (106.6 ps to the leaf's output against 19.2 ps next to
   it); that miss is left to the routed hold ECO. Branch buffers left at
   their H-tree points far from their leaves are moved to them by the
-  stage after the tree (`7d1f5e1`); that stage has run on one tree and
-  has not yet reached a routed result;
+  stage after the tree (`7d1f5e1`); on full-b26ea78 it took the latest
+  core_clk register from 407.1 to 355.7 ps at global route, where leaves
+  51 to 68 (350 to 356 ps) are now the latest, and it has not yet
+  reached a routed result;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
