@@ -24,6 +24,28 @@ was taken out for its rate cost (``d8f9af0``).
 The picture is the placed database of the ``5d33ac3`` start; the RTL of
 ``d8f9af0`` differs from it only by the eviction condition.
 
+Early rtl checks
+----------------
+
+The sign-off command's rtl check, run early with ``files.odb`` set to
+the ``5d33ac3`` start's global placement (``signoff run ... --only
+rtl``), passed its ports, outputs, registers, clocks, resets and macro
+inputs by proof, but failed its random comparison: "134 differences from
+the RTL in 64 random runs of 20000 cycles: u_pool_bank1.u_macro/wd_in[11]
+in cycle 0" and more at that macro's write data. The same check on
+full-2f1d47f's global placement with the RTL of ``6bd44ef`` passed all
+seven items. The cause of that failure is not found.
+
+On this run's databases (RTL of ``d8f9af0``) the same check passed: on
+the floorplan database in 1,671 s, and on the placed database
+(3_place.odb) in 1,581 s, each with::
+
+    PASS  rtl          7 of 7 items passed
+            note: compared only with scan_mode = 0, scan_enable = 0
+            note: not a full proof: 8 of 62668 compare points rest on 20000
+            random cycles (u_spill.record_beats[11], u_spill.record_beats[17],
+            u_spill.record_beats[23] and 5 more)
+
 First try: tree, global route, stopped in detailed routing
 ----------------------------------------------------------
 
