@@ -743,9 +743,23 @@ added to reach a size.
 
 The sustained rate of 0.8 rays a cycle each way is met at 32 entries only,
 so ``QUEUES`` must stay at 32 where that rate is needed. Larger values build
-and work at a lower rate. At 96 entries (seed 1) the pool was below its
-low-water mark in 59% of the window, against 38% in the reference model,
-and the cause has not been found. The bench's sustained workload gave these rates with the
+and work at a lower rate, because the spill engine frees blocks too
+slowly when most victims are small cold queues that already have rays in
+memory. A block taken for spilling stays on the engine's four-entry record
+list until its write response, where the reference model holds it only
+until its rays are read from the pool. With the RTL's limit copied into
+the model, the model's rate at 96 entries falls from 826 to 836 rays out
+per 1,000 cycles to 793 to 815 (seeds 1 to 3), and at 32 entries it stays
+within 4 of where it was (run rate-q96). At 96 entries the RTL's pool is below its
+low-water mark in 51% of the window (seed 1), against 39% in the model,
+and ingress finds no ready block in 6.4% of cycles, against 3.7%. A
+second, smaller departure is the low-pool start, which the RTL withdraws
+for about five cycles after each claim while the spill engine is busy, so
+that it gives fewer low-pool starts than the model (23 against 53 in the
+window). Neither is mended in this RTL. More spill records, bursts and
+contexts in flight would change ``rss_spill`` and ``rss_axi_master``, and
+was not tried. A trial that mended the second alone gave 780 to 801 rays
+out at 96 entries (seeds 1 to 8), and cost up to 14 rays out at 32. The bench's sustained workload gave these rates with the
 RTL of ``4139f0c``, and at 32 entries with that of ``d8f9af0``
 (``tests/rate/rates.sh``, seeds from 1); at 96 entries ``d8f9af0`` gives
 the same figures, seed for seed. They are the

@@ -190,6 +190,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - not read
      - :doc:`full-4139f0c`
+   * - rate-q96
+     - ``4d87877`` with counters in a scratch copy; the reference model with the RTL's spill record limit
+     - RTL simulation of the sustained workload at 96 entries, and the model
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - :doc:`rate-q96`
    * - full-b26ea78
      - ``d8f9af0`` (clean clone of ``b26ea78``; from the tree, ``7d1f5e1``)
      - first try: global route, then detailed routing stopped after 73 minutes, since one core_clk branch buffer 63 to 86 um from its nine leaves put those port registers 50 ps after any other (407.1 ps mean arrival on the router's parasitics); second try from the tree with the branch stage (seven buffers moved): global route with no overflow, setup +40.01 ps, hold +3.78 ps, latest core_clk register 355.7 ps (407.1 in the first try), detailed routing started at the end of the record

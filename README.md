@@ -211,8 +211,11 @@ Open:
 - the sustained workload misses 800 rays out per 1,000 cycles at QUEUES 48,
   64 and 96 (lowest 783, 770 and 736 over seeds 1 to 8, and 732 with
   another draw at 96), so the specification limits the
-  rate to QUEUES 32; at 96 the pool is low in 59% of the window against the
-  reference model's 38% (one seed), and the cause is not found;
+  rate to QUEUES 32. The cause is located but not mended: at 96 entries
+  the spill engine keeps each block on its four-entry record list until
+  the write response, so the pool is low in 51% of the window against the
+  reference model's 39% (seed 1), and the model with the same limit falls
+  to 793 to 815 rays out (specification, Size);
 - at the first noc edge of a noc reset the RTL takes a B response and the
   core commits its burst, as the interface counts a transfer at that edge
   as accepted, while the bench's memory model drops such a burst; the bench
