@@ -143,6 +143,51 @@ Global route ended at 02:10, 59 minutes after the branch stage began:
 .. image:: full-b26ea78.png
    :alt: Global-route database of the second try: cell density in grey, macros in blue, pins in red
 
-Detailed routing began at 02:10 with ``make final FLOW_CPUS=0-11``; the
-record ends there. Its stage database 5_1_grt.odb is kept in the build
-folder, and a later ``make final`` starts at detailed routing.
+Detailed route
+--------------
+
+Detailed routing began at 02:10 with ``make final FLOW_CPUS=0-11`` and was
+stopped with the session. In the next session a fresh clone of
+``4d87877`` (documents only since ``7d1f5e1``) took the same build folder;
+every stage stamp matched, and make started again at detailed routing at
+02:59. It ended at 05:49:
+
+- 0 violations after six iterations (59,648 after the first, 9,244,
+  7,228, 291 and 7), 2 h 35 min at 12 threads, 47.7 GB peak with up to
+  11 GB of it in swap, which made it slower than full-aff6711's 59
+  minutes;
+- 1,211,450 um of wire and 1,779,244 vias;
+- on the flow's extraction of the routed wires (6_0_eco_vt.log), setup
+  +6.8 ps on core_clk and +37.2 ps on noc_clk at SS, hold +4.4 ps on
+  core_clk, +5.7 ps on noc_clk and +15.9 ps on cfg_clk at FF in
+  functional mode; no slew or capacitance violation; the Vt ECO found no
+  cell to swap;
+- in scan shift mode, hold -6.2 ps at FF, with 65 endpoints under the
+  ECO's 10 ps target.
+
+Hold ECO
+--------
+
+The ECO added 84 delay buffers at those 65 endpoints and replaced two
+port input buffers whose loads were within 10% of the 320 ps slew limit
+(313.0 to 273.9 ps and 288.3 to 246.4 ps), and routed their 153 nets
+again. This run set ``ECO_REROUTE="touched touched all"``, so that the
+ECO first routes only the touched nets, since a whole-block reroute under
+this swap load would take about as long as the first detailed route. The
+first attempt stopped after 35 minutes with DRT-1231 at
+``u_queue_table.entry_age[47]$_SDFFE_PP0P_/SE``, a scan-enable pin that
+the ECO had not touched. The second attempt, with that pin's net routed
+again as well, stopped the same way after 37 minutes at two more
+scan-enable pins (``u_ingress.skid_main_data[40]$_DFFE_PP_/SE`` and
+``u_ingress.skid_extra_data[115]$_DFFE_PP_/SE``), at 80% of its first
+iteration. The whole-block reroute began at 07:32 and was at half of its
+first iteration (11,769 violations) when the session ended, so it was
+stopped. No 6_1_hold.odb, GDS, views or sign-off exist for this run yet.
+The kept 5_route.odb lets a later ``make final`` start at the hold ECO.
+Two of the three attempts so far stopped on scan-enable pins near new
+buffers, as in earlier runs, so the whole-block reroute (about two and a
+half hours here, with swap) is the likely path.
+
+Not run: the touch-up, the final report, GDS, the views, the own checks
+and the sign-off command. The clock arrivals on the routed wires (against
+the 350 ps insertion limit) were not read.

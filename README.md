@@ -46,8 +46,13 @@ stage after the tree now moves such buffers to their leaves (`7d1f5e1`,
 flow/clock_tree_branches.tcl). Run again from the tree with that stage,
 global route had no overflow, setup +40.0 ps and hold +3.8 ps, and
 core_clk's latest register arrival fell to 355.7 ps on the router's
-parasitics; its detailed route had just begun when this record was
-written, so no routed result of the current RTL exists yet.
+parasitics. Its detailed route ended with no violation (2 h 35 min,
+47.7 GB with swap), with setup +6.8 ps and hold +4.4 ps in functional
+mode on the flow's extraction and -6.2 ps of hold in scan shift mode at
+FF. The hold ECO's two attempts to route only its touched nets stopped
+with DRT-1231 at scan-enable pins it had not touched, and its whole-block
+reroute was stopped unfinished. So there is no GDS, view or sign-off of
+the current RTL yet; the next `make final` starts at the hold ECO.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
