@@ -116,9 +116,9 @@ for it. Changes since:
 | sustained workload, rays out | at least 800 per 1,000 cycles | 812 to 827 over seeds 1 to 12 at QUEUES 32 | `tests/rate/rates.sh 32 12` on `d8f9af0` |
 | sustained workload at other QUEUES | at least 800 each way for every legal QUEUES | missed at 48, 64 and 96 (lowest out 783, 770 and 736 over seeds 1 to 8; other draws fall lower, 764 in and 732 out seen at 96); the specification now limits the rate to QUEUES 32 | `tests/rate/rates.sh` on `4139f0c`; at 96 the same figures, seed for seed, with the RTL of `d8f9af0` |
 | peak rate | 1000 | 1000 | bench on `d6d4fa8` |
-| bench runs passing | all | 18 of 18 items in 12 runs, with the runs for the spill, read-back, reset and release defects (runs/bench.rst) | sign-off function checks on `4139f0c` with the bench of `a624b73` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control; the one survivor, mutant 28, argued in runs/bench.rst | sign-off function checks on `4139f0c` with the bench of `a624b73` |
-| line and branch coverage | 90% each | pass (sign-off coverage check, no exclusion) | sign-off function checks on `4139f0c` with the bench of `a624b73` |
+| bench runs passing | all | 18 of 18 items in 12 runs, with the runs for the spill, read-back, reset and release defects (runs/bench.rst) | sign-off function checks on `4d87877` (RTL of `d8f9af0`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control; the one survivor, mutant 28, argued in runs/bench.rst | sign-off function checks on `4d87877` (RTL of `d8f9af0`) |
+| line and branch coverage | 90% each | pass, 99.4% of lines and 98.9% of branches (sign-off coverage check, no exclusion) | sign-off function checks on `4d87877` (RTL of `d8f9af0`) |
 | no control output unknown after reset (Icarus, four states) | none | none in four reset cases | runs/fourstate.rst, `d6d4fa8` RTL |
 | scan chains flush | every chain | 8 of 8 on the final database (chains of 2,693 to 2,694, one of 3,525 and one of 198) | full-aff6711 (own check); earlier full-b896cac, full-1e5ad52 and runs/scan_shift.rst |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
