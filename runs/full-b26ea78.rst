@@ -180,14 +180,43 @@ the ECO had not touched. The second attempt, with that pin's net routed
 again as well, stopped the same way after 37 minutes at two more
 scan-enable pins (``u_ingress.skid_main_data[40]$_DFFE_PP_/SE`` and
 ``u_ingress.skid_extra_data[115]$_DFFE_PP_/SE``), at 80% of its first
-iteration. The whole-block reroute began at 07:32 and was at half of its
-first iteration (11,769 violations) when the session ended, so it was
-stopped. No 6_1_hold.odb, GDS, views or sign-off exist for this run yet.
-The kept 5_route.odb lets a later ``make final`` start at the hold ECO.
-Two of the three attempts so far stopped on scan-enable pins near new
-buffers, as in earlier runs, so the whole-block reroute (about two and a
-half hours here, with swap) is the likely path.
+iteration. The whole-block reroute began at 07:32 and was stopped at half
+of its first iteration (11,769 violations), since it could not end within
+the session. No 6_1_hold.odb, GDS, views or sign-off exist for this run yet.
+Both touched attempts stopped on scan-enable pins near new buffers, as
+in earlier runs.
 
-Not run: the touch-up, the final report, GDS, the views, the own checks
-and the sign-off command. The clock arrivals on the routed wires (against
-the 350 ps insertion limit) were not read.
+Clock tree on the routed wires
+------------------------------
+
+The reroute was then stopped so that the own clock check could run on the
+routed database before the ECO (6_1_vt.odb, with the flow's extraction
+6_1_eco.spef given for both corners and 5_route.sdc), through ``make
+own_clocks``::
+
+    CHECK clock_tree FAIL core_clk slow skew 103.8 ps insertion 383.6 ps,
+      fast skew 84.6 ps insertion 270.2 ps; noc_clk slow skew 58.8 ps
+      insertion 314.6 ps, fast skew 47.5 ps insertion 218.7 ps; limits
+      80 ps skew, 350 ps insertion
+    CHECK clock_offsets PASS 6 offsets, largest 95.1 ps (limit 120 ps),
+      worst miss against the table 18.0 ps (limit 20 ps)
+    CHECK cfg_balance PASS ... difference -22.4 ps (slow), -23.1 ps (fast)
+    CHECK hold_buffers PASS 9973 hold buffers ... 3.60% of 20193.30 um2
+    CHECK slvt PASS SLVT 12.8% of 153153 standard cells
+
+Over the 16,195 core_clk registers at SS (mean of early and late), a
+probe session on the same inputs read 279.8 ps earliest, 301.5 ps median,
+379.9 ps at the 99th percentile and 383.6 ps latest, against 252.1,
+274.0, 351.7 and 355.7 ps on the global router's parasitics. So the whole
+tree came about 28 ps later once routed, and the spread of about 104 ps
+was already there at global route, where only the latest register had
+been read against its limit. The latest registers hang on leaf_63,
+leaf_64, leaf_54 and leaf_68, in the ingress skid, beat and window
+registers, the read-data FIFO of the AXI4 master and the node cache's
+write data. With both clock limits missed, this tree cannot be signed
+off. The next run has to pull those leaves in (or the whole tree's
+spread) at the tree stage and read skew, not only the latest register,
+at global route before the detailed route is started.
+
+Not run: the touch-up, the final report, GDS, the views and the sign-off
+command.

@@ -202,7 +202,7 @@ only, so every figure that includes a macro path is an estimate.
      - :doc:`rate-q96`
    * - full-b26ea78
      - ``d8f9af0`` (clean clone of ``b26ea78``; from the tree, ``7d1f5e1``)
-     - first try: global route, then detailed routing stopped after 73 minutes, since one core_clk branch buffer 63 to 86 um from its nine leaves put those port registers 50 ps after any other (407.1 ps mean arrival on the router's parasitics); second try from the tree with the branch stage (seven buffers moved): global route with no overflow, setup +40.01 ps, hold +3.78 ps, latest core_clk register 355.7 ps (407.1 in the first try); detailed route 0 violations (setup +6.8 ps, hold +4.4 ps functional, -6.2 ps shift at FF, flow's extraction); hold ECO (84 buffers) stopped: two touched-net routes ended with DRT-1231, the whole-block reroute was stopped unfinished
+     - first try: global route, then detailed routing stopped after 73 minutes, since one core_clk branch buffer 63 to 86 um from its nine leaves put those port registers 50 ps after any other (407.1 ps mean arrival on the router's parasitics); second try from the tree with the branch stage (seven buffers moved): global route with no overflow, setup +40.01 ps, hold +3.78 ps, latest core_clk register 355.7 ps (407.1 in the first try); detailed route 0 violations (setup +6.8 ps, hold +4.4 ps functional, -6.2 ps shift at FF, flow's extraction); hold ECO (84 buffers) stopped: two touched-net routes ended with DRT-1231, the whole-block reroute was stopped unfinished; own clock check on the routed database fails core_clk skew 103.8 ps and insertion 383.6 ps at SS (limits 80 and 350)
      - +40.6 (first try, router's parasitics, after the Vt swap)
      - 0 (first try)
      - -10.3 (first try, FF; repair stopped at a port register's scan input)

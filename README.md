@@ -51,8 +51,13 @@ parasitics. Its detailed route ended with no violation (2 h 35 min,
 mode on the flow's extraction and -6.2 ps of hold in scan shift mode at
 FF. The hold ECO's two attempts to route only its touched nets stopped
 with DRT-1231 at scan-enable pins it had not touched, and its whole-block
-reroute was stopped unfinished. So there is no GDS, view or sign-off of
-the current RTL yet; the next `make final` starts at the hold ECO.
+reroute was stopped unfinished. The own clock check on the routed
+database then failed core_clk at SS: skew 103.8 ps against 80 and
+insertion 383.6 ps against 350, with the latest registers on four
+leaves of the ingress, read-data FIFO and node-cache data registers. The
+spread of about 104 ps was already there at global route. So this tree
+cannot be signed off, and there is no GDS, view or sign-off of the
+current RTL; the tree stage has to be reworked first.
 
 The latest `make signoff` run (runs/full-aff6711.rst) started from
 full-b896cac's placed database with commit `aff6711`, whose clock tree
