@@ -200,9 +200,10 @@ Open:
   it); that miss is left to the routed hold ECO. Branch buffers left at
   their H-tree points far from their leaves are moved to them by the
   stage after the tree (`7d1f5e1`); on full-b26ea78 it took the latest
-  core_clk register from 407.1 to 355.7 ps at global route, where leaves
-  51 to 68 (350 to 356 ps) are now the latest, and it has not yet
-  reached a routed result;
+  core_clk register from 407.1 to 355.7 ps at global route. Routed, that
+  tree read core_clk skew 103.8 ps and insertion 383.6 ps at SS (own
+  check, limits 80 and 350), with leaves 54, 63, 64 and 68 latest, so the
+  tree stage still has to bring those leaves in;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
