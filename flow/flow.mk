@@ -151,16 +151,16 @@ route: $(FLOW_RESULTS)/5_route.odb
 # arena count or mmap threshold set; the whole stage peaked at 49 GB.
 ROUTE_CORES = 12
 
-# It peaked at 49.0 GB on full-e26a2ca and full-1e5ad52, so it starts only
-# where memory and swap together hold that with a margin, rather than
-# being killed by the kernel an hour in (runs/drt-memory.rst)
+# It peaks at about 49 GB (runs/drt-memory.rst), so it starts only where
+# memory and swap together hold that with a margin, rather than being
+# killed by the kernel an hour in. Where they hold less, flow/route_memory.sh
+# adds a swap file of the shortfall at ROUTE_SWAP_FILE (root only); with
+# ROUTE_SWAP_FILE empty it stops the run instead.
 ROUTE_MEMORY_GB ?= 52
+ROUTE_SWAP_FILE ?= $(abspath $(FLOW_BUILD))/route.swap
 
 route_memory:
-	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2; n++} \
-		END {if (n != 2) {print "route_memory: /proc/meminfo unreadable"; exit 1} \
-		gb = kb / 1048576; if (gb < need) {printf "route_memory: detailed routing needs %d GB of memory and swap, this machine has %.1f GB; add a swap file\n", need, gb; exit 1} \
-		printf "route_memory: %.1f GB of memory and swap, %d GB needed\n", gb, need}' /proc/meminfo
+	@flow/route_memory.sh $(ROUTE_MEMORY_GB) "$(ROUTE_SWAP_FILE)"
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory route_memory
