@@ -151,12 +151,14 @@ route: $(FLOW_RESULTS)/5_route.odb
 # arena count or mmap threshold set; the whole stage peaked at 49 GB.
 ROUTE_CORES = 12
 
-# It peaks at about 49 GB (runs/drt-memory.rst), so it starts only where
-# memory and swap together hold that with a margin, rather than being
-# killed by the kernel an hour in. Where they hold less, flow/route_memory.sh
-# adds a swap file of the shortfall at ROUTE_SWAP_FILE (root only); with
-# ROUTE_SWAP_FILE empty it stops the run instead.
-ROUTE_MEMORY_GB ?= 52
+# Its resident memory peaked at 46.7 GiB (48,959,816 KB, runs/drt-memory.rst)
+# on machines of 47.2 GiB with a 24 GiB swap file, so the part that was
+# swapped out is not in that figure. It starts only where memory and swap
+# together hold 64 GiB, rather than being killed by the kernel an hour in.
+# Where they hold less, flow/route_memory.sh adds a swap file of the
+# shortfall at ROUTE_SWAP_FILE (root only); with ROUTE_SWAP_FILE empty it
+# stops the run instead.
+ROUTE_MEMORY_GB ?= 64
 ROUTE_SWAP_FILE ?= $(abspath $(FLOW_BUILD))/route.swap
 
 route_memory:

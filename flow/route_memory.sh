@@ -4,15 +4,16 @@
 #
 # usage: flow/route_memory.sh NEED_GB SWAP_FILE
 #
-# Detailed routing of this block holds about 49 GB at its peak whatever its
-# thread count (runs/drt-memory.rst). The stage starts only where memory and
-# swap together hold NEED_GB. Where they hold less and SWAP_FILE is named,
-# the script adds a swap file of the shortfall there, rounded up to whole
-# GB, and enables it: this needs root and a file system that takes swap
-# files. The swap file stays enabled after the run; `swapoff SWAP_FILE`
-# takes it off. With SWAP_FILE empty, or where the swap file cannot be made
-# or enabled, the check stops the run at once with the figures, rather than
-# letting the kernel kill the router an hour in.
+# Detailed routing of this block holds about 47 GiB resident at its peak,
+# swap not counted, whatever its thread count (runs/drt-memory.rst). The
+# stage starts only where memory and swap together hold NEED_GB GiB. Where
+# they hold less and SWAP_FILE is named, the script adds a swap file of the
+# shortfall there, rounded up to whole GiB, and enables it: this needs root
+# and a file system that takes swap files. The swap file stays enabled
+# after the run; `swapoff SWAP_FILE` takes it off. With SWAP_FILE empty, or
+# where the swap file cannot be made or enabled, the check stops the run at
+# once with the figures, rather than letting the kernel kill the router an
+# hour in. Figures are in GiB (2^30 bytes), printed as GB.
 set -u
 
 need_gb=${1:?usage: route_memory.sh NEED_GB SWAP_FILE}
