@@ -46,7 +46,7 @@ signoff: final views
 CI_FLOW = FLOW_BUILD=build/ci/flow GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci_function ci_early ci_floorplan
+	$(MAKE) -j 3 --output-sync=target ci_function ci_early ci_floorplan route_memory_selftest
 
 ci_function:
 	nice -n 10 signoff run signoff/rss.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j $(SIGNOFF_JOBS)

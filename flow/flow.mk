@@ -33,7 +33,7 @@ sdc_matches = if grep -E "STA-[0-9]+\] ([a-z_ ]+ '[^']*' not found|no valid obje
 
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -exit -threads $(FLOW_CORES)
 
-.PHONY: synth floorplan place place_gp cts grt route route_memory eco final check_floorplan check_resets check_resets_final flow_ci flow_target FORCE
+.PHONY: synth floorplan place place_gp cts grt route route_memory route_memory_selftest eco final check_floorplan check_resets check_resets_final flow_ci flow_target FORCE
 
 # A stage is made again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds its inputs' checksums and is
@@ -163,6 +163,19 @@ ROUTE_SWAP_FILE ?= $(abspath $(FLOW_BUILD))/route.swap
 
 route_memory:
 	@flow/route_memory.sh $(ROUTE_MEMORY_GB) "$(ROUTE_SWAP_FILE)"
+
+# The check is seen to fail: on a need no machine has with no swap file to
+# add, on a need that is not a number, and on a meminfo without its swap
+# line; and to pass on 1 GiB. It adds no swap file.
+route_memory_selftest:
+	@if flow/route_memory.sh 1048576 "" > /dev/null 2>&1; then echo "route_memory self-test: 1,048,576 GiB passed"; exit 1; fi
+	@if flow/route_memory.sh x "" > /dev/null 2>&1; then echo "route_memory self-test: a need of x passed"; exit 1; fi
+	@grep -v '^SwapTotal:' /proc/meminfo > $(TMPDIR)/route_memory_selftest.meminfo
+	@if ROUTE_MEMINFO=$(TMPDIR)/route_memory_selftest.meminfo flow/route_memory.sh 1 "" > /dev/null 2>&1; then \
+		echo "route_memory self-test: a meminfo without SwapTotal passed"; exit 1; fi
+	@rm -f $(TMPDIR)/route_memory_selftest.meminfo
+	@flow/route_memory.sh 1 "" > /dev/null || { echo "route_memory self-test: 1 GiB was refused"; exit 1; }
+	@echo "route_memory self-test: refuses 1,048,576 GiB with no swap file, a need of x and a meminfo without SwapTotal; passes 1 GiB"
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory route_memory

@@ -18,6 +18,8 @@ set -u
 
 need_gb=${1:?usage: route_memory.sh NEED_GB SWAP_FILE}
 swap_file=${2-}
+# ROUTE_MEMINFO stands in for /proc/meminfo in the self-test
+meminfo=${ROUTE_MEMINFO:-/proc/meminfo}
 
 fail() {
 	echo "route_memory: $*" >&2
@@ -27,14 +29,14 @@ fail() {
 # Memory and swap in KB, from /proc/meminfo; both lines must be there
 read_total_kb() {
 	awk '/^(MemTotal|SwapTotal):/ {kb += $2; n++}
-		END {if (n != 2) exit 1; printf "%d\n", kb}' /proc/meminfo
+		END {if (n != 2) exit 1; printf "%d\n", kb}' "$meminfo"
 }
 
 case $need_gb in
 '' | *[!0-9]*) fail "NEED_GB '$need_gb' is not a whole number" ;;
 esac
 need_kb=$((need_gb * 1048576))
-total_kb=$(read_total_kb) || fail "/proc/meminfo has no MemTotal or SwapTotal line"
+total_kb=$(read_total_kb) || fail "$meminfo has no MemTotal or SwapTotal line"
 
 gb() { awk -v kb="$1" 'BEGIN {printf "%.1f", kb / 1048576}'; }
 
@@ -70,6 +72,6 @@ if ! mkswap "$swap_file" > /dev/null || ! swapon "$swap_file"; then
 	fail "$short; $swap_file could not be enabled as swap"
 fi
 
-total_kb=$(read_total_kb) || fail "/proc/meminfo has no MemTotal or SwapTotal line"
+total_kb=$(read_total_kb) || fail "$meminfo has no MemTotal or SwapTotal line"
 ((total_kb >= need_kb)) || fail "detailed routing needs $need_gb GB of memory and swap, this machine has $(gb "$total_kb") GB after adding $swap_file"
 echo "route_memory: $(gb "$total_kb") GB of memory and swap with $swap_file, $need_gb GB needed"
