@@ -141,3 +141,17 @@ on full-b896cac's placement, peaked at 49.0 GB again (48,958,208 KB in the
 stage's own line) at 12 threads, in 59.2 minutes, and the hold ECO's
 reroute of the whole block held 47.8 GB at its peak, in 52.7 minutes (the
 router's own line).
+
+Swap added by the flow
+----------------------
+
+The resident peak of 46.7 GiB in the stage's own line leaves out what was
+swapped out, so the check asks for 64 GiB of memory and swap, and
+flow/route_memory.sh adds a swap file of the shortfall where the machine
+has less (root only). full-b7f0fa7, a clean checkout on a machine with
+47.2 GiB and no swap, got a 17 GiB swap file from the check and routed
+with no violation in 141.8 minutes at 12 threads; its resident peak was
+48,967,884 KB again, and a monitor on /proc/meminfo read at most 47.16 GiB
+of memory and 3.01 GiB of swap in use, about 49.5 GiB together. A
+swap file of 5 GiB (the 52 GiB of the earlier check) would have held that
+with about 2.7 GiB to spare; 64 GiB leaves 14.7.

@@ -220,6 +220,16 @@ only, so every figure that includes a macro path is an estimate.
      - not run
      - not read
      - :doc:`full-08baba2`
+   * - full-b7f0fa7
+     - ``d8f9af0`` (clean checkout of ``b7f0fa7``, ``make signoff`` on a 47.2 GiB machine without swap)
+     - detailed route: the route memory check added a 17 GiB swap file; 0 violations after 8 iterations, 141.8 min at 12 threads, 46.7 GiB resident and 3.0 GiB of swap at the peak; global route the same as full-08baba2; the ECO stage, GDS, views and sign-off were ended unfinished with the session
+     - +40.6 (router's parasitics, after the Vt swap)
+     - 0
+     - -9.8 at global route (as full-08baba2); routed hold not read
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`full-b7f0fa7`
    * - grt-6bd44ef
      - ``c4bbf21`` (flow of ``e9f9c7f`` on full-2f1d47f's placement)
      - global route

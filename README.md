@@ -22,66 +22,30 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The block is not laid out or signed off with the current RTL. The spill,
-read-back, reset, release and stream-choice mends listed below changed the
-RTL and the constraints after the last layout, so every layout figure in this
-section, and the views in `views/`, belong to the RTL of `443c9f6` and
-full-aff6711. Two runs of the mended RTL were stopped before detailed
-routing was done. full-4139f0c (runs/full-4139f0c.rst) failed the sign-off
-crossings check on its reset synchronisers, which `c4bbf21` mends.
-full-2f1d47f (runs/full-2f1d47f.rst) reached global route with no
-overflow and setup +40.3 ps, but a noc_clk and a core_clk leaf buffer
-left on a parent across a macro were routed round it, about 100 and 110
-ps late, with a hold miss of -50.9 ps that repair could not mend. The
-clock tree stage now feeds every such leaf group from its best branch
-buffer, nearest-first (`993c0bb`, `e9f9c7f`); on full-2f1d47f's placement
-that took hold at global route to -6.6 ps (runs/grt-6bd44ef.rst).
-full-b26ea78 (runs/full-b26ea78.rst), the RTL of `d8f9af0` from
-synthesis, reached global route with no overflow, setup +40.6 ps and
-hold -10.3 ps, but one core_clk branch buffer left at its H-tree point
-drove nine leaves of the ray_in port registers 63 to 86 um away, and
-those registers came about 50 ps after any other (407.1 ps mean arrival
-on the global router's parasitics); its detailed route was stopped. A
-stage after the tree now moves such buffers to their leaves (`7d1f5e1`,
-flow/clock_tree_branches.tcl). Run again from the tree with that stage,
-global route had no overflow, setup +40.0 ps and hold +3.8 ps, and
-core_clk's latest register arrival fell to 355.7 ps on the router's
-parasitics. Its detailed route ended with no violation (2 h 35 min,
-47.7 GB with swap), with setup +6.8 ps and hold +4.4 ps in functional
-mode on the flow's extraction and -6.2 ps of hold in scan shift mode at
-FF. The hold ECO's two attempts to route only its touched nets stopped
-with DRT-1231 at scan-enable pins it had not touched, and its whole-block
-reroute was stopped unfinished. The own clock check on the routed
-database then failed core_clk at SS: skew 103.8 ps against 80 and
-insertion 383.6 ps against 350, with the latest registers on four
-leaves of the ingress, read-data FIFO and node-cache data registers. The
-spread of about 104 ps was already there at global route. So this tree
-cannot be signed off, and there is no GDS, view or sign-off of the
-current RTL. full-08baba2 (runs/full-08baba2.rst), a clean checkout of
-`08baba2`, feeds the late leaves of the same tree again on the global
-router's parasitics (flow/clock_tree_balance.tcl, in the branch stage);
-it reached global route with no overflow, setup +40.6 ps and hold
--9.8 ps, core_clk's registers within 54.9 ps and noc_clk's within 84.0 ps
-on the router's parasitics.
+The current RTL (that of `d8f9af0`) is not yet laid out to GDS or signed
+off, and no view in `views/` is of it. Its latest runs:
 
-The latest `make signoff` run (runs/full-aff6711.rst) started from
-full-b896cac's placed database with commit `aff6711`, whose clock tree
-stage gives clock leaves behind a macro a feed buffer on their side; it
-reached GDS and the hand-off views in 3.5 hours and went through the whole
-sign-off command in both modes at all three corners, with the own checks
-beside it, in 37 minutes more. It is not a clean-checkout run. The sign-off
-command's verdict is SIGNOFF FAIL: ten loads of one net read 326.2 ps
-against the 320 ps slew limit at FF in both modes, after the hold ECO's
-whole-block reroute took them from 255.1 ps, and one pending row of the
-previous run no longer has a failure under it. Setup (+8.8 ps) and hold
-(+10.0 ps) are met in every mode and corner, core_clk's port skew now
-passes, and the crossings, rtl, ir, drc, lvs and rebuilt-view checks pass.
-Every own check passes: core_clk's skew is 64.5 ps and its insertion delay
-342.0 ps at the slow corner (84.7 and 364.8 ps in full-b896cac). The slew
-miss stands in signoff/pending with its cause; `7e29424` widens the slew
-margins for the next run. The block is therefore not signed off.
-runs/signoff.csv keeps the figures of the last passing sign-off command,
-full-1e5ad52.
+- full-08baba2 (runs/full-08baba2.rst), a clean checkout of `08baba2`,
+  stopped at global route: no overflow, setup +40.6 ps, hold -9.8 ps; on
+  the global router's parasitics core_clk's registers lie within 54.9 ps
+  of each other and noc_clk's within 84.0 ps (limit 80);
+- full-b7f0fa7 (runs/full-b7f0fa7.rst), `make signoff` from a clean
+  checkout of `b7f0fa7` on a 47.2 GiB machine without swap: the route
+  memory check added a 17 GiB swap file, and detailed routing ended with
+  no violation (141.8 min at 12 threads, 46.7 GiB resident and 3.0 GiB of
+  swap at the peak), with the same global route as full-08baba2; the
+  session ended the ECO stage, GDS, views and sign-off before they
+  finished, so it has no sign-off verdict
+
+Every other layout figure below, and the views in `views/`, are of
+full-aff6711 (runs/full-aff6711.rst), the RTL of `443c9f6`, before the
+mends listed next. Its `make signoff` reached GDS and the views; the
+sign-off command's verdict was SIGNOFF FAIL on one item, ten loads of one
+net at 326.2 ps against the 320 ps slew limit at FF in both modes
+(signoff/pending), with setup (+8.8 ps) and hold (+10.0 ps) met in every
+mode and corner and every other check, and every own check, passed.
+runs/signoff.csv holds the figures of the last SIGNOFF PASS, full-1e5ad52,
+of an earlier RTL still.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -189,36 +153,17 @@ rtl comparison.
 
 Open:
 
-- the RTL and constraints changed after full-aff6711 (the mends listed
-  under Targets and results), so the block is not yet laid out or signed
-  off with the current RTL (`9d851f0`); full-4139f0c and full-2f1d47f were stopped
-  before detailed routing was done (runs/full-4139f0c.rst,
-  runs/full-2f1d47f.rst);
-- the clock tree stage's rule for leaves across a macro (`993c0bb` and
-  `e9f9c7f`: each group takes its best feed, nearest-first, within a 5 ps
-  bound on the clock's leaf output spread) reached global route once, on
-  the RTL before `9d851f0` (runs/grt-6bd44ef.rst): hold -6.6 ps against
-  -50.9 ps before, setup +41.3 ps, core_clk latency up to 412.3 ps at SS.
-  One core_clk group of eight leaves stayed on a parent across a macro,
-  since its best feed passed the bound, and the router took that wire
-  round the macro (106.6 ps to the leaf's output against 19.2 ps next to
-  it); that miss is left to the routed hold ECO. Branch buffers left at
-  their H-tree points far from their leaves are moved to them by the
-  stage after the tree (`7d1f5e1`); on full-b26ea78 it took the latest
-  core_clk register from 407.1 to 355.7 ps at global route. Routed, that
-  tree read core_clk skew 103.8 ps and insertion 383.6 ps at SS (own
-  check, limits 80 and 350), with leaves 54, 63, 64 and 68 latest. The
-  branch stage now feeds leaves more than 20 ps after their clock's median
-  again on the global router's parasitics (`58d52a8`,
-  flow/clock_tree_balance.tcl). On full-08baba2 (runs/full-08baba2.rst),
-  the same tree, the first took core_clk's leaf outputs from 298.1 to
-  402.2 ps to 292.8 to 344.9 ps (mean, SS, on a reading about 20 ps above
-  the routed one); after the global route stage core_clk's registers read
-  294.9 to 349.8 ps (54.9 ps spread), but noc_clk's 275.3 to 359.2 ps
-  (84.0 ps, over the 80 ps limit on that reading). A second refeed after
-  the global route stage's repair stopped with `invalid command name
-  "NULL"` and was taken out; no routed figure of the new tree exists
-  yet;
+- the current RTL is not laid out to GDS or signed off (see Targets and
+  results);
+- the clock tree of the current RTL has no routed figure. On full-b26ea78's
+  routed database, before the branch stage fed late leaves again, the own
+  check read core_clk skew 103.8 ps and insertion 383.6 ps at SS (limits
+  80 and 350). The branch stage now feeds leaves more than 20 ps after
+  their clock's median from a buffer chain (flow/clock_tree_balance.tcl);
+  on full-08baba2 core_clk's registers then read 294.9 to 349.8 ps and
+  noc_clk's 275.3 to 359.2 ps (84.0 ps spread, over the 80 ps limit) on
+  the global router's parasitics, which read about 20 ps above routed
+  wires;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
@@ -259,17 +204,11 @@ Open:
   the RTL's rule of two free entries, and a phase of the bench's spill run
   shows it;
 - slew after the hold ECO's reroute (signoff/pending): in full-aff6711 ten
-  loads of one net, a BUFx10 with 49 loads from the repair before routing,
-  read up to 326.2 ps against 320 at FF in both modes, where they read
-  255.1 ps on the first detailed route; the ECO's slew repair runs before
-  the reroute, and the touch-up after it can only change flavours. The
-  repair after global route now works to 30% under the limit and the
-  ECO's slew repair takes loads within 10% of it (`7e29424`). At global
-  route that took the load pins over 224 ps from 2,245 to 60 and buffered
-  that net (runs/grt-7e29424.rst); a full run has to show that the routed
-  block passes (runs/full-aff6711.rst). The rerouted wire
-  of that net has more M2, less M4 and 50 more vias than the first; how
-  its shape sets the far loads' slew was not read further;
+  loads of one net, a BUFx10 with 49 loads, read up to 326.2 ps against
+  320 at FF in both modes, 255.1 ps before the reroute. The repair after
+  global route works to 30% under the limit and the ECO's slew repair
+  takes loads within 10% of it (`7e29424`, runs/grt-7e29424.rst); no
+  routed run has shown yet that this passes;
 - core_clk's insertion delay is 342.0 ps in full-aff6711, within the
   350 ps limit but over the 330 ps that the tree is built to, and the
   worst SRAM offset is 18.6 ps from its row against a tolerance of 20;
@@ -278,16 +217,13 @@ Open:
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
-- detailed routing needs about 49 GB on this block whatever its thread
-  count (runs/drt-memory.rst: 49.0 GB again in full-bd8ffc7,
-  full-2fbc645, full-986150a, full-b896cac and full-aff6711), so a 48 GB
-  machine needs a swap file; the router's source fixes its batch at 1,024
-  workers and no command option sets it, and jemalloc in place of glibc's
-  allocator held only 8 to 16% less in the first pass, so `make
-  route_memory` stops a run at once where memory and swap hold less than
-  52 GB;
+- detailed routing holds about 47 GiB resident at its peak on this block,
+  swap not counted, whatever its thread count, and no setting of the
+  installed router was found that bounds it (runs/drt-memory.rst); on a
+  machine whose memory and swap hold less than 64 GiB the flow adds a swap
+  file, which needs root;
 - a whole `make signoff` from an empty build folder took 3.5 hours to the
-  views and 34 minutes of sign-off in full-b896cac on this machine; a
+  views and 34 minutes of sign-off in full-b896cac on a machine of this kind; a
   release run from the release commit has not been made;
 - release 1.0 is not made, since the block is not signed off.
 
@@ -366,11 +302,19 @@ balance, hold-buffer area, SLVT share, clock-pin slew), each with a self-test
 that is seen to fail on a bad input. Each flow stage is made again only when
 the content of its inputs changes. Build products go under `build/`.
 
-Detailed routing needs about 46 to 49 GB at this size, whatever its
-thread count (runs/drt-memory.rst), so on a 48 GB machine `make signoff`
-needs a swap file of about 16 GB. Detailed routing and the ECO stage
-start only where memory and swap together hold 52 GB (`make route_memory`,
-`ROUTE_MEMORY_GB`), and otherwise stop at once with that message.
+Detailed routing holds about 47 GiB resident at its peak at this size,
+whatever its thread count (runs/drt-memory.rst). Detailed routing and the
+ECO stage start only where memory and swap together hold 64 GiB (`make
+route_memory`, `ROUTE_MEMORY_GB`). Where they hold less, flow/route_memory.sh
+adds a swap file of the shortfall, rounded up to whole GiB, at
+`ROUTE_SWAP_FILE` (`build/flow/route.swap` by default) and enables it; it
+stays enabled after the run (`swapoff build/flow/route.swap` takes it off).
+That needs root and a file system that takes swap files; run as another
+user, or with `ROUTE_SWAP_FILE=` empty, the stage stops at once with the
+figures instead. On a 47.2 GiB machine without swap the file is 17 GiB.
+`make route_memory_selftest`, part of `make ci`, shows the check refuse a
+need that the machine cannot meet without a swap file, a need that is not
+a number and a meminfo without its swap line.
 
 ## Hand-off views
 
