@@ -71,13 +71,35 @@ Detailed route, from its log::
     Total number of vias = 1784465.
     Elapsed time: 2:21:49[h:]min:sec. CPU time: user 89897.52 sys 2036.30 (1080%). Peak memory: 48967884KB.
 
+The Vt ECO on the routed database
+---------------------------------
+
+On the flow's extraction of the routed database (flow/eco_vt.tcl, log
+6_0_eco_vt), functional mode, worst over the corners::
+
+    ECO functional mode, before:
+    worst slack max -8.9
+    worst slack min -16.3
+    ECO functional mode, before: 4 slew and capacitance violations
+    ECO: 5 cells swapped to SL
+    ECO: 17 cells swapped one flavour slower for hold
+    ECO functional mode, after:
+    worst slack max 13.4
+    worst slack min -8.1
+    ECO functional mode, after: 4 slew and capacitance violations
+
+Setup after detailed routing was -8.9 ps, 49.5 ps under the +40.6 ps that
+the global router's parasitics had given, and +13.4 ps after the Vt ECO;
+hold -8.1 ps and the four slew and capacitance misses are left to the hold
+and slew ECO, which was running when the session's work was landed.
+
 Not reached in this session
 ---------------------------
 
-The run went on into the ECO stage (extraction, Vt ECO, hold ECO with
-the whole block routed again, touch-up), then fill, GDS, the views and
-the sign-off command; the session ended those before they finished.
-So this run has no ECO figure, no GDS, no view, no sign-off verdict and
+The run went on into the hold ECO (with the whole block routed again) and
+its touch-up, then fill, GDS, the views and the sign-off command; the
+session ended those before they finished. So this run has no figure after
+the Vt ECO, no GDS, no view, no sign-off verdict and
 no own check on the routed database, and the clock tree's routed skew
 and insertion delay are not read.
 

@@ -33,9 +33,11 @@ off, and no view in `views/` is of it. Its latest runs:
   checkout of `b7f0fa7` on a 47.2 GiB machine without swap: the route
   memory check added a 17 GiB swap file, and detailed routing ended with
   no violation (141.8 min at 12 threads, 46.7 GiB resident and 3.0 GiB of
-  swap at the peak), with the same global route as full-08baba2; the
-  session ended the ECO stage, GDS, views and sign-off before they
-  finished, so it has no sign-off verdict
+  swap at the peak), with the same global route as full-08baba2; on the
+  flow's extraction setup was -8.9 ps routed and +13.4 ps after the Vt
+  ECO, with hold -8.1 ps left to the hold ECO; the session ended the hold
+  ECO, GDS, views and sign-off before they finished, so it has no
+  sign-off verdict
 
 Every other layout figure below, and the views in `views/`, are of
 full-aff6711 (runs/full-aff6711.rst), the RTL of `443c9f6`, before the
