@@ -77,6 +77,61 @@ foreach line [split [string trimright [read $handle] \n] \n] {
 }
 close $handle
 
+# An exception from ports to registers inside the block names registers
+# that the model has not (the reset ports' bound and hold exception to the
+# registers that sample them, in the mode's constraints). In the model's
+# constraints it is given from the ports alone, which is the same only
+# while the ports reach no timing endpoint outside those registers: that is
+# checked here, and any other exception to cells inside stops the run.
+set commands {}
+set command ""
+foreach line $lines {
+  if {$command ne ""} {
+    append command " " [string trim $line]
+  } else {
+    set command $line
+  }
+  if {[string index $command end] eq "\\"} {
+    set command [string trimright [string range $command 0 end-1]]
+    continue
+  }
+  lappend commands $command
+  set command ""
+}
+if {$command ne ""} {
+  error "constraints end in a continued line: $command"
+}
+set lines {}
+set to_cells {-to (\[list(?: \[get_cells \{[^\}]+\}\])+\]|\[get_cells \{[^\}]+\}\])}
+set exceptions 0
+foreach command $commands {
+  if {![regexp -- $to_cells $command -> cells]} {
+    lappend lines $command
+    continue
+  }
+  if {![regexp {^(set_max_delay|set_false_path) .*-from (\[list(?: \[get_ports \{[^\}]+\}\])+\]|\[get_ports \{[^\}]+\}\])} $command -> kind from]} {
+    error "an exception to cells inside the block is not understood: [string range $command 0 300]"
+  }
+  set names [regexp -all -inline {get_cells \{([^\}]+)\}} $cells]
+  set inside [dict create]
+  foreach {match name} $names {
+    dict set inside $name 1
+  }
+  set ports [lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {set name}]
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    if {[catch {get_full_name [$pin instance]} name]} {
+      set name ""
+    }
+    if {![dict exists $inside $name]} {
+      error "$kind from $ports: endpoint [get_full_name $pin] lies outside the cells that it names"
+    }
+  }
+  regsub -- " $to_cells" $command "" command
+  lappend lines $command
+  incr exceptions
+}
+puts "Exceptions to cells inside given from their ports alone: $exceptions"
+
 # write_sdc lists the SRAM derates in hash order: sort them, to keep reruns
 # equal
 set positions [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
