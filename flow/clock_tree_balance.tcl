@@ -446,16 +446,176 @@ proc rss_refeed_prune {} {
   return $removed
 }
 
+# Late subtrees fed one level higher.
+#
+# On full-b7f0fa7's routed database (6_1_eco.spef, SS) noc_clk's registers
+# were clocked 254.8 to 340.7 ps after the port, 85.8 ps apart against the
+# 80 ps skew limit, and the 1,023 registers under clkbuf_2_1_0 (the
+# north-west quarter) at 288.5 to 340.7 ps, median 320.5 ps, against 254.8
+# to 303.0 ps for the other quarters. That quarter hangs on clkbuf_1_0_1, a
+# repeater that clkbuf_1_0_0 drives alone, 15 um from it: one buffer more
+# than the east half on the way from the root. The refeed (below) cannot
+# mend a whole quarter, since its feeds hang on buffers that come after
+# that repeater.
+#
+# A branch buffer whose leaves' median output comes more than a margin
+# after the clock's median leaf output (late arrival at SS, global router's
+# parasitics) is fed from the output of its driver's driver, which takes
+# the driver's delay out of its subtree. Subtrees with an SRAM clock pin
+# are left alone (their offsets were set on the tree as built, in
+# flow/clock_schedule.tcl). The changed net is routed again (incremental
+# global route), and the move is kept only where the clock's leaf outputs
+# (latest less earliest) come at least 2 ps closer; otherwise it is undone.
+# Higher branches are tried first, and no subtree is moved twice.
+#
+# A trial on full-b7f0fa7's tree (branch stage and global route from its
+# 4_2_cts_shift.odb, registers read with estimate_parasitics
+# -global_routing at SS) moved clkbuf_2_1_0 of noc_clk (its 42 leaves'
+# median output 344.6 -> 326.2 ps on the branch stage's route) and of
+# core_clk. noc_clk's registers came at 275.7 to 314.5 ps (38.8 ps apart)
+# against 267.8 to 362.5 ps (94.7 ps) on the same reading of full-b7f0fa7's
+# global route; core_clk's at 293.4 to 367.1 ps (73.7 ps) against 293.6 to
+# 349.4 ps (55.8 ps), so the branch stage applies the step to noc_clk
+# alone.
+
+# Leaves under a tree buffer and whether an SRAM clock pin is among its
+# loads: {leaves sram}
+proc rss_skip_walk {inst} {
+  set found {}
+  set sram 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      set sram 1
+      continue
+    }
+    if {[dict exists $::rss_skip_leaf $load]} {
+      lappend found $load
+    }
+    if {[string match clkbuf_* [$load getName]]} {
+      lassign [rss_skip_walk $load] more below
+      lappend found {*}$more
+      set sram [expr {$sram || $below}]
+    }
+  }
+  list $found $sram
+}
+
+# Late leaf outputs of a list of leaves
+proc rss_skip_outputs {insts} {
+  set values {}
+  foreach inst $insts {
+    set value [rss_refeed_late [$inst getName]/Y]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+proc rss_skip_spread {insts} {
+  set values [lsort -real [rss_skip_outputs $insts]]
+  expr {[lindex $values end] - [lindex $values 0]}
+}
+
+# margin_ps: dict of clock to margin; min_leaves: smallest subtree tried.
+# Returns the number of subtrees moved.
+proc rss_skip_repeaters {margin_ps min_leaves} {
+  rss_refeed_tree leaves branches depth_of
+  set moved 0
+  dict for {clock insts} $leaves {
+    if {![dict exists $margin_ps $clock]} {
+      continue
+    }
+    set ::rss_skip_leaf [dict create]
+    foreach leaf $insts {
+      dict set ::rss_skip_leaf $leaf 1
+    }
+    set median [lindex [rss_refeed_quantiles [rss_skip_outputs $insts]] 1]
+    set bound [expr {$median + [dict get $margin_ps $clock]}]
+    set done [dict create]
+    set candidates [lsort -integer -index 1 [lmap inst [dict get $branches $clock] {list $inst [dict get $depth_of $inst]}]]
+    foreach entry $candidates {
+      lassign $entry inst depth
+      set repeater [rss_refeed_driver $inst]
+      if {$repeater eq "" || ![string match clkbuf_* [$repeater getName]]} {
+        continue
+      }
+      set driver [rss_refeed_driver $repeater]
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+      }
+      lassign [rss_skip_walk $inst] subtree sram
+      if {$sram || [llength $subtree] < $min_leaves} {
+        continue
+      }
+      set overlap 0
+      foreach leaf $subtree {
+        if {[dict exists $done $leaf]} {
+          set overlap 1
+          break
+        }
+      }
+      if {$overlap} {
+        continue
+      }
+      set outputs [rss_skip_outputs $subtree]
+      if {![llength $outputs]} {
+        continue
+      }
+      set sub_median [lindex [rss_refeed_quantiles $outputs] 1]
+      if {$sub_median <= $bound} {
+        continue
+      }
+      set spread_before [rss_skip_spread $insts]
+      set pin [$inst findITerm A]
+      set old_net [$pin getNet]
+      global_route -start_incremental
+      $pin disconnect
+      $pin connect [[$driver findITerm Y] getNet]
+      global_route -end_incremental -allow_congestion
+      estimate_parasitics -global_routing
+      set spread_after [rss_skip_spread $insts]
+      set sub_after [lindex [rss_refeed_quantiles [rss_skip_outputs $subtree]] 1]
+      set text [format "clock skip %s: %s (%d leaves, median output %.1f ps against %.1f) fed from %s past %s, subtree median %.1f -> %.1f ps, spread %.1f -> %.1f ps" \
+        $clock [$inst getName] [llength $subtree] $sub_median $median [$driver getName] [$repeater getName] \
+        $sub_median $sub_after $spread_before $spread_after]
+      if {$spread_after > $spread_before - 2.0} {
+        global_route -start_incremental
+        $pin disconnect
+        $pin connect $old_net
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        puts "$text: undone"
+        continue
+      }
+      puts "$text: kept"
+      incr moved
+      foreach leaf $subtree {
+        dict set done $leaf 1
+      }
+    }
+  }
+  return $moved
+}
+
 # Rounds on both trees: late bounds per clock in ps (late arrival at SS on
 # the global router's parasitics), groups of up to group_size leaves within
 # group_um of the latest, segments of at most max_segment_um
-proc rss_refeed_leaves {margin_ps group_um group_size last_ps max_segment_um min_depth rounds {route 1}} {
+proc rss_refeed_leaves {margin_ps group_um group_size last_ps max_segment_um min_depth rounds {route 1} {skip_margin_ps {}}} {
   if {$route} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
     global_route -congestion_iterations 30 -verbose
   }
   estimate_parasitics -global_routing
   rss_refeed_summary before
+  if {[dict size $skip_margin_ps]} {
+    puts "clock skip: [rss_skip_repeaters $skip_margin_ps 8] subtrees fed one level higher"
+    rss_refeed_summary "after the skips"
+  }
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [rss_refeed_round $margin_ps $group_um $group_size $last_ps $max_segment_um $min_depth] kept measured

@@ -169,17 +169,21 @@ if {[info exists ::env(RSS_BRANCH_STAGE)]} {
     report_clock_latency -scene slow
     rss_report "functional mode after the branch moves"
   }
-  # Late leaves fed again on the global router's parasitics
-  # (flow/clock_tree_balance.tcl): leaves more than 20 ps after their
-  # clock's median leaf output (late arrival at SS), groups of up to 12
-  # leaves within 30 um, 32 ps for the last stage at the start, segments
-  # of up to 60 um, drivers at depth 3 or more, three rounds
+  # On the global router's parasitics (flow/clock_tree_balance.tcl):
+  # first, noc_clk subtrees of at least 8 leaves whose median leaf output
+  # comes more than 20 ps after the clock's median are fed past their
+  # driver (core_clk's are not: on full-b7f0fa7's tree that made its
+  # latest register later, runs/full-64190da.rst); then
+  # late leaves are fed again: leaves more than 20 ps after their clock's
+  # median leaf output (late arrival at SS), groups of up to 12 leaves
+  # within 30 um, 32 ps for the last stage at the start, segments of up to
+  # 60 um, drivers at depth 3 or more, three rounds
   source $::env(RSS_FLOW_DIR)/clock_schedule.tcl
   source $::env(RSS_FLOW_DIR)/clock_tree_balance.tcl
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set fed [rss_refeed_leaves {core_clk 20 noc_clk 20} 30 12 32 60 3 3]
+  set fed [rss_refeed_leaves {core_clk 20 noc_clk 20} 30 12 32 60 3 3 1 {noc_clk 20}]
   puts "clock refeed: $fed groups fed"
   check_placement -verbose
   set_wire_rc -clock -layer M5
