@@ -120,3 +120,67 @@ from 18:40 on the same build folder.
 
 .. image:: full-64190da.png
    :alt: Final layout of the run: cell density with the filler cells in grey, macros in blue, pins in red
+
+The final database
+------------------
+
+The own checks ran beside the sign-off command (build/own/summary.log):
+check_floorplan, check_resets_final, fourstate, fourstate_selftest,
+scan, scan_selftest and own_selftest passed, and own_clocks failed::
+
+    CHECK clock_tree FAIL core_clk slow skew 61.6 ps insertion 336.5 ps, fast skew 45.7 ps insertion 227.1 ps; noc_clk slow skew 85.4 ps insertion 340.4 ps, fast skew 69.3 ps insertion 241.4 ps; limits 80 ps skew, 350 ps insertion; ...
+    CHECK clock_offsets PASS 6 offsets, largest 92.7 ps (limit 120 ps), worst miss against the table 14.9 ps (limit 20 ps) at both corners; 7 of 7 SRAM clocks on the register tree; ...
+    CHECK cfg_balance PASS slow cfg_clk mean 285.5 ps, core_clk mean 307.9 ps, difference -22.4 ps; ...
+    CHECK hold_buffers PASS 9944 hold buffers, 724.92 um2 = 3.58% of 20224.38 um2 standard-cell area (limit under 10%); ...
+    CHECK slvt PASS SLVT 12.8% of 153332 standard cells by count (limit 35%); ...
+
+The sign-off command (``signoff run signoff/rss.toml --out build/signoff/rss
+-j 12 --record``, 18:50 to 20:07), its verdict and failures::
+
+    FAIL  electrical   13 of 15 items passed, 1568 s
+            fail pending/slew/func/FF: nothing fails under the pending row rss:electrical:slew/func/FF: remove the row
+            fail pending/slew/shift/FF: nothing fails under the pending row rss:electrical:slew/shift/FF: remove the row
+    PASS  slack        42 of 42 items passed, 1578 s
+    FAIL  clocks       15 of 16 items passed, 3849 s
+            fail port_skew/func/SS/noc_clk: 0.052711 ns (at most 0.05), u_axi_master.u_r_slice.output_data[107]$_DFFE_PP_/CLK at 0.3404, mean 0.2877; 3 of 932 port registers over
+    SIGNOFF FAIL rss (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Its figures (report.json): setup slack +13.4 ps (functional SS), hold
++10.1 ps (functional FF), shift mode +918.9 ps setup and +28.6 ps hold at
+SS; 153,332 placed cells, 20,224 um2 of cell area (55.2% utilisation of
+the core), 1,216,539 um of wire and 1,783,876 vias, 0 router and 0 DRC
+violations; 100.9 mW and a static IR drop of 1.67%. The two pending rows
+are removed (signoff/pending): the slew misses of full-aff6711 are gone
+after the hold ECO's reroute, with the repair margin of ``7e29424``. The
+port skew miss comes from the same late quarter of the noc_clk tree as
+the skew miss.
+
+A later tree change
+-------------------
+
+``503909c`` makes the branch stage feed a late noc_clk subtree from the
+buffer above its repeater. A trial of it (with core_clk's subtree moved
+too) ran the branch stage and global route from this build's
+``4_2_cts_shift.odb`` in a build folder of its own on 3 cores
+(16:15 to 17:45): the branch stage moved clkbuf_2_1_0 of both clocks, and
+global route ended with no overflow, setup +40.1 ps after the Vt swap and
+hold -1.8 ps after 559 hold buffers. The probe read the registers on the
+router's parasitics (estimate_parasitics -global_routing) of both global
+routes, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - core_clk earliest / median / latest (ps), spread
+     - noc_clk earliest / median / latest (ps), spread
+   * - full-b7f0fa7
+     - 293.6 / 329.0 / 349.4, 55.8
+     - 267.8 / 309.1 / 362.5, 94.7
+   * - trial
+     - 293.4 / 326.0 / 367.1, 73.7
+     - 275.7 / 294.4 / 314.5, 38.8
+
+On the same reading this layout's routed registers came about 20 ps
+earlier than at global route. The commit applies the step to noc_clk alone;
+that configuration has not been run.

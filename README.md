@@ -22,32 +22,44 @@ Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The current RTL (that of `d8f9af0`) is not yet laid out to GDS or signed
-off, and no view in `views/` is of it. Its latest runs:
+The current RTL (that of `d8f9af0`) is laid out to GDS and through the
+views and the whole sign-off command in full-64190da
+(runs/full-64190da.rst): `make signoff` continued on the build folder of
+full-b7f0fa7 (runs/full-b7f0fa7.rst), a clean-checkout `make signoff` of
+`b7f0fa7` whose synthesis, placement, tree, global route and detailed
+routing it kept, so it is not one run from an empty build folder. It is
+not signed off:
 
-- full-08baba2 (runs/full-08baba2.rst), a clean checkout of `08baba2`,
-  stopped at global route: no overflow, setup +40.6 ps, hold -9.8 ps; on
-  the global router's parasitics core_clk's registers lie within 54.9 ps
-  of each other and noc_clk's within 84.0 ps (limit 80);
-- full-b7f0fa7 (runs/full-b7f0fa7.rst), `make signoff` from a clean
-  checkout of `b7f0fa7` on a 47.2 GiB machine without swap: the route
-  memory check added a 17 GiB swap file, and detailed routing ended with
-  no violation (141.8 min at 12 threads, 46.7 GiB resident and 3.0 GiB of
-  swap at the peak), with the same global route as full-08baba2; on the
-  flow's extraction setup was -8.9 ps routed and +13.4 ps after the Vt
-  ECO, with hold -8.1 ps left to the hold ECO; the session ended the hold
-  ECO, GDS, views and sign-off before they finished, so it has no
-  sign-off verdict
+- own clock check on the final database: noc_clk's skew is 85.4 ps at SS
+  against the 80 ps limit (69.3 ps at FF), with insertion 340.4 ps;
+  core_clk 61.6 ps and 336.5 ps; the registers under one quarter of the
+  noc_clk tree come one buffer late. The branch stage now feeds such a
+  subtree past that buffer (`503909c`); a trial of it through global route
+  read noc_clk's register spread 38.8 ps against 94.7 ps on the same
+  reading of this layout, and no layout has been made with it;
+- the sign-off command's electrical check failed only on the two pending
+  slew rows of full-aff6711, because nothing fails under them any more (no
+  slew miss); the rows are removed;
+- the sign-off command's verdict was SIGNOFF FAIL on two checks, clocks
+  and electrical, with 27 passed (setup +13.4 ps and hold +10.1 ps worst
+  over both modes and the three corners, routing, DRC, LVS, the rtl
+  comparison, gate-level simulation, power and IR drop among them): the
+  clocks check failed on noc_clk's port skew, 52.7 ps at SS against 50 ps
+  (three port registers of u_axi_master.u_r_slice in the same late
+  quarter); the electrical check failed only as above;
+- `make signoff` from a clean checkout has now run through the route
+  memory check to a verdict on a 47.2 GiB machine, in two sessions (the
+  first ended during the ECOs).
 
-Every other layout figure below, and the views in `views/`, are of
+The views in `views/` are of full-64190da. In the table below, rows that
+name full-64190da are of the current RTL; the other layout figures are of
 full-aff6711 (runs/full-aff6711.rst), the RTL of `443c9f6`, before the
 mends listed next. Its `make signoff` reached GDS and the views; the
 sign-off command's verdict was SIGNOFF FAIL on one item, ten loads of one
-net at 326.2 ps against the 320 ps slew limit at FF in both modes
-(signoff/pending), with setup (+8.8 ps) and hold (+10.0 ps) met in every
+net at 326.2 ps against the 320 ps slew limit at FF in both modes, with setup (+8.8 ps) and hold (+10.0 ps) met in every
 mode and corner and every other check, and every own check, passed.
-runs/signoff.csv holds the figures of the last SIGNOFF PASS, full-1e5ad52,
-of an earlier RTL still.
+runs/signoff.csv holds the figures that full-64190da's sign-off run wrote
+(not signed off); the last SIGNOFF PASS was full-1e5ad52, of an earlier RTL.
 
 RTL freeze is declared at commit `d6d4fa8`, whose placed core_clk WNS
 (-50.6 ps) is within its target. From there on, every change to `rtl/` names
@@ -99,27 +111,27 @@ for it. Changes since:
 | scan chains flush | every chain | 8 of 8 on the final database (chains of 2,693 to 2,694, one of 3,525 and one of 198) | full-aff6711 (own check); earlier full-b896cac, full-1e5ad52 and runs/scan_shift.rst |
 | setup at SS, placed, core_clk | WNS no worse than -59 ps at placement | -50.6 ps (TNS -4.5 ns, 238 endpoints) | place-q32e, `d6d4fa8` |
 | setup at SS, placed, noc_clk | met | +22.7 ps | place-q32e |
-| core/noc crossings | within the 1,000 ps bound | met; crossings check 12 of 12 | full-aff6711 |
-| cells | about 140,000 planned at QUEUES 32, at most 280,000 | 141,916 synthesised, 150,656 standard cells in the final database | full-aff6711 (synthesis and placement of full-b896cac) |
+| core/noc crossings | within the 1,000 ps bound | met; crossings check 12 of 12 | full-64190da |
+| cells | about 140,000 planned at QUEUES 32, at most 280,000 | 143,173 synthesised, 153,332 standard cells in the final database | full-64190da |
 | starting utilisation, outline | 53%, 2:1, die at most 62,000 um2 | 52.8%, fixed 345.60 x 172.80 um core, 61,978 um2 die | full-b896cac (own check and sign-off goals pass) |
 | pin order and sides, macro orientation and keep-outs, chains | as specified | all pass (own check); pin order in views/rss_pins.txt | full-b896cac |
 | constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass (SIGNOFF PARTIAL) | early run on the full-7fecadb global placement, with the scan port cells |
-| SLVT share | at most 35% of cells | 9.5% of 150,656 cells in the final database | full-aff6711, own check |
-| skew, core_clk and noc_clk | at most 80 ps (built to 70) | core_clk 64.5 ps (slow), 56.7 ps (fast); noc_clk 68.2 and 58.7 ps (84.7 ps on core_clk in full-b896cac) | full-aff6711, own check |
-| insertion delay, core_clk and noc_clk | at most 350 ps (built to 330) | core_clk 342.0 ps at the slow corner: within the limit, over the 330 ps aim (364.8 in full-b896cac); noc_clk 321.3 ps | full-aff6711, own check |
-| scheduled SRAM offsets | at most 120 ps, as tabled | 77.8 to 98.6 ps slow, 50.4 to 66.3 ps fast; worst miss against the table 18.6 ps at u_pool_bank1 (tolerance 20) | full-aff6711, own check |
-| cfg_clk balanced to core_clk | within 30 ps | -8.7 ps (slow), -10.6 ps (fast) | full-aff6711, own check |
-| hold buffers | under 10% of cell area | 3.11% (8,505 buffers) | full-aff6711, own check |
-| global route overflow | none | none | full-aff6711 |
-| detailed route | no violation | 0 after 6 iterations (61,085 after the first), 59.2 min at 12 threads, 49.0 GB peak with swap; the hold ECO's whole-block reroute 0 after 52.7 min, 47.8 GB | full-aff6711 |
-| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, corners, parasitics, sdc, constrained, exceptions, goals, rebuilt views | pass | pass | full-aff6711 |
-| final netlist against the RTL (sign-off rtl check) | match | pass (7 of 7 items) | full-aff6711 |
-| setup after extraction | met | met in both modes at SS, TT and FF (+8.8 ps worst) | full-aff6711 |
-| hold after extraction | met | met in both modes at SS, TT and FF (+10.0 ps worst), after the Vt ECO, the hold ECO's 65 buffers with the whole block routed again, and the touch-up | full-aff6711 |
-| slew, port buffers | within Liberty and SDC limits, a buffer at each port | missed: 10 loads of one net at up to 326.2 ps against 320 at FF in both modes after the hold ECO's reroute (signoff/pending; 0 over in full-b896cac); every port buffered | full-aff6711 |
-| clock-pin slew at TT, port skew | at most 60 ps (built to 55); port registers within 50 ps of the mean | pass (sign-off clocks check, every item; 62.2 ps port skew in full-b896cac) | full-aff6711 |
-| gate-level simulation | bench passes on both netlists | pass on both (20 of 20) | full-aff6711 |
-| power, IR drop | drop at most 3% | 100.3 mW; static drop 1.60% and 1.43% | full-aff6711 |
+| SLVT share | at most 35% of cells | 12.8% of 153,332 cells in the final database | full-64190da, own check |
+| skew, core_clk and noc_clk | at most 80 ps (built to 70) | missed: noc_clk 85.4 ps (slow), 69.3 ps (fast); core_clk 61.6 and 45.7 ps | full-64190da, own check |
+| insertion delay, core_clk and noc_clk | at most 350 ps (built to 330) | core_clk 336.5 ps, noc_clk 340.4 ps at the slow corner: within the limit, over the 330 ps aim | full-64190da, own check |
+| scheduled SRAM offsets | at most 120 ps, as tabled | largest 92.7 ps; worst miss against the table 14.9 ps (tolerance 20) | full-64190da, own check |
+| cfg_clk balanced to core_clk | within 30 ps | -22.4 ps (slow), -21.9 ps (fast) | full-64190da, own check |
+| hold buffers | under 10% of cell area | 3.58% (9,944 buffers) | full-64190da, own check |
+| global route overflow | none | none | full-b7f0fa7 |
+| detailed route | no violation | 0 after 8 iterations (60,000 after the first), 141.8 min at 12 threads, 46.7 GiB resident and 3.0 GiB of swap at the peak; the hold ECO's whole-block reroute 0 after 8 iterations, 147.8 min, 47.8 GB | full-b7f0fa7 and full-64190da |
+| DRC (flow's deck), LVS, routing rules, macros, grid, placement, equivalence to the synthesised netlist, structure, corners, parasitics, sdc, constrained, exceptions, goals, rebuilt views | pass | pass | full-64190da |
+| final netlist against the RTL (sign-off rtl check) | match | pass (7 of 7 items; 8 of 62,668 compare points rest on random cycles) | full-64190da |
+| setup after extraction | met | met in both modes at SS, TT and FF (+13.4 ps worst, functional SS) | full-64190da |
+| hold after extraction | met | met in both modes at SS, TT and FF (+10.1 ps worst, functional FF), after the Vt ECO, the hold ECO's 67 buffers with the whole block routed again, and the touch-up | full-64190da |
+| slew, port buffers | within Liberty and SDC limits, a buffer at each port | pass: no slew miss in either mode at any corner (sign-off electrical check; it failed only on the two pending rows that no longer applied, since removed); every port buffered | full-64190da |
+| clock-pin slew at TT, port skew | at most 60 ps (built to 55); port registers within 50 ps of the mean | missed: noc_clk port skew 52.7 ps at SS (u_axi_master.u_r_slice.output_data[107] at 340.4 ps against a mean of 287.7 ps, 3 of 932 port registers over); the other 15 items of the sign-off clocks check pass | full-64190da |
+| gate-level simulation | bench passes on both netlists | pass (24 of 24) | full-64190da |
+| power, IR drop | drop at most 3% | 100.9 mW; static drop 1.67% | full-64190da |
 
 Clock figures come from the own check on the final database and the
 flow's extraction. Figures that include an SRAM path rest on the kit's
@@ -155,17 +167,18 @@ rtl comparison.
 
 Open:
 
-- the current RTL is not laid out to GDS or signed off (see Targets and
-  results);
-- the clock tree of the current RTL has no routed figure. On full-b26ea78's
-  routed database, before the branch stage fed late leaves again, the own
-  check read core_clk skew 103.8 ps and insertion 383.6 ps at SS (limits
-  80 and 350). The branch stage now feeds leaves more than 20 ps after
-  their clock's median from a buffer chain (flow/clock_tree_balance.tcl);
-  on full-08baba2 core_clk's registers then read 294.9 to 349.8 ps and
-  noc_clk's 275.3 to 359.2 ps (84.0 ps spread, over the 80 ps limit) on
-  the global router's parasitics, which read about 20 ps above routed
-  wires;
+- the current RTL is laid out (full-64190da) but not signed off (see
+  Targets and results);
+- noc_clk's skew is 85.4 ps at SS on full-64190da's final database
+  against the 80 ps limit: the registers under clkbuf_2_1_0, the
+  north-west quarter of its tree, come 288 to 340 ps after the port
+  against 255 to 303 ps for the rest, since that quarter hangs on one
+  repeater more. The branch stage now feeds such a subtree past the
+  repeater (`503909c`, flow/clock_tree_balance.tcl); in a trial through
+  global route it took noc_clk's register spread from 94.7 to 38.8 ps on
+  the router's parasitics. Applied to core_clk as well, it took core_clk's
+  from 55.8 to 73.7 ps, so it is applied to noc_clk alone, and that
+  configuration has not been run through a layout;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
@@ -205,17 +218,9 @@ Open:
   specification, the reference model and the queue table model now state
   the RTL's rule of two free entries, and a phase of the bench's spill run
   shows it;
-- slew after the hold ECO's reroute (signoff/pending): in full-aff6711 ten
-  loads of one net, a BUFx10 with 49 loads, read up to 326.2 ps against
-  320 at FF in both modes, 255.1 ps before the reroute. The repair after
-  global route works to 30% under the limit and the ECO's slew repair
-  takes loads within 10% of it (`7e29424`, runs/grt-7e29424.rst); no
-  routed run has shown yet that this passes;
-- core_clk's insertion delay is 342.0 ps in full-aff6711, within the
-  350 ps limit but over the 330 ps that the tree is built to, and the
-  worst SRAM offset is 18.6 ps from its row against a tolerance of 20;
-  the latest registers now hang on eight leaves west of the node cache
-  SRAMs that share one parent across the macro;
+- core_clk's insertion delay is 336.5 ps and noc_clk's 340.4 ps in
+  full-64190da, within the 350 ps limit but over the 330 ps that the
+  trees are built to;
 - keeping every register from merging costs about 631 flops and 1% of cell
   area (measured on the old RTL), the price of a netlist that the rtl check
   can pair register by register;
