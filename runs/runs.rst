@@ -230,6 +230,16 @@ only, so every figure that includes a macro path is an estimate.
      - 0 (router)
      - not read
      - :doc:`full-b7f0fa7`
+   * - full-64190da
+     - ``d8f9af0`` (clean checkout of ``64190da``, ``make signoff`` continued on full-b7f0fa7's build folder from the ECO stage)
+     - GDS, views and the whole sign-off command: SIGNOFF FAIL on clocks (noc_clk port skew 52.7 ps against 50) and electrical (two pending slew rows with nothing under them, removed); 27 checks passed; own clock check: noc_clk skew 85.4 ps and insertion 340.4 ps at SS (limits 80 and 350), core_clk 61.6 and 336.5 ps
+     - +13.4 (sign-off, functional SS)
+     - 0
+     - +10.1 (sign-off, functional FF)
+     - 0
+     - 0
+     - 20,224.4
+     - :doc:`full-64190da`
    * - grt-6bd44ef
      - ``c4bbf21`` (flow of ``e9f9c7f`` on full-2f1d47f's placement)
      - global route
