@@ -37,9 +37,9 @@ not signed off:
   subtree past that buffer (`503909c`); a trial of it through global route
   read noc_clk's register spread 38.8 ps against 94.7 ps on the same
   reading of this layout, and no layout has been made with it;
-- the sign-off command's electrical check failed only on the two pending
-  slew rows of full-aff6711, because nothing fails under them any more (no
-  slew miss); the rows are removed;
+- the sign-off command's electrical check failed only on two pending
+  slew rows of full-aff6711 with nothing failing under them (no slew
+  miss); the project has no pending row now;
 - the sign-off command's verdict was SIGNOFF FAIL on two checks, clocks
   and electrical, with 27 passed (setup +13.4 ps and hold +10.1 ps worst
   over both modes and the three corners, routing, DRC, LVS, the rtl
@@ -47,9 +47,10 @@ not signed off:
   clocks check failed on noc_clk's port skew, 52.7 ps at SS against 50 ps
   (three port registers of u_axi_master.u_r_slice in the same late
   quarter); the electrical check failed only as above;
-- `make signoff` from a clean checkout has now run through the route
-  memory check to a verdict on a 47.2 GiB machine, in two sessions (the
-  first ended during the ECOs).
+- on a 47.2 GiB machine without swap, `make signoff` from a clean
+  checkout runs through the route memory check, detailed routing and the
+  hold ECO's reroute to the sign-off command's verdict (full-b7f0fa7 and
+  full-64190da on one build folder).
 
 The views in `views/` are of full-64190da. In the table below, rows that
 name full-64190da are of the current RTL; the other layout figures are of
