@@ -184,3 +184,25 @@ routes, at SS:
 On the same reading this layout's routed registers came about 20 ps
 earlier than at global route. The commit applies the step to noc_clk alone;
 that configuration has not been run.
+
+The trial's global-route database (cell density in grey, macros in blue,
+pins in red), and excerpts of its logs (4_3_cts_branches.log and
+5_1_grt.log of the trial's build folder)::
+
+    clock skip noc_clk: clkbuf_2_1_0_u_noc_clock_mux_root_net (42 leaves, median output 344.6 ps against 319.9) fed from clkbuf_1_0_0_u_noc_clock_mux_root_net past clkbuf_1_0_1_u_noc_clock_mux_root_net, subtree median 344.6 -> 326.2 ps, spread 61.6 -> 52.0 ps: kept
+    clock skip: 2 subtrees fed one level higher
+    clock refeed: 16 groups fed
+    Total          7817282       2077867           26.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1487401 um
+    [INFO RSZ-0032] Inserted 559 hold buffers.
+    worst slack max 40.13
+    worst slack min -1.76
+
+.. image:: grt-trial-503909c.png
+   :alt: Global-route database of the branch-stage trial: cell density in grey, macros in blue, pins in red
+
+The views fix was seen to fail once: with the noc reset synchroniser left
+out of the functional constraints' reset-sampling list, the model session
+stopped with "set_max_delay from cfg_rst_n core_rst_n noc_rst_n: endpoint
+u_noc_reset_sync.reset_out_n$_DFF_PN0_/RESETN lies outside the cells that
+it names".
