@@ -4,9 +4,13 @@
 # buffers are placed beside their endpoint with every other cell locked,
 # and only the nets that they touch are routed again. Drivers of nets
 # whose loads are over the slew limit on the routed wires get a stronger
-# cell in the same pass. With no miss the database goes on unchanged. The
-# result, 6_1_hold.odb, goes to the touch-up by threshold voltage
-# (flow/eco_touch.tcl), which reads the new wires.
+# cell in the same pass. With no miss the database goes on unchanged.
+# This session ends at the global route: it writes 6_1_hold_guides.odb,
+# whose changed nets have guides and no wires, and the detailed route runs
+# in a session of its own (flow/eco_hold_route.tcl), so that a run stopped
+# during that route starts again there. Its result, 6_1_hold.odb, goes to
+# the touch-up by threshold voltage (flow/eco_touch.tcl), which reads the
+# new wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSS_FLOW_DIR)/eco_procs.tcl
@@ -149,7 +153,7 @@ if {[dict size $wanted] > 0 || $slew_misses > 0} {
   puts "hold ECO: [dict size $touched] nets routed again"
 
   # Every net of two pins or more needs wires or guides, or the detailed
-  # route leaves it unrouted and this session fails only after it
+  # route leaves it unrouted and its session fails only after it
   set unguided {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -165,34 +169,6 @@ if {[dict size $wanted] > 0 || $slew_misses > 0} {
   if {[llength $unguided] > 0} {
     utl::error FLW 55 "hold ECO: [llength $unguided] nets with neither wires nor guides: [lrange $unguided 0 9]"
   }
-
-  # A stop for want of an access point adds its pins to the file and fails
-  # this attempt; make runs the stage again
-  set drc_report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set handle [open $access_file a]
-    foreach {line pin} $pins {
-      puts $handle $pin
-    }
-    close $handle
-    utl::error FLW 48 "hold ECO: detailed route stopped ($message), [expr {[llength $pins] / 2}] pins without access point"
-  }
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  if {$violations > 0} {
-    utl::error FLW 45 "hold ECO: $violations routing violations, see $drc_report"
-  }
-  if {![design_is_routed -verbose]} {
-    utl::error FLW 46 "hold ECO: unrouted nets"
-  }
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_hold.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_hold_guides.odb

@@ -52,7 +52,7 @@ FORCE:
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_rules.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_ports.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaf_split.tcl flow/clock_tree_ends.tcl flow/clock_tree_across.tcl flow/clock_schedule.tcl flow/clock_offsets.tcl flow/cts_shift.tcl flow/eco_procs.tcl flow/backend.mk
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold_shift.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_report.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk flow/pre_global_route.tcl
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_hold_shift.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/eco_slew.tcl flow/eco_report.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk flow/pre_global_route.tcl
 TOUCH_SCRIPTS := flow/eco_extract.tcl flow/eco_touch_shift.tcl flow/eco_touch.tcl flow/eco_report.tcl flow/eco_procs.tcl flow/vt_swap.tcl flow/backend.mk
 FINAL_SCRIPTS := flow/pre_final_report.tcl flow/backend.mk
 
@@ -190,15 +190,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # that the final report reads in place of the stock copy, and the slack
 # after them at SS, TT and FF in both modes (flow/eco_report.tcl). The
 # flow's run target pipes into tee, so success is the result file. The
-# hold ECO's detailed route runs at the same fixed thread count as the
-# stage before. ECO_REROUTE lists its attempts: 'touched' routes again only
+# hold ECO's detailed route (flow/eco_hold_route.tcl) runs at the same
+# fixed thread count as the stage before. ECO_REROUTE lists its attempts: 'touched' routes again only
 # the nets that the ECO touched, 'all' destroys every signal and clock
 # net's wires and routes them from their guides (flow/eco_hold.tcl); a
 # later attempt runs only after the router stopped with DRT-1231. The
 # default is 'all' alone: over four runs the 'touched' attempt stopped with
 # DRT-1231 three times, the last after 72 minutes, so it cost more on
-# average than the whole-chip reroute (about 100 minutes) that it was meant
-# to save. ECO_REROUTE="touched all" restores the try. Since the reroute
+# average than the whole-chip reroute (100 to 150 minutes) that it was
+# meant to save. ECO_REROUTE="touched all" restores the try. Since the reroute
 # gives every net new wires, endpoints that the ECO did not touch can lose
 # hold slack, which the touch-up then mends where functional setup allows.
 # The touch-up has a stamp of its own, so that a change to it does not
@@ -214,21 +214,46 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 # endpoint.
 ECO_HOLD_TARGET ?= 10
 
-$(FLOW_RESULTS)/6_1_hold.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
-	$(MAKE) --no-print-directory route_memory
-	rm -f $@ $(FLOW_RESULTS)/6_1_vt.odb $(FLOW_RESULTS)/6_1_eco.spef $(FLOW_RESULTS)/6_1_hold_shift.txt
+# Each step writes a result of its own, so that a run stopped in a later
+# step starts again there: the extraction, the Vt ECO, the shift-mode hold
+# misses, the hold ECO up to its global route (6_1_hold_guides.odb) and
+# its detailed route (6_1_hold.odb), which alone needs the route memory.
+$(FLOW_RESULTS)/6_1_eco.spef: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.md5
+	rm -f $@
 	$(call ECO_RUN,eco_extract,6_0_eco_extract)
-	test -f $(FLOW_RESULTS)/6_1_eco.spef
+	test -f $@
+
+$(FLOW_RESULTS)/6_1_vt.odb: $(FLOW_RESULTS)/6_1_eco.spef
+	rm -f $@
 	$(call ECO_RUN,eco_vt,6_0_eco_vt)
-	test -f $(FLOW_RESULTS)/6_1_vt.odb
+	test -f $@
+
+$(FLOW_RESULTS)/6_1_hold_shift.txt: $(FLOW_RESULTS)/6_1_vt.odb
+	rm -f $@
 	$(call ECO_RUN,eco_hold_shift,6_0_eco_hold_shift) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
-	test -f $(FLOW_RESULTS)/6_1_hold_shift.txt
-	rm -f $(FLOW_RESULTS)/6_1_hold_access.txt
-	for reroute in $(ECO_REROUTE); do \
-		$(call ECO_RUN,eco_hold,6_0_eco_hold) NUM_CORES=$(ROUTE_CORES) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
+	test -f $@
+
+$(FLOW_RESULTS)/6_1_hold_guides.odb: $(FLOW_RESULTS)/6_1_hold_shift.txt
+	rm -f $@ $(FLOW_RESULTS)/6_1_hold_access.txt
+	$(call ECO_RUN,eco_hold,6_0_eco_hold) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$(firstword $(ECO_REROUTE))
+	test -f $@
+
+# After a DRT-1231 stop, the ECO runs again with the next entry of
+# ECO_REROUTE and the stopped pins' nets, then its detailed route
+$(FLOW_RESULTS)/6_1_hold.odb: $(FLOW_RESULTS)/6_1_hold_guides.odb
+	$(MAKE) --no-print-directory route_memory
+	rm -f $@
+	first=1; for reroute in $(ECO_REROUTE); do \
+		if [ $$first = 0 ]; then \
+			rm -f $<; \
+			$(call ECO_RUN,eco_hold,6_0_eco_hold) RSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RSS_ECO_REROUTE=$$reroute; \
+			test -f $< || exit 1; \
+		fi; \
+		first=0; \
+		$(call ECO_RUN,eco_hold_route,6_0_eco_hold_route) NUM_CORES=$(ROUTE_CORES); \
 		test -f $@ && break; \
-		grep -q "DRT-1231" $(FLOW_LOGS)/6_0_eco_hold.log || exit 1; \
-		cp $(FLOW_LOGS)/6_0_eco_hold.log $(FLOW_LOGS)/6_0_eco_hold_$$reroute.log; \
+		grep -q "DRT-1231" $(FLOW_LOGS)/6_0_eco_hold_route.log || exit 1; \
+		cp $(FLOW_LOGS)/6_0_eco_hold_route.log $(FLOW_LOGS)/6_0_eco_hold_route_$$reroute.log; \
 	done
 	test -f $@
 
