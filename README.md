@@ -299,7 +299,8 @@ for nets whose loads are over the slew limit, placed, and routed with the
 whole block again from its global-route guides (`ECO_REROUTE`), then a
 touch-up of hold by threshold voltage alone on the new wires, with the
 slack at SS, TT and FF in both modes before and after in
-`build/flow/reports/eco_slack.rpt`), `make final` (GDS), `make views` and
+`build/flow/reports/eco_slack.rpt`; each step keeps its result, so a run
+stopped in the reroute starts again at the reroute), `make final` (GDS), `make views` and
 `make signoff`, which builds the design to GDS and the views, and runs the
 whole sign-off command in both modes at all corners with the project's own
 checks beside it: the floorplan and scan targets
