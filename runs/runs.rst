@@ -240,6 +240,16 @@ only, so every figure that includes a macro path is an estimate.
      - 0
      - 20,224.4
      - :doc:`full-64190da`
+   * - full-d3bf61b
+     - ``d8f9af0`` (working checkout of ``d3bf61b``, then ``0de41df`` for the ECO stage; ``make signoff`` on full-64190da's build folder from the branch stage, with the noc_clk subtree fed past its repeater)
+     - hold ECO's detailed route, stopped at 10% of its first pass: global route with no overflow (setup +40.4 ps, hold -16.5 ps after 717 buffers); detailed route 0 violations (143.7 min at 12 threads); own clock check on the routed database passes: noc_clk skew 52.4 ps and insertion 303.6 ps at SS (85.8 and 340.7 in full-64190da), core_clk 64.4 and 340.4 ps, worst offset miss 18.0 ps; Vt ECO setup +2.9 -> +10.8 ps, hold -11.7 -> -1.9 ps; hold ECO 31 endpoints, 33 buffers; no GDS, no sign-off
+     - +10.8 (flow's extraction, after the Vt ECO)
+     - 0
+     - -1.9 (flow's extraction, before the hold ECO)
+     - 0
+     - 0 (router, before the ECO)
+     - not read
+     - :doc:`full-d3bf61b`
    * - grt-6bd44ef
      - ``c4bbf21`` (flow of ``e9f9c7f`` on full-2f1d47f's placement)
      - global route

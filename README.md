@@ -34,9 +34,13 @@ not signed off:
   against the 80 ps limit (69.3 ps at FF), with insertion 340.4 ps;
   core_clk 61.6 ps and 336.5 ps; the registers under one quarter of the
   noc_clk tree come one buffer late. The branch stage now feeds such a
-  subtree past that buffer (`503909c`); a trial of it through global route
-  read noc_clk's register spread 38.8 ps against 94.7 ps on the same
-  reading of this layout, and no layout has been made with it;
+  subtree past that buffer (`503909c`). The next layout, full-d3bf61b
+  (runs/full-d3bf61b.rst), made with it from the branch stage on the same
+  build folder, passes the own clock check on its routed database before
+  the ECOs: noc_clk 52.4 ps skew and 303.6 ps insertion at SS, core_clk
+  64.4 and 340.4 ps, worst SRAM offset miss 18.0 ps (tolerance 20). That
+  run stopped in the hold ECO's detailed route, and has no GDS, views or
+  sign-off yet;
 - the sign-off command's electrical check failed only on two pending
   slew rows of full-aff6711 with nothing failing under them (no slew
   miss); the project has no pending row now;
@@ -175,11 +179,12 @@ Open:
   north-west quarter of its tree, come 288 to 340 ps after the port
   against 255 to 303 ps for the rest, since that quarter hangs on one
   repeater more. The branch stage now feeds such a subtree past the
-  repeater (`503909c`, flow/clock_tree_balance.tcl); in a trial through
-  global route it took noc_clk's register spread from 94.7 to 38.8 ps on
-  the router's parasitics. Applied to core_clk as well, it took core_clk's
-  from 55.8 to 73.7 ps, so it is applied to noc_clk alone, and that
-  configuration has not been run through a layout;
+  repeater (`503909c`, flow/clock_tree_balance.tcl), for noc_clk alone,
+  since in a trial it made core_clk's spread worse. In full-d3bf61b,
+  made with it, noc_clk's skew is 52.4 ps on the routed database before
+  the ECOs; the run has not yet reached the final database or the
+  sign-off command, and core_clk's insertion delay there, 340.4 ps, is
+  within the limit but over the 330 ps that the trees are built to;
 - the stream choice rejects a ranking result that names an entry evicted
   or reused since it was sampled and waits for a later one; the
   eight-cycle bound holds from the edge at which the best entry became
